@@ -1,0 +1,276 @@
+Funchal-TRE specification
+=========================
+
+Funchal-TRE is the TCP segment reassembly engine of one 400GbE port of an
+inspection stream processor. Segment descriptors arrive at up to one per core
+cycle. Segments that arrive in order are released at once, and out-of-order
+ones wait in per-context skip lists until the gap before them fills. Every
+descriptor is released exactly once, in sequence order within its context,
+either delivered or dropped with a reason. A 576-bit MAC-to-packet-buffer bus
+passes through the block with one register stage.
+
+The block is the level ``funchal_tre``, implemented flat in ASAP7 at 830 MHz.
+It ships in two revisions from one frozen RTL: ``base``, and ``eco``, which
+moves the through bus's south exit to the eastern third of that edge and
+tightens the descriptor budgets.
+
+What is seen at the ports, the registers and the reset behaviour are specified
+in :doc:`interface`. The engine's pipeline is described in :doc:`engine`, the
+other units in :doc:`units`, and the faults found in the plan in
+:doc:`design_review`.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - core clock ``clk``
+     - 830 MHz (1.204 ns), setup uncertainty 36 ps, hold 10 ps
+   * - APB clock ``pclk``
+     - 100 MHz, asynchronous to ``clk``, setup uncertainty 300 ps, hold 10 ps
+   * - scan shift
+     - 100 MHz on both clocks, setup uncertainty 300 ps, hold 10 ps
+   * - corners
+     - setup and hold at SS (0.63 V, 100 C), hold also at FF, 5% OCV on cells and nets
+   * - modes
+     - ``func`` and ``shift``
+   * - size
+     - about 50,000 standard cells, 4 engines and 12 SRAMs
+   * - throughput
+     - one descriptor per cycle sustained, one segment in eight out of order
+   * - insert latency
+     - at most 26 cycles from acceptance to the last write, uncontended
+   * - search
+     - a ninth tower read drops the segment
+   * - outline
+     - rectangle of about 2.5:1, long edges north and south, 50% utilization
+   * - layers
+     - signal and clock M1 to M7, power straps M8 and M9
+   * - static IR drop
+     - at most 3% per rail, with 4 mW per tower bank and 1 mW per context table
+   * - threshold voltage
+     - SLVT at most 28% of cells
+
+Block structure
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Function
+   * - ``tre_distributor``
+     - 1
+     - input register and skid buffer, engine select by context bits [95:94],
+       a queue of 16 per engine, same-context hold, APB context commands,
+       drop queue for descriptors that no engine takes
+   * - ``tre_engine``
+     - 4 (``ENGINES``)
+     - context read, classification, search, trim and insert, head release,
+       close, two free lists, clear sweep after reset
+   * - ``tre_release_merge``
+     - 1
+     - a queue per engine and one for the drops, round-robin merge, output skid buffer
+   * - ``tre_apb``
+     - 1
+     - APB slave on ``pclk``, request and acknowledge handshake to the core
+   * - ``tre_registers``
+     - 1
+     - core-side registers, context commands, counters
+   * - ``tre_through_stage``
+     - 1
+     - 577-bit register stage of the through bus
+   * - wrappers
+     -
+     - ``tre_tower_bank``, ``tre_context_ram``, ``tre_clock_gate``,
+       ``tre_sync``, ``tre_reset_sync``
+
+An engine owns 64 contexts and 448 pending segments. Each context keeps its
+segments as a skip list of up to four levels, with promotion probability 1/4.
+A descriptor's context number carries its engine in bits [95:94]. The
+distributor holds a descriptor at the head of its engine's queue while its
+context has an operation in flight in that engine, so an engine serves one
+operation of a context at a time and its tables have a single writer. Other
+engines are not held, so release order is kept within a context and is free
+across contexts.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+     - Per engine
+     - Total
+     - Size (um)
+   * - tower bank
+     - ``fakeram7_256x256``, single port
+     - 2
+     - 8
+     - 33.25 x 84.0
+   * - context table
+     - ``fakeregfile_64x64``, one read and one write port
+     - 1
+     - 4
+     - 8.36 x 28.0
+
+Node n (0 to 511) lives in bank n[0] at address n[8:1]. Nodes 0 to 63 are the
+list heads of the engine's 64 contexts, so the heads are spread over both
+banks. Nodes 64 to 511 carry segments, and free ones chain through their
+level-0 next pointer.
+
+.. list-table:: Tower word (220 of 256 bits used)
+   :header-rows: 1
+
+   * - Field
+     - Bits
+   * - next pointer and next start, for each level 0 to 3
+     - 4 x (9 + 32)
+   * - length of the level-0 next node
+     - 16
+   * - payload handle
+     - 40
+   * - own length (spare columns)
+     - 16
+   * - end clipped at insert (spare column)
+     - 1
+
+Pointer values 0 to 63 never name a successor, so 0 means none. A head word has
+no payload, so its handle field and spare columns hold the tail shortcut: the
+last node at each level (4 x 9 bits) and the end sequence of the last segment
+(32 bits). The context entry holds the expected sequence E (32 bits), the
+pending count (9), the top level (2) and an open flag. The macros are not
+reset, so each engine clears its context entries and head words after every
+core reset.
+
+The kit ships no usable simulation model of ``fakeregfile_64x64`` (the model
+has other pins than the LEF), so the project keeps its own in ``sim/``.
+
+Clocks and resets
+-----------------
+
+``clk`` drives everything but the APB front end. ``pclk`` drives the APB slave
+and its half of the request and acknowledge handshake. The two clocks are
+asynchronous. Four signals cross between them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Scheme
+   * - request level
+     - ``pclk``
+     - ``clk``
+     - two-flop synchronizer
+   * - address, direction, write data
+     - ``pclk``
+     - ``clk``
+     - held stable while the request is high, qualified by the synchronized request
+   * - acknowledge level
+     - ``clk``
+     - ``pclk``
+     - two-flop synchronizer
+   * - read data, error
+     - ``clk``
+     - ``pclk``
+     - held stable while the acknowledge is high
+   * - core ready
+     - ``clk``
+     - ``pclk``
+     - two-flop synchronizer (a static level between resets)
+
+``rst_n`` and ``presetn`` each assert asynchronously and are released by a
+two-flop ``tre_reset_sync`` in their own domain. All other registers use the
+synchronized reset synchronously, because ASAP7's scan flip-flops have no
+asynchronous reset. ``desc_in_ready``, ``rel_out_valid`` and
+``through_out_valid`` are gated after their registers by the core reset
+synchronizer's output, which asserts asynchronously, so that no transfer is
+taken or offered on the edge at which the reset asserts.
+
+Scan and clock gating
+---------------------
+
+The design is full scan with 16 chains, built by location, none mixing
+``clk`` and ``pclk`` registers. Flip-flops are swapped to scan flip-flops after
+the floorplan and stitched after global placement. ASAP7's scan flip-flops have
+only an inverted output, so each chain inverts. The reset synchronizers' flops
+and the first stage of every synchronizer stay off the chains. In ``shift``,
+``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns; in ``func``
+both are 0. Every clock gate takes ``scan_en`` or ``test_mode`` on its test
+enable. Clock gates cover the through-bus data register, the tower read
+registers, the predecessor registers and the queue storage.
+
+Floorplan
+---------
+
+The outline follows from the memories and the cells at 50% utilization and an
+aspect ratio of 2.5:1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - 8 tower banks, 33.25 x 84.0
+     - 22,344
+   * - 4 context tables, 8.36 x 28.0
+     - 936
+   * - standard cells (estimate before synthesis)
+     - about 8,000
+   * - total at 50% utilization
+     - about 62,560
+
+A core of about 62,560 um2 at 2.5:1 is about 395 um by 158 um. The frozen
+figures are set from the first routed design.
+
+- The tower banks form one band flush with the north edge. Each engine's two
+  banks face each other across a 20 um channel, the west bank mirrored (MY)
+  and the east bank unmirrored (R0), so that their pins (on M4, on the
+  macro's west edge) open into the channel. Engines 0 and 1 lie west of the
+  die centre and engines 2 and 3 east. The band is 8 x 33.25 + 4 x 20 = 346 um
+  long, centred on the die.
+- The band has no gap for the through bus. The die centre lies over the
+  pin-free backs of engine 1's east bank and engine 2's west bank, and the bus
+  crosses the band there on M5 and M7, above the banks' M1 to M4
+  obstructions. The bus pins alternate between M5 and M7. The register stage
+  sits in the south strip below the band, at the centre.
+- Each context table sits south of its engine's channel, and the engine's
+  other logic fills the south strip below it. Read registers sit at the read
+  pins, predecessor registers and write multiplexers at the write pins, and
+  only the search control under the channel's mouth.
+- The distributor and the APB slave sit at the middle of the west edge, the
+  release merge at the middle of the east edge. The queues of engines 2 and 3
+  sit east of the centre, so that a descriptor crosses in one cycle.
+- A band about 25 um high along the south edge, from the register stage to the
+  east end of the eco's pin group, is kept at low density, because the eco
+  reroutes the 577 through-bus outputs there.
+
+Clock tree and power grid
+-------------------------
+
+The ``clk`` tree's root buffer is at the die centre. The SRAM clock pins are
+hung on the register tree early enough to cover the SRAMs' 50 ps hold without
+delay cells. Port registers stay within 30 ps of the mean arrival. The
+``pclk`` tree is small and local to the west edge.
+
+The grid has M1 and M2 rails, M8 and M9 straps over the whole die, and via
+stacks to the rails and to each macro's M4 supply stripes. The block is fed
+over its M9 straps as block pins. The IR drop analysis adds 4 mW to each tower
+bank and 1 mW to each context table.
+
+Verification
+------------
+
+The self-checking testbench (``tb/``) is written from :doc:`interface` by
+another engineer than the RTL's, with its own scoreboard. The reference model
+(``model/``) follows the same page and gives the occupancy estimate. The
+reassembly protocol is model-checked in ``murphi/``. Sign-off is configured in
+``signoff/``.
