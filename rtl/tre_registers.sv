@@ -1,0 +1,201 @@
+module tre_registers (
+  input  logic        clk,
+  input  logic        core_reset_n,
+  input  logic        core_ready,
+
+  // handshake with the apb slave
+  input  logic        request,
+  input  logic        request_write,
+  input  logic [9:0]  request_address,
+  input  logic [31:0] request_wdata,
+  output logic        acknowledge,
+  output logic [31:0] response_rdata,
+  output logic        response_error,
+
+  // settings
+  output logic [8:0]  pending_cap,
+
+  // context commands
+  output logic        command_valid,
+  output logic [1:0]  command_op,
+  output logic [7:0]  command_context,
+  output logic [31:0] command_sequence,
+  input  logic        command_ready,
+  input  logic        command_done,
+  input  logic        command_refused,
+
+  // transfers on the output port
+  input  logic        taken_valid,
+  input  logic [3:0]  taken_status
+);
+
+  localparam logic [8:0] CAP_LIMIT = 9'd448;
+
+  localparam logic [9:0] PENDING_CAP_WORD = 10'd4;
+  localparam logic [9:0] OPEN_SEQ_WORD = 10'd8;
+  localparam logic [9:0] COMMAND_WORD = 10'd9;
+  localparam logic [9:0] FIRST_COUNT_WORD = 10'd16;
+  localparam logic [9:0] LAST_COUNT_WORD = 10'd24;
+
+  // request from the apb clock
+  logic request_sync;
+  logic armed_q;
+  logic act;
+
+  tre_sync #(
+    .WIDTH (1)
+  ) u_request_sync (
+    .clk      (clk),
+    .async_in (request),
+    .sync_out (request_sync)
+  );
+
+  // A request counts only once it has been seen low after this reset, because one left
+  // high across the reset belongs to an access that the apb side is about to abandon.
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      armed_q <= 1'b0;
+    end else if (!request_sync) begin
+      armed_q <= 1'b1;
+    end
+  end
+
+  logic command_wait_q;
+
+  assign act = request_sync && armed_q && !acknowledge && !command_wait_q;
+
+  // decode
+  logic       counter_hit;
+  logic [3:0] counter_index;
+  logic       known;
+  logic       command_busy_q;
+  logic       command_refused_q;
+  logic [9:0] command_last_q;
+  logic       command_write;
+  logic       command_start;
+
+  assign counter_hit = request_address >= FIRST_COUNT_WORD && request_address <= LAST_COUNT_WORD;
+  assign counter_index = 4'(request_address - FIRST_COUNT_WORD);
+  assign known = counter_hit || request_address == PENDING_CAP_WORD
+              || request_address == OPEN_SEQ_WORD || request_address == COMMAND_WORD;
+  assign command_write = request_write && request_address == COMMAND_WORD;
+  assign command_start = act && core_ready && command_write && !command_busy_q
+                      && (request_wdata[9:8] == 2'd1 || request_wdata[9:8] == 2'd2);
+
+  // settings
+  logic [8:0]  cap_q;
+  logic [31:0] open_seq_q;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      cap_q <= CAP_LIMIT;
+      open_seq_q <= '0;
+      pending_cap <= CAP_LIMIT;
+    end else begin
+      if (act && core_ready && request_write && request_address == PENDING_CAP_WORD) begin
+        cap_q <= request_wdata[8:0];
+      end
+      if (act && core_ready && request_write && request_address == OPEN_SEQ_WORD) begin
+        open_seq_q <= request_wdata;
+      end
+      pending_cap <= cap_q > CAP_LIMIT ? CAP_LIMIT : cap_q;
+    end
+  end
+
+  // context command
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      command_valid <= 1'b0;
+      command_wait_q <= 1'b0;
+      command_busy_q <= 1'b0;
+      command_refused_q <= 1'b0;
+      command_last_q <= '0;
+      command_op <= '0;
+      command_context <= '0;
+      command_sequence <= '0;
+    end else begin
+      if (command_start) begin
+        command_valid <= 1'b1;
+        command_wait_q <= 1'b1;
+        command_busy_q <= 1'b1;
+        command_refused_q <= 1'b0;
+        command_last_q <= request_wdata[9:0];
+        command_op <= request_wdata[9:8];
+        command_context <= request_wdata[7:0];
+        command_sequence <= open_seq_q;
+      end
+      if (command_valid && command_ready) begin
+        command_valid <= 1'b0;
+        command_wait_q <= 1'b0;
+      end
+      if (command_done) begin
+        command_busy_q <= 1'b0;
+        command_refused_q <= command_refused;
+      end
+    end
+  end
+
+  // counters
+  logic [8:0][31:0] count_q;
+
+  for (genvar counter = 0; counter < 9; counter++) begin : g_counter
+    logic clear;
+    logic count;
+
+    assign clear = act && core_ready && request_write && counter_hit && counter_index == 4'(counter);
+    assign count = taken_valid && taken_status == 4'(counter);
+
+    always_ff @(posedge clk) begin
+      if (!core_reset_n) begin
+        count_q[counter] <= '0;
+      end else if (clear) begin
+        count_q[counter] <= '0;
+      end else if (count && count_q[counter] != 32'hFFFF_FFFF) begin
+        count_q[counter] <= count_q[counter] + 32'd1;
+      end
+    end
+  end
+
+  // response
+  logic [31:0] read_value;
+
+  always_comb begin
+    read_value = '0;
+    if (counter_hit) begin
+      read_value = count_q[counter_index];
+    end else if (request_address == PENDING_CAP_WORD) begin
+      read_value = {23'd0, cap_q};
+    end else if (request_address == OPEN_SEQ_WORD) begin
+      read_value = open_seq_q;
+    end else if (request_address == COMMAND_WORD) begin
+      read_value = {command_busy_q, command_refused_q, 20'd0, command_last_q};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      acknowledge <= 1'b0;
+      response_rdata <= '0;
+      response_error <= 1'b0;
+    end else begin
+      if (act) begin
+        response_rdata <= '0;
+        response_error <= 1'b0;
+        if (!core_ready || !known || (command_write && command_busy_q)) begin
+          response_error <= 1'b1;
+        end else if (!request_write) begin
+          response_rdata <= read_value;
+        end
+        // a command write is answered once the distributor has queued it
+        acknowledge <= !command_start;
+      end
+      if (command_valid && command_ready) begin
+        acknowledge <= 1'b1;
+      end
+      if (acknowledge && !request_sync) begin
+        acknowledge <= 1'b0;
+      end
+    end
+  end
+
+endmodule
