@@ -1,0 +1,40 @@
+{
+  "top": "funchal_tre",
+  "files": [
+    "rtl/tre_clock_gate.sv",
+    "rtl/tre_sync.sv",
+    "rtl/tre_reset_sync.sv",
+    "rtl/tre_queue.sv",
+    "rtl/tre_through_stage.sv",
+    "rtl/tre_engine_queue.sv",
+    "rtl/tre_distributor.sv",
+    "rtl/tre_release_merge.sv",
+    "rtl/tre_apb.sv",
+    "rtl/tre_registers.sv",
+    "rtl/funchal_tre.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.204, "target_ns": 1.204},
+    {"port": "pclk", "period_ns": 10, "target_ns": 10}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "presetn", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "funchal_tre_tb",
+    "files": ["tb/tre_tb_pkg.sv", "tb/funchal_tre_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=smoke"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/tre_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/funchal_tre_func.sdc"]},
+  "goal": {"figure": "bench_descriptors_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
