@@ -79,7 +79,7 @@ module tre_engine_queue #(
     .push         (entry_valid),
     .push_data    (entry_data),
     .pop          (load),
-    .not_empty    (head_valid),
+    .head_valid   (head_valid),
     .head_data    (head_data)
   );
 

@@ -129,7 +129,7 @@ module tre_release_merge #(
         .push         (entry_valid),
         .push_data    (entry_data),
         .pop          (pop[source]),
-        .not_empty    (request[source]),
+        .head_valid   (request[source]),
         .head_data    (head_data[source])
       );
     end else begin : g_absent
@@ -143,30 +143,21 @@ module tre_release_merge #(
   assign drop_credit = credit_out[DROP_SOURCE];
 
   // round-robin merge
-  logic [2:0] last_grant_q;
+  // The mask register holds the sources after the last one served, which go first.
+  logic [SOURCES-1:0] mask_q;
+  logic [SOURCES-1:0] masked;
+  logic [SOURCES-1:0] candidates;
 
-  always_comb begin
-    grant = '0;
-    for (int offset = 1; offset <= SOURCES; offset++) begin
-      int index;
-      index = (int'(last_grant_q) + offset) % SOURCES;
-      if (grant == '0 && request[index]) begin
-        grant[index] = 1'b1;
-      end
-    end
-  end
-
+  assign masked = request & mask_q;
+  assign candidates = masked != '0 ? masked : request;
+  assign grant = candidates & (~candidates + 1'b1);
   assign pop = merge_ready ? grant : '0;
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
-      last_grant_q <= 3'(SOURCES - 1);
-    end else begin
-      for (int source = 0; source < SOURCES; source++) begin
-        if (pop[source]) begin
-          last_grant_q <= 3'(source);
-        end
-      end
+      mask_q <= '1;
+    end else if (pop != '0) begin
+      mask_q <= ~((grant << 1) - 1'b1);
     end
   end
 
