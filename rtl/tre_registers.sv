@@ -139,21 +139,50 @@ module tre_registers (
   logic [8:0][31:0] count_q;
 
   for (genvar counter = 0; counter < 9; counter++) begin : g_counter
-    logic clear;
-    logic count;
+    logic        clear_q;
+    logic        count;
+    logic [15:0] low_q;
+    logic [15:0] high_q;
+    logic        low_full_q;
+    logic        high_full_q;
+    logic        step;
+    logic        carry;
 
-    assign clear = act && core_ready && request_write && counter_hit && counter_index == 4'(counter);
-    assign count = taken_valid && taken_status == 4'(counter);
-
+    // the clear is registered to keep the decode off the counters' enables
     always_ff @(posedge clk) begin
       if (!core_reset_n) begin
-        count_q[counter] <= '0;
-      end else if (clear) begin
-        count_q[counter] <= '0;
-      end else if (count && count_q[counter] != 32'hFFFF_FFFF) begin
-        count_q[counter] <= count_q[counter] + 32'd1;
+        clear_q <= 1'b0;
+      end else begin
+        clear_q <= act && core_ready && request_write && counter_hit && counter_index == 4'(counter);
       end
     end
+
+    assign count = taken_valid && taken_status == 4'(counter);
+
+    // Each half keeps a registered all-ones flag, so that the carry and the saturation
+    // need no compare across the whole word.
+    assign step = count && !(low_full_q && high_full_q);
+    assign carry = step && low_full_q;
+
+    always_ff @(posedge clk) begin
+      if (!core_reset_n || clear_q) begin
+        low_q <= '0;
+        high_q <= '0;
+        low_full_q <= 1'b0;
+        high_full_q <= 1'b0;
+      end else begin
+        if (step) begin
+          low_q <= low_q + 16'd1;
+          low_full_q <= low_q == 16'hFFFE;
+        end
+        if (carry) begin
+          high_q <= high_q + 16'd1;
+          high_full_q <= high_q == 16'hFFFE;
+        end
+      end
+    end
+
+    assign count_q[counter] = {high_q, low_q};
   end
 
   // response
@@ -161,15 +190,18 @@ module tre_registers (
 
   always_comb begin
     read_value = '0;
-    if (counter_hit) begin
-      read_value = count_q[counter_index];
-    end else if (request_address == PENDING_CAP_WORD) begin
-      read_value = {23'd0, cap_q};
-    end else if (request_address == OPEN_SEQ_WORD) begin
-      read_value = open_seq_q;
-    end else if (request_address == COMMAND_WORD) begin
-      read_value = {command_busy_q, command_refused_q, 20'd0, command_last_q};
-    end
+    case (request_address)
+      PENDING_CAP_WORD: read_value = {23'd0, cap_q};
+      OPEN_SEQ_WORD:    read_value = open_seq_q;
+      COMMAND_WORD:     read_value = {command_busy_q, command_refused_q, 20'd0, command_last_q};
+      default: begin
+        for (int counter = 0; counter < 9; counter++) begin
+          if (counter_hit && counter_index == 4'(counter)) begin
+            read_value = count_q[counter];
+          end
+        end
+      end
+    endcase
   end
 
   always_ff @(posedge clk) begin
