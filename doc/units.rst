@@ -1,0 +1,380 @@
+Units around the engines
+========================
+
+The engines are fed by the distributor at the middle of the west edge and
+drained by the release merge at the middle of the east edge. The APB slave
+sits beside the distributor on ``pclk`` and reaches the core register file
+through a request and acknowledge handshake. The through-bus register stage
+sits in the south strip at the die centre. Every unit runs on ``clk`` except
+the APB slave, and every register except the reset synchronizers' own flops
+takes ``core_reset_n`` (or ``apb_reset_n``) synchronously.
+
+Cycle counts below are rising edges of ``clk``. An event "at edge n" is
+registered by that edge and is visible in the cycle after it.
+
+Distributor
+-----------
+
+Input stage
+~~~~~~~~~~~
+
+A descriptor is taken into the input register at the edge at which
+``desc_in_valid`` and ``desc_in_ready`` are both high. A skid register behind
+it catches the one descriptor that can arrive while the input register is
+held. ``desc_in_ready`` is a register, set when ``core_ready`` is high, the skid
+register will be empty and no command is waiting. It leaves the block through
+an AND gate with ``core_reset_n``, so that it falls at once when the reset
+asserts.
+
+The head of the input stage is routed by context bits [95:94] to its engine's
+queue. The router keeps a credit count of 16 for each queue, spends one on
+each push and regains one for each entry that the queue hands to its issue
+register. A head whose queue has no credit waits, and with it the whole input
+stage, which is the only back-pressure towards ``desc_in_ready``.
+
+Engine queues
+~~~~~~~~~~~~~
+
+Each engine has its own queue unit (``g_lane[N].g_present.u_queue``, a
+``tre_engine_queue``). It holds 16 operations of 96 bits, an issue register that
+drives the engine's ``op_*`` inputs, the busy vector of the engine's 64
+contexts and a register for the engine's completion.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field of a queue entry
+     - Bits
+     - Descriptor
+     - Command
+   * - kind
+     - [95:94]
+     - 0
+     - 1 open, 2 close
+   * - local context
+     - [93:88]
+     - ``desc_in_data[93:88]``
+     - ``COMMAND[5:0]``
+   * - sequence
+     - [87:56]
+     - ``desc_in_data[87:56]``
+     - ``OPEN_SEQ`` at the write
+   * - length
+     - [55:40]
+     - ``desc_in_data[55:40]``
+     - 0
+   * - payload handle
+     - [39:0]
+     - ``desc_in_data[39:0]``
+     - 0
+
+The queues of engines 2 and 3 have one more register in front of them, so
+that they can be placed east of the centre next to their engines. The wire
+from the router to that register, and every wire between a queue unit and its
+engine, runs from a register to a register.
+
+Same-context hold
+~~~~~~~~~~~~~~~~~
+
+A context's busy bit is set when an operation of that context leaves the
+issue register (``op_valid`` and ``op_ready``) and cleared by the engine's
+``done_valid`` for it, which is first registered in the queue unit. The queue
+head moves into the issue register only when its context is not busy, so
+``op_valid`` never needs to fall before ``op_ready``. Two cases close the
+hazard around the issue register:
+
+- An operation leaving the issue register in the same cycle makes its context
+  busy, so a head of the same context does not follow it.
+- A registered completion frees its context in the cycle in which it is
+  registered, one edge before the busy bit falls.
+
+A blocked head holds only its own engine's queue. Because each engine
+produces exactly one completion per operation, an assertion in the queue unit
+checks that every completion finds its context busy and that no operation
+leaves for a busy context.
+
+Context commands
+~~~~~~~~~~~~~~~~
+
+A command from the register file is held on ``command_valid`` until the
+distributor takes it. While it waits, ``desc_in_ready`` is held low and the
+descriptors already taken drain into their queues. The command enters the
+routing stage in the first cycle in which the input register is empty and
+its queue has a credit, and ``command_ready`` is high in that cycle. A descriptor taken at the same edge
+enters behind it. This meets the ordering of the port specification, because
+the command is taken after the ``COMMAND`` write's setup cycle and before its
+``apb_pready``. The command then runs in its engine like a descriptor of its
+context, under the same hold. ``command_done`` and ``command_refused`` are
+registered from the engine's completion with ``done_command`` set.
+
+Missing engine
+~~~~~~~~~~~~~~
+
+When ``ENGINES`` is 3, a descriptor for contexts 192 to 255 is sent to the
+release merge through the drop register with status 7 and its fields as
+received. The drop path has 8 credits. A command for such a context is
+refused by the distributor itself in the cycle in which it is taken. With 4
+engines the drop path is not built.
+
+Release merge
+-------------
+
+Each engine has a queue of 8 releases of 104 bits in the merge, matching the
+8 credits that the engine holds after reset. Each time an entry leaves a
+queue, ``release_credit`` pulses once for that engine. The distributor's drop
+path has a queue of the same depth with its own credits. Releases from engines
+0 and 1, and the drops, cross the die centre through a register on each side
+of it, and their credits return through two registers. Releases from engines
+2 and 3 go straight into their queues.
+
+The queue heads are merged round-robin. A registered mask holds the sources
+after the last one served, and the lowest-numbered of those with an entry is
+served first. If none of them has one, the lowest-numbered source with an
+entry is served. One release leaves the merge in each cycle.
+
+The output stage is a register and a skid register. ``rel_out_valid`` and
+``rel_out_data`` come from the output register, and ``rel_out_valid`` passes an
+AND gate with ``core_reset_n``. ``rel_out_ready`` loads only the output stage.
+The merge moves a release into the output stage only while the skid register
+is empty, which is itself a register. A transfer strobe and the status nibble
+are registered for the counters, so that the counters do not see the east
+pin directly.
+
+Credit round trip, from the edge at which the engine registers a release to
+the cycle in which it sees the credit returned, with ``rel_out_ready`` high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Edges
+   * - engines 2 and 3
+     - 2
+   * - engines 0 and 1, drops
+     - 5
+
+Latency
+-------
+
+The table gives the edges spent in these units on the way of a descriptor
+that meets no queue and no hold. A is the acceptance edge at ``desc_in``, and
+R is the edge at which the engine registers ``release_valid``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Engines 0 and 1
+     - Engines 2 and 3
+   * - ``op_valid`` registered
+     - A + 2
+     - A + 3
+   * - ``rel_out_valid`` registered
+     - R + 4
+     - R + 2
+   * - next operation of a context after ``done_valid`` is registered at D
+     - ``op_valid`` at D + 2
+     - ``op_valid`` at D + 2
+   * - drop for a missing engine (``ENGINES`` = 3)
+     -
+     - ``rel_out_valid`` at A + 5
+
+The latency bound L of the port specification therefore holds when the
+engine registers the release of an old descriptor within 6 edges of taking it
+(engines 0 and 1) or within 5 edges (engines 2 and 3).
+
+Register access
+---------------
+
+APB slave
+~~~~~~~~~
+
+The slave decodes every access in the cycle in which ``apb_psel`` is first
+seen. ``ID`` and ``STATUS`` are answered from registers in the first access
+cycle. An address that no register uses, and a core register while the
+synchronized ``core_ready`` is low, end in the first access cycle with
+``apb_pslverr``. An access starts on ``apb_psel`` alone, so that one already in
+its access phase when ``apb_reset_n`` is released is still taken.
+
+A core register access raises the request once the synchronized
+acknowledge is low. Address bits [11:2], direction and write data are
+registered when the access starts and stay unchanged while the request is
+high. When the synchronized acknowledge rises, read data and error are taken
+from the register file, ``apb_pready`` is registered high for one cycle and the
+request falls. If the synchronized ``core_ready`` falls while the access waits,
+it ends with ``apb_pslverr`` and read data 0, and the request falls. The next
+core access waits for the acknowledge to be seen low.
+
+In simulation a core register read took 4 access cycles, and 5 when it
+followed another core access directly.
+
+Core register file
+~~~~~~~~~~~~~~~~~~
+
+The request is synchronized into ``clk``. The register file acts on a request
+only after it has seen the request low since its own reset, so a request left
+high from before a core reset is never served. It serves a request in one
+cycle, writes its response registers and raises the acknowledge, which falls
+when the request is seen low. A ``COMMAND`` write with operation 1 or 2 raises
+the acknowledge only once the distributor has taken the command, so the APB
+write ends when the command is queued. While ``core_ready`` is low every access
+gets an error and changes nothing.
+
+The counters are 32 bits, each in two halves with a registered all-ones flag,
+so that neither the carry between the halves nor the saturation needs a
+compare across the word. A clearing write is registered once before it
+reaches its counter, and wins over a count in the same cycle.
+``pending_cap`` is registered from ``PENDING_CAP`` and limited to 448 there.
+
+Handshake after a reset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - APB side
+     - Core side
+   * - ``presetn`` alone
+     - The request and the access in progress are dropped. After the
+       release the slave waits for the acknowledge to be seen low.
+     - The acknowledge falls once the request is seen low. Registers and
+       commands are kept.
+   * - ``rst_n`` alone
+     - The synchronized ``core_ready`` falls and the access in progress ends
+       with ``apb_pslverr``.
+     - Everything is reset, including a command in progress. A request still
+       high is ignored until it has been seen low.
+
+Because the core stays not ready for at least the 64 cycles of the clear
+sweep, the APB side always sees ``core_ready`` fall after a core reset.
+
+Through stage
+-------------
+
+The 576 data flops are clocked through a clock gate enabled by
+``through_in_valid`` and have no reset. The valid flop runs on the free clock,
+so that it falls after a single beat. It takes ``through_in_valid`` only when
+``pass_enable`` is high, which is ``core_ready`` delayed by one edge, so that
+the first beat passed is the one offered in the first cycle with
+``desc_in_ready`` high. ``through_out_valid`` passes an AND gate with
+``core_reset_n``.
+
+First transfer after each reset
+-------------------------------
+
+Let C be the edge at which ``core_ready`` is registered high, which is one edge
+after the last engine's ``sweep_done``. With the sweep of 64 cycles the
+simulation with a model engine gave ``desc_in_ready`` 69 cycles after ``rst_n``
+rose.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - After ``rst_n``
+     - After ``presetn`` alone
+   * - ``desc_in_ready``
+     - high from C + 1
+     - not affected
+   * - ``through_out_valid``
+     - passes beats offered from the cycle after C + 1
+     - not affected
+   * - ``rel_out_valid``
+     - low until a release exists
+     - not affected
+   * - APB, ``ID`` and ``STATUS``
+     - not affected
+     - from the first access cycle after ``apb_reset_n`` rises
+   * - APB, core registers
+     - normal once the synchronized ``core_ready`` (``STATUS`` bit 0) is 1
+     - normal once the acknowledge is seen low
+
+Synchronizers
+-------------
+
+``tre_sync`` is two flops with no reset in either stage, and the first stage
+feeds only the second. Every synchronized signal is a level that its own
+domain resets, so the output follows within two edges of either reset while
+the clock runs, and no consumer acts on it before then. The three instances
+are listed below for the crossing check. The request words and the response
+words are held while the level that qualifies them is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - From
+     - To
+     - Qualifies
+   * - ``u_registers.u_request_sync``
+     - ``u_apb.request``
+     - ``clk``
+     - ``request_write``, ``request_address``, ``request_wdata``
+   * - ``u_apb.u_acknowledge_sync``
+     - ``u_registers.acknowledge``
+     - ``pclk``
+     - ``response_rdata``, ``response_error``
+   * - ``u_apb.u_core_ready_sync``
+     - ``core_ready``
+     - ``pclk``
+     - ``STATUS`` bit 0 and the abort of a waiting access
+
+``tre_reset_sync`` asserts its output asynchronously and releases it after
+two edges of its own clock. ``u_clk_reset_sync`` gives ``core_reset_n`` and
+``u_pclk_reset_sync`` gives ``apb_reset_n``.
+
+Clock gating
+------------
+
+Every gate is a ``tre_clock_gate`` whose test enable is ``scan_en`` or
+``test_mode``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Enable
+     - Gates (4 engines)
+   * - queue ring entries
+     - push into that entry
+     - 60 in the distributor, 28 in the merge
+   * - queue head registers
+     - head loaded
+     - 4 in the distributor, 4 in the merge
+   * - issue registers
+     - head moves to the issue register
+     - 4
+   * - crossing registers of engines 2 and 3
+     - push
+     - 2
+   * - merge crossing registers, engines 0 and 1
+     - valid at the register's input
+     - 4
+   * - through-bus data
+     - ``through_in_valid``
+     - 1
+
+With 3 engines the drop path adds 10 gates and engine 3's queues are not
+built.
+
+Size
+----
+
+A trial synthesis of these units with 4 engines, the engines left as black
+boxes, gave 24,997 cells, of which 12,427 are registers. Most of the
+registers are queue storage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers (approximate)
+   * - distributor, four queues of 16 with issue and busy registers
+     - 7,300
+   * - release merge, four queues of 8, crossings and output stage
+     - 4,000
+   * - through stage
+     - 577
+   * - register file and APB slave
+     - 550
