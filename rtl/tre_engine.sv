@@ -1,0 +1,496 @@
+module tre_engine #(
+  parameter int ENGINE_INDEX = 0,
+  parameter int RELEASE_CREDITS = 8
+) (
+  input  logic         clk,
+  input  logic         core_reset_n,
+  input  logic         scan_en,
+  input  logic         test_mode,
+
+  input  logic         op_valid,
+  output logic         op_ready,
+  input  logic [1:0]   op_kind,
+  input  logic [5:0]   op_context,
+  input  logic [31:0]  op_sequence,
+  input  logic [15:0]  op_length,
+  input  logic [39:0]  op_handle,
+
+  output logic         done_valid,
+  output logic [5:0]   done_context,
+  output logic         done_command,
+  output logic         done_refused,
+
+  output logic         release_valid,
+  output logic [103:0] release_data,
+  input  logic         release_credit,
+
+  input  logic [8:0]   pending_cap,
+  output logic         sweep_done
+);
+
+  localparam logic [1:0] KIND_DESCRIPTOR = 2'd0;
+  localparam logic [1:0] KIND_OPEN = 2'd1;
+  localparam logic [1:0] KIND_CLOSE = 2'd2;
+
+  localparam logic [1:0] JOB_INSERT = 2'd0;
+  localparam logic [1:0] JOB_RELEASE = 2'd1;
+  localparam logic [1:0] JOB_CLOSE = 2'd2;
+  localparam logic [1:0] JOB_OPEN = 2'd3;
+
+  localparam logic [3:0] REASON_EMPTY = 4'd1;
+  localparam logic [3:0] REASON_CAP = 4'd4;
+  localparam logic [3:0] REASON_NOT_OPEN = 4'd6;
+
+  localparam logic [1:0] ENGINE = 2'(ENGINE_INDEX);
+  localparam int CREDIT_BITS = $clog2(RELEASE_CREDITS + 1);
+
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic [5:0]  context_number;
+    logic [31:0] sequence_start;
+    logic [15:0] length;
+    logic [39:0] handle;
+    logic [31:0] sequence_end;
+  } operation_t;
+
+  logic test_enable;
+
+  always_comb
+    test_enable = scan_en | test_mode;
+
+  // clear sweep
+  logic [5:0] sweep_count;
+
+  always_ff @(posedge clk)
+    if (!core_reset_n) begin
+      sweep_count <= 6'd0;
+      sweep_done <= 1'b0;
+    end else if (!sweep_done) begin
+      sweep_count <= sweep_count + 6'd1;
+      if (sweep_count == 6'd63)
+        sweep_done <= 1'b1;
+    end
+
+  // slow unit
+  logic              job_start;
+  logic [1:0]        job_kind;
+  logic              slow_idle;
+  logic [1:0][247:0] read_word;
+  logic [1:0]        slow_claim;
+  logic [1:0]        slow_request;
+  logic [1:0]        slow_write;
+  logic [1:0][7:0]   slow_address;
+  logic [1:0][247:0] slow_write_data;
+  logic              slow_context_claim;
+  logic              slow_context_write;
+  logic [5:0]        slow_context_address;
+  logic [63:0]       slow_context_data;
+  logic              slow_release_pending;
+  logic [103:0]      slow_release_word;
+  logic              slow_release_taken;
+  logic              slow_done_pending;
+  logic [5:0]        slow_done_context;
+  logic              slow_done_command;
+
+  // front stages: B reads, C classifies, K holds a landing while C waits
+  operation_t  b_op;
+  logic        b_valid;
+  operation_t  c_op;
+  logic [63:0] c_entry;
+  logic [31:0] c_first;
+  logic        c_valid;
+  logic        c_fresh;
+  operation_t  k_op;
+  logic [63:0] k_entry;
+  logic [31:0] k_first;
+  logic        k_valid;
+
+  logic        c_fast;
+  logic        c_advance;
+  logic        s3_free;
+  logic [1:0]  occupancy;
+  logic        room;
+  logic        front_read;
+
+  always_comb begin
+    occupancy = 2'(c_valid) + 2'(k_valid) + 2'(b_valid);
+    room = ({1'b0, occupancy} - 3'(c_advance)) <= 3'd1;
+    op_ready = sweep_done && !slow_claim[op_context[0]] && room;
+    front_read = op_valid && op_ready;
+  end
+
+  always_ff @(posedge clk)
+    if (!core_reset_n)
+      b_valid <= 1'b0;
+    else
+      b_valid <= front_read;
+
+  always_ff @(posedge clk)
+    if (front_read) begin
+      b_op.kind <= op_kind;
+      b_op.context_number <= op_context;
+      b_op.sequence_start <= op_sequence;
+      b_op.length <= op_length;
+      b_op.handle <= op_handle;
+      b_op.sequence_end <= op_sequence + {16'd0, op_length};
+    end
+
+  // tower banks
+  logic [1:0]        bank_enable;
+  logic [1:0]        bank_write_enable;
+  logic [1:0][7:0]   bank_address;
+  logic [1:0][255:0] bank_write_data;
+  logic [1:0][255:0] bank_read_data;
+
+  // port priority: sweep, slow unit (its writes, reads and refills), front
+  always_comb
+    for (int bank = 0; bank < 2; bank++) begin
+      bank_enable[bank] = 1'b0;
+      bank_write_enable[bank] = 1'b0;
+      bank_address[bank] = {3'd0, op_context[5:1]};
+      bank_write_data[bank] = '0;
+      if (!sweep_done) begin
+        bank_enable[bank] = !sweep_count[5];
+        bank_write_enable[bank] = 1'b1;
+        bank_address[bank] = {3'd0, sweep_count[4:0]};
+      end else if (slow_request[bank]) begin
+        bank_enable[bank] = 1'b1;
+        bank_write_enable[bank] = slow_write[bank];
+        bank_address[bank] = slow_address[bank];
+        bank_write_data[bank] = {8'd0, slow_write_data[bank]};
+      end else if (front_read && (op_context[0] == 1'(bank))) begin
+        bank_enable[bank] = 1'b1;
+      end
+    end
+
+  tre_tower_bank u_bank0 (
+    .clk          (clk),
+    .chip_enable  (bank_enable[0]),
+    .write_enable (bank_write_enable[0]),
+    .address      (bank_address[0]),
+    .write_data   (bank_write_data[0]),
+    .read_data    (bank_read_data[0])
+  );
+
+  tre_tower_bank u_bank1 (
+    .clk          (clk),
+    .chip_enable  (bank_enable[1]),
+    .write_enable (bank_write_enable[1]),
+    .address      (bank_address[1]),
+    .write_data   (bank_write_data[1]),
+    .read_data    (bank_read_data[1])
+  );
+
+  // read registers at the bank pins
+  logic [1:0] read_issued;
+  logic [1:0] read_clock;
+
+  always_ff @(posedge clk)
+    if (!core_reset_n)
+      read_issued <= 2'b00;
+    else
+      read_issued <= bank_enable & ~bank_write_enable;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_read
+    tre_clock_gate u_read_gate (
+      .clk         (clk),
+      .enable      (read_issued[bank]),
+      .test_enable (test_enable),
+      .gated_clk   (read_clock[bank])
+    );
+
+    logic [247:0] word;
+
+    always_ff @(posedge read_clock[bank])
+      word <= bank_read_data[bank][247:0];
+
+    always_comb
+      read_word[bank] = word;
+  end
+
+  // context table
+  logic [63:0] context_read_data;
+  logic        context_write_enable;
+  logic [5:0]  context_write_address;
+  logic [63:0] context_write_data;
+
+  tre_context_ram u_context (
+    .clk           (clk),
+    .read_enable   (front_read),
+    .read_address  (op_context),
+    .read_data     (context_read_data),
+    .write_enable  (context_write_enable),
+    .write_address (context_write_address),
+    .write_data    (context_write_data)
+  );
+
+  // landing
+  logic [31:0] land_first;
+  logic        land_to_c;
+  logic        land_to_k;
+  logic        c_take_k;
+
+  always_comb begin
+    land_first = bank_read_data[b_op.context_number[0]][40:9];
+    land_to_c = b_valid && (!c_valid || (c_advance && !k_valid));
+    land_to_k = b_valid && !land_to_c;
+    c_take_k = k_valid && c_advance;
+  end
+
+  always_ff @(posedge clk)
+    if (!core_reset_n) begin
+      c_valid <= 1'b0;
+      c_fresh <= 1'b0;
+      k_valid <= 1'b0;
+    end else begin
+      c_valid <= (c_valid && !c_advance) || c_take_k || land_to_c;
+      c_fresh <= land_to_c;
+      k_valid <= (k_valid && !c_take_k) || land_to_k;
+    end
+
+  always_ff @(posedge clk) begin
+    if (c_take_k) begin
+      c_op <= k_op;
+      c_entry <= k_entry;
+      c_first <= k_first;
+    end else if (land_to_c) begin
+      c_op <= b_op;
+      c_entry <= context_read_data;
+      c_first <= land_first;
+    end
+    if (land_to_k) begin
+      k_op <= b_op;
+      k_entry <= context_read_data;
+      k_first <= land_first;
+    end
+  end
+
+  // classify
+  logic [31:0]  expected;
+  logic [8:0]   pending;
+  logic         context_open;
+  logic [31:0]  start_distance;
+  logic [31:0]  end_distance;
+  logic [31:0]  first_distance;
+  logic         out_of_order;
+  logic         past_expected;
+  logic         short_of_first;
+  logic         c_release;
+  logic [3:0]   c_reason;
+  logic         c_deliver;
+  logic         c_context_write;
+  logic         c_refused;
+  logic [103:0] c_release_data;
+  logic [31:0]  trim;
+
+  always_comb begin
+    expected = c_entry[31:0];
+    pending = c_entry[40:32];
+    context_open = c_entry[43];
+    start_distance = expected - c_op.sequence_start;
+    end_distance = expected - c_op.sequence_end;
+    first_distance = c_op.sequence_end - c_first;
+    out_of_order = start_distance[31];
+    past_expected = end_distance[31];
+    short_of_first = first_distance[31];
+
+    c_fast = 1'b1;
+    job_kind = JOB_INSERT;
+    c_release = 1'b0;
+    c_reason = 4'd0;
+    c_deliver = 1'b0;
+    c_context_write = 1'b0;
+    c_refused = 1'b0;
+
+    case (c_op.kind)
+      KIND_DESCRIPTOR: begin
+        c_release = 1'b1;
+        if (!context_open) begin
+          c_reason = REASON_NOT_OPEN;
+        end else if (!past_expected) begin
+          c_reason = REASON_EMPTY;
+        end else if (!out_of_order) begin
+          if ((pending == 9'd0) || short_of_first) begin
+            c_deliver = 1'b1;
+            c_context_write = 1'b1;
+          end else begin
+            c_fast = 1'b0;
+            job_kind = JOB_RELEASE;
+          end
+        end else if (c_op.length == 16'd0) begin
+          c_reason = REASON_EMPTY;
+        end else if (pending >= pending_cap) begin
+          c_reason = REASON_CAP;
+        end else begin
+          c_fast = 1'b0;
+          job_kind = JOB_INSERT;
+        end
+      end
+      KIND_OPEN: begin
+        c_refused = context_open;
+        c_fast = context_open;
+        job_kind = JOB_OPEN;
+      end
+      KIND_CLOSE: begin
+        c_refused = !context_open;
+        c_fast = !context_open;
+        job_kind = JOB_CLOSE;
+      end
+      default:
+        c_refused = 1'b1;
+    endcase
+
+    // in order, nothing pending in reach: deliver from the front trim
+    trim = expected - c_op.sequence_start;
+    if (c_deliver)
+      c_release_data = {8'd0, ENGINE, c_op.context_number, expected,
+                        16'(c_op.sequence_end - expected),
+                        c_op.handle + {8'd0, trim}};
+    else
+      c_release_data = {4'd0, c_reason, ENGINE, c_op.context_number, c_op.sequence_start,
+                        c_op.length, c_op.handle};
+
+    c_advance = c_valid && (c_fast ? s3_free : slow_idle);
+    job_start = c_valid && !c_fast && slow_idle;
+  end
+
+  // S3: release, context write and done of a fast operation
+  logic         s3_valid;
+  logic         s3_release;
+  logic [103:0] s3_release_data;
+  logic         s3_context_write;
+  logic [63:0]  s3_entry;
+  logic [5:0]   s3_context;
+  logic         s3_command;
+  logic         s3_refused;
+  logic         s3_complete;
+  logic [CREDIT_BITS-1:0] credits;
+  logic         credit_ok;
+
+  always_comb begin
+    credit_ok = (credits != '0);
+    s3_complete = s3_valid
+                  && (!s3_release || (!slow_release_pending && credit_ok))
+                  && (!s3_context_write || !slow_context_claim)
+                  && !slow_done_pending;
+    s3_free = !s3_valid || s3_complete;
+  end
+
+  always_ff @(posedge clk)
+    if (!core_reset_n)
+      s3_valid <= 1'b0;
+    else if (s3_free)
+      s3_valid <= c_valid && c_fast;
+
+  always_ff @(posedge clk)
+    if (s3_free && c_valid && c_fast) begin
+      s3_release <= c_release;
+      s3_release_data <= c_release_data;
+      s3_context_write <= c_context_write;
+      s3_entry <= {c_entry[63:32], c_op.sequence_end};
+      s3_context <= c_op.context_number;
+      s3_command <= (c_op.kind != KIND_DESCRIPTOR);
+      s3_refused <= c_refused;
+    end
+
+  // context table write port: sweep, slow unit, S3
+  always_comb begin
+    context_write_enable = 1'b0;
+    context_write_address = s3_context;
+    context_write_data = s3_entry;
+    if (!sweep_done) begin
+      context_write_enable = 1'b1;
+      context_write_address = sweep_count;
+      context_write_data = '0;
+    end else if (slow_context_write) begin
+      context_write_enable = 1'b1;
+      context_write_address = slow_context_address;
+      context_write_data = slow_context_data;
+    end else if (s3_complete && s3_context_write) begin
+      context_write_enable = 1'b1;
+    end
+  end
+
+  // releases, limited by the merge's credits
+  logic release_now;
+
+  always_comb begin
+    slow_release_taken = slow_release_pending && credit_ok;
+    release_now = slow_release_taken || (s3_complete && s3_release);
+  end
+
+  always_ff @(posedge clk)
+    if (!core_reset_n) begin
+      release_valid <= 1'b0;
+      credits <= CREDIT_BITS'(RELEASE_CREDITS);
+    end else begin
+      release_valid <= release_now;
+      credits <= credits - CREDIT_BITS'(release_now) + CREDIT_BITS'(release_credit);
+    end
+
+  always_ff @(posedge clk)
+    if (release_now)
+      release_data <= slow_release_taken ? slow_release_word : s3_release_data;
+
+  // done
+  always_ff @(posedge clk)
+    if (!core_reset_n) begin
+      done_valid <= 1'b0;
+      done_context <= 6'd0;
+      done_command <= 1'b0;
+      done_refused <= 1'b0;
+    end else begin
+      done_valid <= slow_done_pending || s3_complete;
+      if (slow_done_pending) begin
+        done_context <= slow_done_context;
+        done_command <= slow_done_command;
+        done_refused <= 1'b0;
+      end else if (s3_complete) begin
+        done_context <= s3_context;
+        done_command <= s3_command;
+        done_refused <= s3_refused;
+      end
+    end
+
+  tre_slow_unit #(.ENGINE_INDEX(ENGINE)) u_slow (
+    .clk             (clk),
+    .core_reset_n    (core_reset_n),
+    .test_enable     (test_enable),
+    .job_start       (job_start),
+    .job_kind        (job_kind),
+    .job_fresh       (c_fresh),
+    .job_context     (c_op.context_number),
+    .job_sequence    (c_op.sequence_start),
+    .job_length      (c_op.length),
+    .job_handle      (c_op.handle),
+    .job_end         (c_op.sequence_end),
+    .job_entry       (c_entry),
+    .idle            (slow_idle),
+    .read_word       (read_word),
+    .bank_claim      (slow_claim),
+    .bank_request    (slow_request),
+    .bank_write      (slow_write),
+    .bank_address    (slow_address),
+    .bank_write_data (slow_write_data),
+    .context_claim   (slow_context_claim),
+    .context_write   (slow_context_write),
+    .context_address (slow_context_address),
+    .context_data    (slow_context_data),
+    .release_pending (slow_release_pending),
+    .release_word    (slow_release_word),
+    .release_taken   (slow_release_taken),
+    .done_pending    (slow_done_pending),
+    .done_context    (slow_done_context),
+    .done_command    (slow_done_command)
+  );
+
+  // checks
+  always_ff @(posedge clk)
+    if (core_reset_n) begin
+      assert (!(land_to_k && k_valid && !c_take_k));
+      assert (!(front_read && slow_request[op_context[0]]));
+      assert (credits <= CREDIT_BITS'(RELEASE_CREDITS));
+      assert (!(release_now && !credit_ok));
+    end
+
+endmodule
