@@ -92,41 +92,45 @@ module tre_engine #(
   logic [5:0]        slow_done_context;
   logic              slow_done_command;
 
-  // front stages: B reads, C classifies, K holds a landing while C waits
+  // front stages: B reads, C classifies
   operation_t  b_op;
   logic        b_valid;
+  logic        b_data;
   operation_t  c_op;
   logic [63:0] c_entry;
   logic [31:0] c_first;
   logic        c_valid;
   logic        c_fresh;
-  operation_t  k_op;
-  logic [63:0] k_entry;
-  logic [31:0] k_first;
-  logic        k_valid;
 
   logic        c_fast;
   logic        c_advance;
-  logic        s3_free;
-  logic [1:0]  occupancy;
-  logic        room;
+  logic        b_lands;
+  logic        b_reread;
   logic        front_read;
+  logic        front_bank;
+  logic [5:0]  front_context;
 
+  // B keeps its operation and reads again until C can take the landing
   always_comb begin
-    occupancy = 2'(c_valid) + 2'(k_valid) + 2'(b_valid);
-    room = ({1'b0, occupancy} - 3'(c_advance)) <= 3'd1;
-    op_ready = sweep_done && !slow_claim[op_context[0]] && room;
-    front_read = op_valid && op_ready;
+    b_lands = b_valid && b_data && (!c_valid || c_advance);
+    b_reread = b_valid && !b_lands && sweep_done && !slow_claim[b_op.context_number[0]];
+    op_ready = sweep_done && !slow_claim[op_context[0]] && (!b_valid || b_lands);
+    front_read = (op_valid && op_ready) || b_reread;
+    front_context = b_reread ? b_op.context_number : op_context;
+    front_bank = front_context[0];
   end
 
   always_ff @(posedge clk)
-    if (!core_reset_n)
+    if (!core_reset_n) begin
       b_valid <= 1'b0;
-    else
-      b_valid <= front_read;
+      b_data <= 1'b0;
+    end else begin
+      b_valid <= (b_valid && !b_lands) || (op_valid && op_ready);
+      b_data <= front_read;
+    end
 
   always_ff @(posedge clk)
-    if (front_read) begin
+    if (op_valid && op_ready) begin
       b_op.kind <= op_kind;
       b_op.context_number <= op_context;
       b_op.sequence_start <= op_sequence;
@@ -147,7 +151,7 @@ module tre_engine #(
     for (int bank = 0; bank < 2; bank++) begin
       bank_enable[bank] = 1'b0;
       bank_write_enable[bank] = 1'b0;
-      bank_address[bank] = {3'd0, op_context[5:1]};
+      bank_address[bank] = {3'd0, front_context[5:1]};
       bank_write_data[bank] = '0;
       if (!sweep_done) begin
         bank_enable[bank] = !sweep_count[5];
@@ -158,7 +162,7 @@ module tre_engine #(
         bank_write_enable[bank] = slow_write[bank];
         bank_address[bank] = slow_address[bank];
         bank_write_data[bank] = {8'd0, slow_write_data[bank]};
-      end else if (front_read && (op_context[0] == 1'(bank))) begin
+      end else if (front_read && (front_bank == 1'(bank))) begin
         bank_enable[bank] = 1'b1;
       end
     end
@@ -217,7 +221,7 @@ module tre_engine #(
   tre_context_ram u_context (
     .clk           (clk),
     .read_enable   (front_read),
-    .read_address  (op_context),
+    .read_address  (front_context),
     .read_data     (context_read_data),
     .write_enable  (context_write_enable),
     .write_address (context_write_address),
@@ -225,45 +229,21 @@ module tre_engine #(
   );
 
   // landing
-  logic [31:0] land_first;
-  logic        land_to_c;
-  logic        land_to_k;
-  logic        c_take_k;
-
-  always_comb begin
-    land_first = bank_read_data[b_op.context_number[0]][40:9];
-    land_to_c = b_valid && (!c_valid || (c_advance && !k_valid));
-    land_to_k = b_valid && !land_to_c;
-    c_take_k = k_valid && c_advance;
-  end
-
   always_ff @(posedge clk)
     if (!core_reset_n) begin
       c_valid <= 1'b0;
       c_fresh <= 1'b0;
-      k_valid <= 1'b0;
     end else begin
-      c_valid <= (c_valid && !c_advance) || c_take_k || land_to_c;
-      c_fresh <= land_to_c;
-      k_valid <= (k_valid && !c_take_k) || land_to_k;
+      c_valid <= (c_valid && !c_advance) || b_lands;
+      c_fresh <= b_lands;
     end
 
-  always_ff @(posedge clk) begin
-    if (c_take_k) begin
-      c_op <= k_op;
-      c_entry <= k_entry;
-      c_first <= k_first;
-    end else if (land_to_c) begin
+  always_ff @(posedge clk)
+    if (b_lands) begin
       c_op <= b_op;
       c_entry <= context_read_data;
-      c_first <= land_first;
+      c_first <= bank_read_data[b_op.context_number[0]][40:9];
     end
-    if (land_to_k) begin
-      k_op <= b_op;
-      k_entry <= context_read_data;
-      k_first <= land_first;
-    end
-  end
 
   // classify
   logic [31:0]  expected;
@@ -282,6 +262,7 @@ module tre_engine #(
   logic         c_refused;
   logic [103:0] c_release_data;
   logic [31:0]  trim;
+  logic         c_complete;
 
   always_comb begin
     expected = c_entry[31:0];
@@ -350,54 +331,27 @@ module tre_engine #(
       c_release_data = {4'd0, c_reason, ENGINE, c_op.context_number, c_op.sequence_start,
                         c_op.length, c_op.handle};
 
-    c_advance = c_valid && (c_fast ? s3_free : slow_idle);
+    c_advance = c_valid && (c_fast ? c_complete : slow_idle);
     job_start = c_valid && !c_fast && slow_idle;
   end
 
-  // S3: release, context write and done of a fast operation
-  logic         s3_valid;
-  logic         s3_release;
-  logic [103:0] s3_release_data;
-  logic         s3_context_write;
-  logic [63:0]  s3_entry;
-  logic [5:0]   s3_context;
-  logic         s3_command;
-  logic         s3_refused;
-  logic         s3_complete;
+  // a fast operation finishes in C when the release, context write and done ports are free
   logic [CREDIT_BITS-1:0] credits;
-  logic         credit_ok;
+  logic                   credit_ok;
 
   always_comb begin
     credit_ok = (credits != '0);
-    s3_complete = s3_valid
-                  && (!s3_release || (!slow_release_pending && credit_ok))
-                  && (!s3_context_write || !slow_context_claim)
-                  && !slow_done_pending;
-    s3_free = !s3_valid || s3_complete;
+    c_complete = c_valid && c_fast
+                 && (!c_release || (!slow_release_pending && credit_ok))
+                 && (!c_context_write || !slow_context_claim)
+                 && !slow_done_pending;
   end
 
-  always_ff @(posedge clk)
-    if (!core_reset_n)
-      s3_valid <= 1'b0;
-    else if (s3_free)
-      s3_valid <= c_valid && c_fast;
-
-  always_ff @(posedge clk)
-    if (s3_free && c_valid && c_fast) begin
-      s3_release <= c_release;
-      s3_release_data <= c_release_data;
-      s3_context_write <= c_context_write;
-      s3_entry <= {c_entry[63:32], c_op.sequence_end};
-      s3_context <= c_op.context_number;
-      s3_command <= (c_op.kind != KIND_DESCRIPTOR);
-      s3_refused <= c_refused;
-    end
-
-  // context table write port: sweep, slow unit, S3
+  // context table write port: sweep, slow unit, C
   always_comb begin
     context_write_enable = 1'b0;
-    context_write_address = s3_context;
-    context_write_data = s3_entry;
+    context_write_address = c_op.context_number;
+    context_write_data = {c_entry[63:32], c_op.sequence_end};
     if (!sweep_done) begin
       context_write_enable = 1'b1;
       context_write_address = sweep_count;
@@ -406,7 +360,7 @@ module tre_engine #(
       context_write_enable = 1'b1;
       context_write_address = slow_context_address;
       context_write_data = slow_context_data;
-    end else if (s3_complete && s3_context_write) begin
+    end else if (c_complete && c_context_write) begin
       context_write_enable = 1'b1;
     end
   end
@@ -416,7 +370,7 @@ module tre_engine #(
 
   always_comb begin
     slow_release_taken = slow_release_pending && credit_ok;
-    release_now = slow_release_taken || (s3_complete && s3_release);
+    release_now = slow_release_taken || (c_complete && c_release);
   end
 
   always_ff @(posedge clk)
@@ -430,7 +384,7 @@ module tre_engine #(
 
   always_ff @(posedge clk)
     if (release_now)
-      release_data <= slow_release_taken ? slow_release_word : s3_release_data;
+      release_data <= slow_release_taken ? slow_release_word : c_release_data;
 
   // done
   always_ff @(posedge clk)
@@ -440,15 +394,15 @@ module tre_engine #(
       done_command <= 1'b0;
       done_refused <= 1'b0;
     end else begin
-      done_valid <= slow_done_pending || s3_complete;
+      done_valid <= slow_done_pending || c_complete;
       if (slow_done_pending) begin
         done_context <= slow_done_context;
         done_command <= slow_done_command;
         done_refused <= 1'b0;
-      end else if (s3_complete) begin
-        done_context <= s3_context;
-        done_command <= s3_command;
-        done_refused <= s3_refused;
+      end else if (c_complete) begin
+        done_context <= c_op.context_number;
+        done_command <= (c_op.kind != KIND_DESCRIPTOR);
+        done_refused <= c_refused;
       end
     end
 
@@ -487,8 +441,7 @@ module tre_engine #(
   // checks
   always_ff @(posedge clk)
     if (core_reset_n) begin
-      assert (!(land_to_k && k_valid && !c_take_k));
-      assert (!(front_read && slow_request[op_context[0]]));
+      assert (!(front_read && slow_request[front_bank]));
       assert (credits <= CREDIT_BITS'(RELEASE_CREDITS));
       assert (!(release_now && !credit_ok));
     end
