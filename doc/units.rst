@@ -76,22 +76,20 @@ engine, runs from a register to a register.
 Same-context hold
 ~~~~~~~~~~~~~~~~~
 
-A context's busy bit is set when an operation of that context leaves the
-issue register (``op_valid`` and ``op_ready``) and cleared by the engine's
-``done_valid`` for it, which is first registered in the queue unit. The queue
-head moves into the issue register only when its context is not busy, so
-``op_valid`` never needs to fall before ``op_ready``. Two cases close the
-hazard around the issue register:
-
-- An operation leaving the issue register in the same cycle makes its context
-  busy, so a head of the same context does not follow it.
-- A registered completion frees its context in the cycle in which it is
-  registered, one edge before the busy bit falls.
+A context's busy bit is set when an operation of that context enters the
+issue register and cleared by the engine's ``done_valid`` for it, which is
+first registered in the queue unit. The queue head moves into the issue
+register only when its context is not busy, so ``op_valid`` never needs to
+fall before ``op_ready``, and ``op_ready`` reaches neither the busy vector nor
+the hold check. A registered completion frees its context in the cycle in
+which it is registered, one edge before the busy bit falls. ``op_ready`` still
+enables the issue register and the pop of the queue head, so it must come
+from a register in the engine or from shallow logic behind one.
 
 A blocked head holds only its own engine's queue. Because each engine
 produces exactly one completion per operation, an assertion in the queue unit
-checks that every completion finds its context busy and that no operation
-leaves for a busy context.
+checks that every completion finds its context busy and that every operation
+on ``op_valid`` has its busy bit set.
 
 Context commands
 ~~~~~~~~~~~~~~~~

@@ -107,25 +107,23 @@ module tre_engine_queue #(
   assign command_refused = done_refused_q;
 
   // same-context hold
+  // A context turns busy when its operation enters the issue register, so that op_ready
+  // reaches neither the busy vector nor the hold check.
   logic [63:0] busy_q;
   logic [63:0] busy_set;
   logic [63:0] busy_clear;
   logic [5:0]  head_context;
   logic        head_busy;
   logic        issue_free;
-  logic        issue_leaving;
 
   assign head_context = head_data[93:88];
-  assign issue_leaving = op_valid && op_ready;
   assign issue_free = !op_valid || op_ready;
 
-  // A completion registered this cycle frees its context at once, one edge before the
-  // busy bit itself falls. An operation leaving now makes its context busy.
-  assign head_busy = (busy_q[head_context] && !(done_q && done_context_q == head_context))
-                  || (op_valid && op_context == head_context);
+  // a completion registered this cycle frees its context one edge before its busy bit falls
+  assign head_busy = busy_q[head_context] && !(done_q && done_context_q == head_context);
   assign load = head_valid && issue_free && !head_busy;
 
-  assign busy_set = issue_leaving ? (64'd1 << op_context) : 64'd0;
+  assign busy_set = load ? (64'd1 << head_context) : 64'd0;
   assign busy_clear = done_q ? (64'd1 << done_context_q) : 64'd0;
 
   always_ff @(posedge clk) begin
@@ -169,8 +167,8 @@ module tre_engine_queue #(
     if (core_reset_n && done_q) begin
       assert (busy_q[done_context_q]) else $error("tre_engine_queue: completion for an idle context");
     end
-    if (core_reset_n && issue_leaving) begin
-      assert (!busy_q[op_context]) else $error("tre_engine_queue: two operations of one context in flight");
+    if (core_reset_n && op_valid) begin
+      assert (busy_q[op_context]) else $error("tre_engine_queue: issued operation without its busy bit");
     end
   end
 
