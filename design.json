@@ -6,6 +6,12 @@
     "rtl/tre_reset_sync.sv",
     "rtl/tre_queue.sv",
     "rtl/tre_through_stage.sv",
+    "rtl/tre_tower_bank.sv",
+    "rtl/tre_context_ram.sv",
+    "rtl/tre_free_list.sv",
+    "rtl/tre_level_generator.sv",
+    "rtl/tre_slow_unit.sv",
+    "rtl/tre_engine.sv",
     "rtl/tre_engine_queue.sv",
     "rtl/tre_distributor.sv",
     "rtl/tre_release_merge.sv",
@@ -32,7 +38,7 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/tre_model.py",
-  "macros": [],
+  "macros": ["fakeram7_256x256", "fakeregfile_64x64"],
   "platform": "asap7",
   "flow": {"config": "flow/config.mk", "sdc": ["constraints/funchal_tre_func.sdc"]},
   "goal": {"figure": "bench_descriptors_per_kcycle", "claimed": null},
