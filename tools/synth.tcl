@@ -24,7 +24,8 @@ set_dont_use {DFF*_SL ICG*_SL TIE*_SL}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
 # design
-read_rtl -top $top {*}$::env(DESIGN_FILES)
+# the SRAMs stay library cells, also where a simulation model of them is among the sources
+read_rtl -top $top -blackbox fakeram7_256x256 -blackbox fakeregfile_64x64 {*}$::env(DESIGN_FILES)
 
 # registers
 # registers keep their names and stored polarity, and equal or constant ones are not merged,

@@ -16,3 +16,4 @@ EQUIVALENCE = eqcheck --threads $(THREADS) --config
 
 # simulation
 SIMULATOR = poppy sim
+EQUIVALENCE_CHECK = tools/equivalence.sh
