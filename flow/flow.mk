@@ -1,0 +1,84 @@
+FLOW_DIR := build/flow
+DESIGN_JSON ?= design.json
+TOP := funchal_tre
+ORFS_RESULTS = $(FLOW_DIR)/orfs/results/asap7/$(TOP)/base
+ORFS_REPORTS = $(FLOW_DIR)/orfs/reports/asap7/$(TOP)/base
+ORFS_LOGS = $(FLOW_DIR)/orfs/logs/asap7/$(TOP)/base
+RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+CONSTRAINTS = $(wildcard constraints/*.sdc)
+LAYOUT_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/scan_common.tcl flow/scan_swap.tcl flow/pins.tcl \
+  flow/macros.tcl flow/pdn.tcl
+
+.PHONY: synth floorplan place equivalence ci-flow ci-early ci-floorplan-check FORCE
+FORCE:
+
+# content keys
+$(FLOW_DIR)/keys/synth: FORCE
+	@scripts/content_key.sh $@ $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(CONSTRAINTS)
+
+$(FLOW_DIR)/keys/floorplan: $(FLOW_DIR)/synth/$(TOP).v FORCE
+	@scripts/content_key.sh $@ $< $(LAYOUT_SCRIPTS) $(CONSTRAINTS) tools/tools.mk
+
+$(FLOW_DIR)/keys/place: $(FLOW_DIR)/floorplan.odb FORCE
+	@KEY_WORDS="PORT_BUDGETS=$(PORT_BUDGETS)" scripts/content_key.sh $@ $< flow/config.mk \
+	  flow/scan_stitch.tcl flow/place_checks.tcl $(CONSTRAINTS)
+
+# synthesis
+synth: $(FLOW_DIR)/synth/$(TOP).v
+
+$(FLOW_DIR)/synth/$(TOP).v: $(FLOW_DIR)/keys/synth
+	rm -rf $(@D) && mkdir -p $(@D)
+	DESIGN_TOP=$(TOP) DESIGN_FILES="$(RTL_FILES)" SYNTH_SDC=constraints/funchal_tre_func.sdc \
+	  SYNTH_OUT=$(@D) SYNTH_THREADS=$(THREADS) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(SYNTHESIS) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(@D)/synth.log
+
+# floorplan: outline, scan cells, macros, pins, taps and grid
+floorplan: $(FLOW_DIR)/floorplan.def
+
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/keys/floorplan
+	rm -rf $(FLOW_DIR)/orfs
+	$(FLOW) do-yosys do-1_synth do-floorplan
+	cp $(ORFS_RESULTS)/2_floorplan.odb $@
+
+# placement through detailed placement, with the scan chains stitched after global placement
+place: $(FLOW_DIR)/place.def $(FLOW_DIR)/place.png
+
+$(FLOW_DIR)/place.odb: $(FLOW_DIR)/keys/place
+	$(FLOW) do-place
+	cp $(ORFS_RESULTS)/3_place.odb $@
+	cp $(ORFS_REPORTS)/scan_chains.tsv $(FLOW_DIR)/scan_chains.tsv
+
+# exchange views
+$(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb
+	LAYOUT_DB=$< LAYOUT_DEF=$@ $(LAYOUT) flow/write_def.tcl > $(FLOW_DIR)/$*.def.log 2>&1
+
+$(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PICTURE=$@ openroad -exit -no_splash flow/picture.tcl \
+	  > $(FLOW_DIR)/$*.png.log 2>&1
+
+# equivalence of the placed netlist, scan and all, with the RTL in functional mode
+equivalence: $(FLOW_DIR)/equivalence/passed
+
+$(FLOW_DIR)/place.v: $(FLOW_DIR)/place.odb flow/write_netlist.tcl
+	LAYOUT_DB=$< LAYOUT_NETLIST=$@ $(LAYOUT) flow/write_netlist.tcl > $(FLOW_DIR)/place.v.log 2>&1
+
+$(FLOW_DIR)/equivalence/passed: $(FLOW_DIR)/place.v $(FLOW_DIR)/keys/synth
+	$(EQUIVALENCE_CHECK) $(DESIGN_JSON) $< $(@D)
+	touch $@
+
+# checks on every landing
+ci-flow: place equivalence
+
+ci-early: $(FLOW_DIR)/place.def
+	signoff run $(SIGNOFF_CONFIG) --early $< --out $(FLOW_DIR)/signoff-early
+
+FLOORPLAN_CHECK = tclsh scripts/check_floorplan.tcl
+FLOORPLAN_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_256x256.lef fakeregfile_64x64.lef)
+
+# the check must pass on the placed layout and fail on the bad case
+ci-floorplan-check: $(FLOW_DIR)/place.def
+	$(FLOORPLAN_CHECK) $< $(FLOW_DIR)/scan_chains.tsv flow/config.mk $(FLOORPLAN_LEFS)
+	! $(FLOORPLAN_CHECK) tests/cases/floorplan_bad/place.def tests/cases/floorplan_bad/scan_chains.tsv \
+	  flow/config.mk $(FLOORPLAN_LEFS)

@@ -1,0 +1,24 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram7_256x256.lef
+read_lef $platform/lef/fakeregfile_64x64.lef
+read_def $::env(LAYOUT_DEF)
+
+# placement view
+# The supply straps and their pins would hide the cells, and display settings do not reach an image drawn
+# without the GUI, so this session drops their wires before drawing.
+foreach name {VDD VSS} {
+  set net [[ord::get_db_block] findNet $name]
+  foreach wire [$net getSWires] {
+    odb::dbSWire_destroy $wire
+  }
+  foreach bterm [$net getBTerms] {
+    foreach pin [$bterm getBPins] {
+      odb::dbBPin_destroy $pin
+    }
+  }
+}
+save_image -resolution 0.25 $::env(LAYOUT_PICTURE)
