@@ -70,7 +70,8 @@ set_output_delay {*}$pclk_arrival -min 0 $apb_outputs
 
 # scan, west edge
 # chains never mix clocks. The stitching puts the pclk registers on the last chain, so its
-# ports are timed against pclk and the other fifteen against clk.
+# ports are timed against pclk and the other fifteen against clk, with the shift budget in
+# both modes.
 set clk_scan_ports {}
 foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} {
   lappend clk_scan_ports "scan_in\[$chain\]"
@@ -87,7 +88,8 @@ set_output_delay {*}$pclk_arrival -max [expr {0.50 * $pclk_period}] [get_ports {
 set_output_delay {*}$pclk_arrival -min 0 [get_ports {scan_out[15]}]
 
 # test pins left free in the layout flow
-if {$mode eq "func" && [info exists ::env(TEST_PINS)] && $::env(TEST_PINS) eq "free"} {
+set test_pins_free [expr {[info exists ::env(TEST_PINS)] && $::env(TEST_PINS) eq "free"}]
+if {$mode eq "func" && $test_pins_free} {
   set test_pins [get_ports {scan_en test_mode}]
   set_input_delay {*}$clk_arrival -max [expr {0.50 * $clk_period}] $test_pins
   set_input_delay {*}$clk_arrival -min 0 $test_pins
