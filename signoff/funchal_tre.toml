@@ -29,3 +29,35 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous resets, each released through the two-flop reset synchronizer of its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request"]
+reason = "APB request level of the four-phase handshake, into the core clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.acknowledge"]
+reason = "acknowledge level of the four-phase handshake, back into the APB clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_ready"]
+reason = "core ready level for STATUS bit 0 and for ending an APB access that the core reset abandoned"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_write", "u_apb.request_address", "u_apb.request_wdata"]
+reason = "request words, held stable while the request level is high and read only after it is synchronized"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.response_rdata", "u_registers.response_error"]
+reason = "response words, held stable while the acknowledge level is high and read only after it is synchronized"
