@@ -9,7 +9,7 @@ CONSTRAINTS = $(wildcard constraints/*.sdc)
 LAYOUT_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/scan_common.tcl flow/scan_swap.tcl flow/pins.tcl \
   flow/macros.tcl flow/pdn.tcl
 
-.PHONY: synth floorplan place equivalence ci-flow ci-early ci-floorplan-check FORCE
+.PHONY: synth floorplan place cts route final equivalence ci-flow ci-early ci-floorplan-check FORCE
 FORCE:
 
 # content keys
@@ -48,6 +48,41 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/keys/place
 	$(FLOW) do-place
 	cp $(ORFS_RESULTS)/3_place.odb $@
 	cp $(ORFS_REPORTS)/scan_chains.tsv $(FLOW_DIR)/scan_chains.tsv
+
+# clock tree, with timing repaired against the port budgets of the built tree
+$(FLOW_DIR)/keys/cts: $(FLOW_DIR)/place.odb FORCE
+	@scripts/content_key.sh $@ $< flow/config.mk flow/post_cts.tcl $(CONSTRAINTS)
+
+cts: $(FLOW_DIR)/cts.def
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/keys/cts
+	$(FLOW) do-cts
+	cp $(ORFS_RESULTS)/4_cts.odb $@
+
+# global and detailed routing
+$(FLOW_DIR)/keys/route: $(FLOW_DIR)/cts.odb FORCE
+	@scripts/content_key.sh $@ $< flow/config.mk
+
+route: $(FLOW_DIR)/route.def
+
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/keys/route
+	$(FLOW) do-route
+	cp $(ORFS_RESULTS)/5_route.odb $@
+
+# fill, final reports and GDS
+$(FLOW_DIR)/keys/final: $(FLOW_DIR)/route.odb FORCE
+	@scripts/content_key.sh $@ $< flow/config.mk
+
+final: $(FLOW_DIR)/final.def $(FLOW_DIR)/final/$(TOP).def
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/keys/final
+	$(FLOW) do-finish
+	cp $(ORFS_RESULTS)/6_final.odb $@
+	mkdir -p $(FLOW_DIR)/final
+	cp $(ORFS_RESULTS)/6_final.gds $(FLOW_DIR)/final/$(TOP).gds
+
+$(FLOW_DIR)/final/$(TOP).def: $(FLOW_DIR)/final.def
+	cp $< $@
 
 # exchange views
 $(FLOW_DIR)/%.def: $(FLOW_DIR)/%.odb

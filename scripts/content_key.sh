@@ -6,12 +6,13 @@ set -e
 key=$1
 shift
 mkdir -p "$(dirname "$key")"
+new=$(mktemp "$key.XXXXXX")
 {
   printf '%s\n' "${KEY_WORDS:-}"
   sha256sum "$@"
-} > "$key.new"
-if cmp -s "$key.new" "$key"; then
-  rm -f "$key.new"
+} > "$new"
+if cmp -s "$new" "$key"; then
+  rm -f "$new"
 else
-  mv "$key.new" "$key"
+  mv "$new" "$key"
 fi
