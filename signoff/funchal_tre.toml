@@ -15,6 +15,15 @@ sdc = ["constraints/funchal_tre_func.sdc"]
 name = "shift"
 sdc = ["constraints/funchal_tre_shift.sdc"]
 
+# scan ports keep their shift budget in functional mode too, where case analysis holds scan_en low
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
 [[macro]]
 name = "fakeram7_256x256"
 model = ["sim/fakeram7_256x256.sv"]
