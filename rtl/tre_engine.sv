@@ -92,17 +92,29 @@ module tre_engine #(
   logic [5:0]        slow_done_context;
   logic              slow_done_command;
 
-  // front stages: B reads, C classifies
-  operation_t  b_op;
+  // front stages: skid, B reads, C finishes or hands over
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic [5:0]  context_number;
+    logic [31:0] sequence_start;
+    logic [15:0] length;
+    logic [39:0] handle;
+  } request_t;
+
+  request_t    skid_op;
+  logic        skid_valid;
+  request_t    b_op;
   logic        b_valid;
   logic        b_data;
   operation_t  c_op;
   logic [63:0] c_entry;
-  logic [31:0] c_first;
   logic        c_valid;
   logic        c_fresh;
 
-  logic        c_fast;
+  logic        accept;
+  logic        candidate_valid;
+  request_t    candidate;
+  logic        issue;
   logic        c_advance;
   logic        b_lands;
   logic        b_reread;
@@ -110,34 +122,58 @@ module tre_engine #(
   logic        front_bank;
   logic [5:0]  front_context;
 
-  // B keeps its operation and reads again until C can take the landing
+  // op_ready is a flop that follows the skid, so the queue never waits on the classify logic.
+  // An operation taken while B is held waits in the skid, which issues ahead of the input.
   always_comb begin
+    accept = op_valid && op_ready;
+    candidate_valid = skid_valid || accept;
+    candidate = skid_valid ? skid_op : {op_kind, op_context, op_sequence, op_length, op_handle};
     b_lands = b_valid && b_data && (!c_valid || c_advance);
-    b_reread = b_valid && !b_lands && sweep_done && !slow_claim[b_op.context_number[0]];
-    op_ready = sweep_done && !slow_claim[op_context[0]] && (!b_valid || b_lands);
-    front_read = (op_valid && op_ready) || b_reread;
-    front_context = b_reread ? b_op.context_number : op_context;
+    issue = candidate_valid && (!b_valid || b_lands) && !slow_claim[candidate.context_number[0]];
+    b_reread = b_valid && !b_lands && !slow_claim[b_op.context_number[0]];
+    front_read = issue || b_reread;
+    front_context = b_reread ? b_op.context_number : candidate.context_number;
     front_bank = front_context[0];
   end
 
   always_ff @(posedge clk)
     if (!core_reset_n) begin
+      skid_valid <= 1'b0;
+      op_ready <= 1'b0;
       b_valid <= 1'b0;
       b_data <= 1'b0;
     end else begin
-      b_valid <= (b_valid && !b_lands) || (op_valid && op_ready);
+      skid_valid <= candidate_valid && !issue;
+      op_ready <= sweep_done && !(candidate_valid && !issue);
+      b_valid <= (b_valid && !b_lands) || issue;
       b_data <= front_read;
     end
 
-  always_ff @(posedge clk)
-    if (op_valid && op_ready) begin
-      b_op.kind <= op_kind;
-      b_op.context_number <= op_context;
-      b_op.sequence_start <= op_sequence;
-      b_op.length <= op_length;
-      b_op.handle <= op_handle;
-      b_op.sequence_end <= op_sequence + {16'd0, op_length};
-    end
+  // skid
+  logic skid_clock;
+
+  tre_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (!skid_valid),
+    .test_enable (test_enable),
+    .gated_clk   (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock)
+    skid_op <= {op_kind, op_context, op_sequence, op_length, op_handle};
+
+  // B
+  logic b_clock;
+
+  tre_clock_gate u_b_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (test_enable),
+    .gated_clk   (b_clock)
+  );
+
+  always_ff @(posedge b_clock)
+    b_op <= candidate;
 
   // tower banks
   logic [1:0]        bank_enable;
@@ -228,7 +264,88 @@ module tre_engine #(
     .write_data    (context_write_data)
   );
 
-  // landing
+  // classify on the landing words, so that C holds only its outcome
+  logic [31:0] b_end;
+  logic [63:0] b_entry;
+  logic [31:0] b_first;
+  logic [31:0] b_expected;
+  logic [8:0]  b_pending;
+  logic        b_open;
+  logic [31:0] start_distance;
+  logic [31:0] end_distance;
+  logic [31:0] first_distance;
+  logic        b_fast;
+  logic [1:0]  b_job;
+  logic        b_release;
+  logic [3:0]  b_reason;
+  logic        b_deliver;
+  logic        b_refused;
+
+  always_comb begin
+    b_end = b_op.sequence_start + {16'd0, b_op.length};
+    b_entry = context_read_data;
+    b_first = bank_read_data[b_op.context_number[0]][40:9];
+    b_expected = b_entry[31:0];
+    b_pending = b_entry[40:32];
+    b_open = b_entry[43];
+    start_distance = b_expected - b_op.sequence_start;
+    end_distance = b_expected - b_op.sequence_start - {16'd0, b_op.length};
+    first_distance = b_op.sequence_start + {16'd0, b_op.length} - b_first;
+
+    b_fast = 1'b1;
+    b_job = JOB_INSERT;
+    b_release = 1'b0;
+    b_reason = 4'd0;
+    b_deliver = 1'b0;
+    b_refused = 1'b0;
+
+    case (b_op.kind)
+      KIND_DESCRIPTOR: begin
+        b_release = 1'b1;
+        if (!b_open) begin
+          b_reason = REASON_NOT_OPEN;
+        end else if (!end_distance[31]) begin
+          b_reason = REASON_EMPTY;
+        end else if (!start_distance[31]) begin
+          if ((b_pending == 9'd0) || first_distance[31]) begin
+            b_deliver = 1'b1;
+          end else begin
+            b_fast = 1'b0;
+            b_job = JOB_RELEASE;
+          end
+        end else if (b_op.length == 16'd0) begin
+          b_reason = REASON_EMPTY;
+        end else if (b_pending >= pending_cap) begin
+          b_reason = REASON_CAP;
+        end else begin
+          b_fast = 1'b0;
+          b_job = JOB_INSERT;
+        end
+      end
+      KIND_OPEN: begin
+        b_refused = b_open;
+        b_fast = b_open;
+        b_job = JOB_OPEN;
+      end
+      KIND_CLOSE: begin
+        b_refused = !b_open;
+        b_fast = !b_open;
+        b_job = JOB_CLOSE;
+      end
+      default:
+        b_refused = 1'b1;
+    endcase
+  end
+
+  // C
+  logic       c_fast;
+  logic       c_release;
+  logic [3:0] c_reason;
+  logic       c_deliver;
+  logic       c_refused;
+  logic       c_complete;
+  logic       c_clock;
+
   always_ff @(posedge clk)
     if (!core_reset_n) begin
       c_valid <= 1'b0;
@@ -238,95 +355,36 @@ module tre_engine #(
       c_fresh <= b_lands;
     end
 
-  always_ff @(posedge clk)
-    if (b_lands) begin
-      c_op <= b_op;
-      c_entry <= context_read_data;
-      c_first <= bank_read_data[b_op.context_number[0]][40:9];
-    end
+  tre_clock_gate u_c_gate (
+    .clk         (clk),
+    .enable      (b_lands),
+    .test_enable (test_enable),
+    .gated_clk   (c_clock)
+  );
 
-  // classify
-  logic [31:0]  expected;
-  logic [8:0]   pending;
-  logic         context_open;
-  logic [31:0]  start_distance;
-  logic [31:0]  end_distance;
-  logic [31:0]  first_distance;
-  logic         out_of_order;
-  logic         past_expected;
-  logic         short_of_first;
-  logic         c_release;
-  logic [3:0]   c_reason;
-  logic         c_deliver;
-  logic         c_context_write;
-  logic         c_refused;
+  always_ff @(posedge c_clock) begin
+    c_op <= {b_op, b_end};
+    c_entry <= b_entry;
+    c_fast <= b_fast;
+    job_kind <= b_job;
+    c_release <= b_release;
+    c_reason <= b_reason;
+    c_deliver <= b_deliver;
+    c_refused <= b_refused;
+  end
+
+  // fast release: in order with nothing pending in reach, or dropped as received
+  logic [31:0]  c_expected;
+  logic [31:0]  c_trim;
   logic [103:0] c_release_data;
-  logic [31:0]  trim;
-  logic         c_complete;
 
   always_comb begin
-    expected = c_entry[31:0];
-    pending = c_entry[40:32];
-    context_open = c_entry[43];
-    start_distance = expected - c_op.sequence_start;
-    end_distance = expected - c_op.sequence_end;
-    first_distance = c_op.sequence_end - c_first;
-    out_of_order = start_distance[31];
-    past_expected = end_distance[31];
-    short_of_first = first_distance[31];
-
-    c_fast = 1'b1;
-    job_kind = JOB_INSERT;
-    c_release = 1'b0;
-    c_reason = 4'd0;
-    c_deliver = 1'b0;
-    c_context_write = 1'b0;
-    c_refused = 1'b0;
-
-    case (c_op.kind)
-      KIND_DESCRIPTOR: begin
-        c_release = 1'b1;
-        if (!context_open) begin
-          c_reason = REASON_NOT_OPEN;
-        end else if (!past_expected) begin
-          c_reason = REASON_EMPTY;
-        end else if (!out_of_order) begin
-          if ((pending == 9'd0) || short_of_first) begin
-            c_deliver = 1'b1;
-            c_context_write = 1'b1;
-          end else begin
-            c_fast = 1'b0;
-            job_kind = JOB_RELEASE;
-          end
-        end else if (c_op.length == 16'd0) begin
-          c_reason = REASON_EMPTY;
-        end else if (pending >= pending_cap) begin
-          c_reason = REASON_CAP;
-        end else begin
-          c_fast = 1'b0;
-          job_kind = JOB_INSERT;
-        end
-      end
-      KIND_OPEN: begin
-        c_refused = context_open;
-        c_fast = context_open;
-        job_kind = JOB_OPEN;
-      end
-      KIND_CLOSE: begin
-        c_refused = !context_open;
-        c_fast = !context_open;
-        job_kind = JOB_CLOSE;
-      end
-      default:
-        c_refused = 1'b1;
-    endcase
-
-    // in order, nothing pending in reach: deliver from the front trim
-    trim = expected - c_op.sequence_start;
+    c_expected = c_entry[31:0];
+    c_trim = c_expected - c_op.sequence_start;
     if (c_deliver)
-      c_release_data = {8'd0, ENGINE, c_op.context_number, expected,
-                        16'(c_op.sequence_end - expected),
-                        c_op.handle + {8'd0, trim}};
+      c_release_data = {8'd0, ENGINE, c_op.context_number, c_expected,
+                        16'(c_op.sequence_end - c_expected),
+                        c_op.handle + {8'd0, c_trim}};
     else
       c_release_data = {4'd0, c_reason, ENGINE, c_op.context_number, c_op.sequence_start,
                         c_op.length, c_op.handle};
@@ -343,7 +401,7 @@ module tre_engine #(
     credit_ok = (credits != '0);
     c_complete = c_valid && c_fast
                  && (!c_release || (!slow_release_pending && credit_ok))
-                 && (!c_context_write || !slow_context_claim)
+                 && (!c_deliver || !slow_context_claim)
                  && !slow_done_pending;
   end
 
@@ -360,7 +418,7 @@ module tre_engine #(
       context_write_enable = 1'b1;
       context_write_address = slow_context_address;
       context_write_data = slow_context_data;
-    end else if (c_complete && c_context_write) begin
+    end else if (c_complete && c_deliver) begin
       context_write_enable = 1'b1;
     end
   end
@@ -388,22 +446,20 @@ module tre_engine #(
 
   // done
   always_ff @(posedge clk)
-    if (!core_reset_n) begin
+    if (!core_reset_n)
       done_valid <= 1'b0;
-      done_context <= 6'd0;
-      done_command <= 1'b0;
-      done_refused <= 1'b0;
-    end else begin
+    else
       done_valid <= slow_done_pending || c_complete;
-      if (slow_done_pending) begin
-        done_context <= slow_done_context;
-        done_command <= slow_done_command;
-        done_refused <= 1'b0;
-      end else if (c_complete) begin
-        done_context <= c_op.context_number;
-        done_command <= (c_op.kind != KIND_DESCRIPTOR);
-        done_refused <= c_refused;
-      end
+
+  always_ff @(posedge clk)
+    if (slow_done_pending) begin
+      done_context <= slow_done_context;
+      done_command <= slow_done_command;
+      done_refused <= 1'b0;
+    end else if (c_complete) begin
+      done_context <= c_op.context_number;
+      done_command <= (c_op.kind != KIND_DESCRIPTOR);
+      done_refused <= c_refused;
     end
 
   tre_slow_unit #(.ENGINE_INDEX(ENGINE)) u_slow (
@@ -442,6 +498,7 @@ module tre_engine #(
   always_ff @(posedge clk)
     if (core_reset_n) begin
       assert (!(front_read && slow_request[front_bank]));
+      assert (!(accept && skid_valid));
       assert (credits <= CREDIT_BITS'(RELEASE_CREDITS));
       assert (!(release_now && !credit_ok));
     end
