@@ -107,7 +107,7 @@ module tre_engine #(
   logic        b_valid;
   logic        b_data;
   operation_t  c_op;
-  logic [63:0] c_entry;
+  logic [43:0] c_entry;
   logic        c_valid;
   logic        c_fresh;
 
@@ -183,12 +183,14 @@ module tre_engine #(
   logic [1:0][255:0] bank_read_data;
 
   // port priority: sweep, slow unit (its writes, reads and refills), front
+  // The write data is the slow unit's alone, which is zero whenever it does not write, so the
+  // sweep and the reads need no gate on it.
   always_comb
     for (int bank = 0; bank < 2; bank++) begin
       bank_enable[bank] = 1'b0;
       bank_write_enable[bank] = 1'b0;
       bank_address[bank] = {3'd0, front_context[5:1]};
-      bank_write_data[bank] = '0;
+      bank_write_data[bank] = {8'd0, slow_write_data[bank]};
       if (!sweep_done) begin
         bank_enable[bank] = !sweep_count[5];
         bank_write_enable[bank] = 1'b1;
@@ -197,7 +199,6 @@ module tre_engine #(
         bank_enable[bank] = 1'b1;
         bank_write_enable[bank] = slow_write[bank];
         bank_address[bank] = slow_address[bank];
-        bank_write_data[bank] = {8'd0, slow_write_data[bank]};
       end else if (front_read && (front_bank == 1'(bank))) begin
         bank_enable[bank] = 1'b1;
       end
@@ -364,7 +365,7 @@ module tre_engine #(
 
   always_ff @(posedge c_clock) begin
     c_op <= {b_op, b_end};
-    c_entry <= b_entry;
+    c_entry <= b_entry[43:0];
     c_fast <= b_fast;
     job_kind <= b_job;
     c_release <= b_release;
@@ -409,7 +410,7 @@ module tre_engine #(
   always_comb begin
     context_write_enable = 1'b0;
     context_write_address = c_op.context_number;
-    context_write_data = {c_entry[63:32], c_op.sequence_end};
+    context_write_data = {20'd0, c_entry[43:32], c_op.sequence_end};
     if (!sweep_done) begin
       context_write_enable = 1'b1;
       context_write_address = sweep_count;
@@ -474,7 +475,7 @@ module tre_engine #(
     .job_length      (c_op.length),
     .job_handle      (c_op.handle),
     .job_end         (c_op.sequence_end),
-    .job_entry       (c_entry),
+    .job_entry       ({20'd0, c_entry}),
     .idle            (slow_idle),
     .read_word       (read_word),
     .bank_claim      (slow_claim),
@@ -499,6 +500,7 @@ module tre_engine #(
     if (core_reset_n) begin
       assert (!(front_read && slow_request[front_bank]));
       assert (!(accept && skid_valid));
+      assert ((slow_write != 2'b00) || (slow_write_data == '0));
       assert (credits <= CREDIT_BITS'(RELEASE_CREDITS));
       assert (!(release_now && !credit_ok));
     end
