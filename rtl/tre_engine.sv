@@ -75,7 +75,6 @@ module tre_engine #(
   logic              job_start;
   logic [1:0]        job_kind;
   logic              slow_idle;
-  logic [1:0][247:0] read_word;
   logic [1:0]        slow_claim;
   logic [1:0]        slow_request;
   logic [1:0]        slow_write;
@@ -222,31 +221,59 @@ module tre_engine #(
     .read_data    (bank_read_data[1])
   );
 
-  // read registers at the bank pins
-  logic [1:0] read_issued;
-  logic [1:0] read_clock;
+  // read register at the bank pins
+  // One word register serves both banks. It takes the slow unit's own read ahead of a front
+  // read, because every slow read is used two cycles later, and the head word of a front read
+  // is used only by a job that starts then, which the slow unit cannot do after its own read.
+  // Free-list refills need only the level-0 link, which each bank keeps in a small register.
+  logic [1:0]       read_issued;
+  logic             slow_own_read;
+  logic             slow_own_bank;
+  logic             word_load;
+  logic             word_bank;
+  logic             word_clock;
+  logic [247:0]     read_word;
+  logic [1:0][8:0]  refill_word;
 
   always_ff @(posedge clk)
-    if (!core_reset_n)
+    if (!core_reset_n) begin
       read_issued <= 2'b00;
-    else
+      word_load <= 1'b0;
+    end else begin
       read_issued <= bank_enable & ~bank_write_enable;
+      word_load <= slow_own_read || front_read;
+    end
 
-  for (genvar bank = 0; bank < 2; bank++) begin : g_read
-    tre_clock_gate u_read_gate (
+  always_ff @(posedge clk)
+    word_bank <= slow_own_read ? slow_own_bank : front_bank;
+
+  tre_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_load),
+    .test_enable (test_enable),
+    .gated_clk   (word_clock)
+  );
+
+  always_ff @(posedge word_clock)
+    read_word <= bank_read_data[word_bank][247:0];
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_refill
+    logic refill_clock;
+
+    tre_clock_gate u_refill_gate (
       .clk         (clk),
       .enable      (read_issued[bank]),
       .test_enable (test_enable),
-      .gated_clk   (read_clock[bank])
+      .gated_clk   (refill_clock)
     );
 
-    logic [247:0] word;
+    logic [8:0] link;
 
-    always_ff @(posedge read_clock[bank])
-      word <= bank_read_data[bank][247:0];
+    always_ff @(posedge refill_clock)
+      link <= bank_read_data[bank][8:0];
 
     always_comb
-      read_word[bank] = word;
+      refill_word[bank] = link;
   end
 
   // context table
@@ -478,6 +505,9 @@ module tre_engine #(
     .job_entry       ({20'd0, c_entry}),
     .idle            (slow_idle),
     .read_word       (read_word),
+    .refill_word     (refill_word),
+    .own_read        (slow_own_read),
+    .own_read_bank   (slow_own_bank),
     .bank_claim      (slow_claim),
     .bank_request    (slow_request),
     .bank_write      (slow_write),

@@ -16,7 +16,10 @@ module tre_slow_unit #(
   input  logic [63:0]       job_entry,
   output logic              idle,
 
-  input  logic [1:0][247:0] read_word,
+  input  logic [247:0]      read_word,
+  input  logic [1:0][8:0]   refill_word,
+  output logic              own_read,
+  output logic              own_read_bank,
   output logic [1:0]        bank_claim,
   output logic [1:0]        bank_request,
   output logic [1:0]        bank_write,
@@ -171,7 +174,7 @@ module tre_slow_unit #(
     .refill_request (refill_request[0]),
     .refill_address (refill_address[0]),
     .refill_grant   (refill_grant[0]),
-    .refill_data    (read_word[0][8:0])
+    .refill_data    (refill_word[0])
   );
 
   tre_free_list #(.BANK(1'b1)) u_free_list1 (
@@ -187,7 +190,7 @@ module tre_slow_unit #(
     .refill_request (refill_request[1]),
     .refill_address (refill_address[1]),
     .refill_grant   (refill_grant[1]),
-    .refill_data    (read_word[1][8:0])
+    .refill_data    (refill_word[1])
   );
 
   tre_level_generator u_level_generator (
@@ -198,8 +201,6 @@ module tre_slow_unit #(
   );
 
   // search step
-  logic         load_bank;
-  logic [247:0] load_word;
   logic [247:0] step_word;
   logic [1:0]   step_level;
   logic [3:0][31:0] step_difference;
@@ -218,9 +219,7 @@ module tre_slow_unit #(
   logic [15:0]  step_length;
 
   always_comb begin
-    load_bank = (state == APPEND_DATA) ? pred_node[append_level][0] : current_node[0];
-    load_word = read_word[load_bank];
-    step_word = (state == START) ? head_word : load_word;
+    step_word = (state == START) ? head_word : read_word;
     step_level = (state == START) ? top_level : current_level;
 
     for (int level_index = 0; level_index < 4; level_index++) begin
@@ -429,7 +428,7 @@ module tre_slow_unit #(
   always_comb begin
     first_node = link(head_word, 0);
     first_start = link_start(head_word, 0);
-    first_word = read_word[first_node[0]];
+    first_word = read_word;
     first_end = first_start + {16'd0, first_word[OWN_LENGTH_LSB +: 16]};
     first_follows = (link(first_word, 0) != 9'd0)
                     && ((kind == JOB_CLOSE) || (link_start(first_word, 0) == first_end));
@@ -518,6 +517,9 @@ module tre_slow_unit #(
       end
       default: ;
     endcase
+
+    own_read = (bank_request != 2'b00) && (bank_write == 2'b00);
+    own_read_bank = bank_request[1];
 
     bank_busy = bank_request;
     for (int bank = 0; bank < 2; bank++) begin
@@ -753,7 +755,7 @@ module tre_slow_unit #(
     logic [236:0] word;
 
     always_ff @(posedge pred_clock[level_index])
-      word <= load_word[236:0];
+      word <= read_word[236:0];
 
     always_comb
       pred_word[level_index] = word;
@@ -769,10 +771,8 @@ module tre_slow_unit #(
                 || (state == HEAD_LOAD) || (state == NODE_DATA);
     if (state == NODE_DATA)
       head_next = released_head;
-    else if (idle)
-      head_next = read_word[job_context[0]];
     else
-      head_next = read_word[head_bank];
+      head_next = read_word;
   end
 
   tre_clock_gate u_head_gate (
