@@ -4,26 +4,37 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# row geometry
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+
 # core grid
-# M1 and M2 rails on every row, M9 straps over the whole die, and via stacks from every M9
-# strap straight down to the rails it crosses. The M9 pitch puts a strap of each supply over
-# every context table, which is only 8.4 um wide.
+# M8 runs parallel to the rails, so every M8 strap lies over rails of both supplies. A
+# via stack from M9 down to a rail needs an M8 landing pad clear of the strap, and a
+# strap that covers a rail, or comes within the M8 spacing of one, cuts that rail off.
+# Each M8 strap is therefore narrow and centred between two rails, and its pitch is a
+# whole number of row pairs, so that every strap keeps the same clearance.
+set m8_width 0.144
+set m8_pitch [expr {54 * $row_height}]
+set m8_offset [expr {13.5 * $row_height}]
+
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset $m8_offset \
+  -spacing [expr {$m8_pitch / 2 - $m8_width}]
+# the M9 pitch puts a strap of each supply over every context table, which is only 8.4 um wide
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 7.2 -offset 1.0 -spacing 2.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114}
+# pdngen's default cut arrays between M8 and M9 break the deck's cut spacing
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # macro grids
-# the SRAMs carry their supplies on horizontal M4 stripes, which the M9 straps reach by via
-# stacks. M8 straps join the M9 straps across the tower band only, because an M8 strap over
-# the rows would cut every rail of the other supply below it off the stacks.
+# the SRAMs carry their supplies on horizontal M4 stripes, which the M9 straps reach by via stacks
 define_pdn_grid -name banks -macro -cells {fakeram7_256x256} -voltage_domains CORE
-add_pdn_stripe -grid banks -layer M8 -width 1.6 -pitch 14.4 -offset 3.6 -spacing 5.6
 add_pdn_connect -grid banks -layers {M4 M9} -cut_pitch {0.114 0.114}
-# pdngen's default cut arrays between M8 and M9 break the deck's cut spacing
-add_pdn_connect -grid banks -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 define_pdn_grid -name contexts -macro -cells {fakeregfile_64x64} -voltage_domains CORE
 add_pdn_connect -grid contexts -layers {M4 M9} -cut_pitch {0.114 0.114}
