@@ -318,70 +318,42 @@ module tre_slow_unit #(
   end
 
   // write words
-  logic [31:0]  new_start;
-  logic [31:0]  new_end;
-  logic [39:0]  new_handle;
-  logic [3:0][3:0] slot_levels;
-  logic [3:0]   head_levels;
-  logic [5:0][247:0] slot_word;
-  logic [247:0] link_word;
+  logic [31:0]     new_start;
+  logic [31:0]     new_end;
+  logic [39:0]     new_handle;
+  logic [4:0][3:0] slot_levels;
+  logic [247:0]    new_word;
+  logic [247:0]    link_word;
 
   always_comb begin
     new_start = segment_start + {16'd0, trim};
     new_end = segment_end - {16'd0, cut};
     new_handle = segment_handle + {24'd0, trim};
 
-    for (int slot = 0; slot < 4; slot++)
-      for (int level_index = 0; level_index < 4; level_index++)
-        slot_levels[slot][level_index] = (state == WRITE) && (level_index <= new_level)
-                                         && (pred_node[level_index] == pred_node[slot]);
-    for (int level_index = 0; level_index < 4; level_index++)
-      head_levels[level_index] = (state == WRITE) && (level_index <= new_level)
-                                 && is_head(pred_node[level_index]);
-
-    // predecessors, written at their lowest level
-    for (int slot = 0; slot < 4; slot++) begin
-      slot_word[slot] = {11'd0, pred_word[slot]};
-      for (int level_index = 0; level_index < 4; level_index++)
-        if (slot_levels[slot][level_index]) begin
-          slot_word[slot][41 * level_index +: 9] = new_node;
-          slot_word[slot][41 * level_index + 9 +: 32] = new_start;
-        end
-      if (slot_levels[slot][0])
-        slot_word[slot][NEXT_LENGTH_LSB +: 16] = new_length;
-    end
-
-    // head: its own links and the tail shortcut
-    slot_word[SLOT_HEAD] = head_word;
+    // levels at which each predecessor slot, and the head, points to the new node
     for (int level_index = 0; level_index < 4; level_index++) begin
-      if (head_levels[level_index]) begin
-        slot_word[SLOT_HEAD][41 * level_index +: 9] = new_node;
-        slot_word[SLOT_HEAD][41 * level_index + 9 +: 32] = new_start;
-      end
-      if ((state == WRITE) && (level_index <= new_level) && new_last[level_index])
-        slot_word[SLOT_HEAD][TAIL_LSB + 9 * level_index +: 9] = new_node;
+      for (int slot = 0; slot < 4; slot++)
+        slot_levels[slot][level_index] = (level_index <= new_level)
+                                         && (pred_node[level_index] == pred_node[slot]);
+      slot_levels[SLOT_HEAD][level_index] = (level_index <= new_level) && is_head(pred_node[level_index]);
     end
-    if (head_levels[0])
-      slot_word[SLOT_HEAD][NEXT_LENGTH_LSB +: 16] = new_length;
-    if ((state == WRITE) && new_last[0])
-      slot_word[SLOT_HEAD][TAIL_END_LSB +: 32] = new_end;
 
     // new node takes over its predecessors' links
-    slot_word[SLOT_NEW] = '0;
+    new_word = '0;
     for (int level_index = 0; level_index < 4; level_index++)
       if (level_index <= new_level) begin
         if (is_head(pred_node[level_index]))
-          slot_word[SLOT_NEW][41 * level_index +: 41] = head_word[41 * level_index +: 41];
+          new_word[41 * level_index +: 41] = head_word[41 * level_index +: 41];
         else
-          slot_word[SLOT_NEW][41 * level_index +: 41] = pred_word[level_index][41 * level_index +: 41];
+          new_word[41 * level_index +: 41] = pred_word[level_index][41 * level_index +: 41];
       end
     if (is_head(pred_node[0]))
-      slot_word[SLOT_NEW][NEXT_LENGTH_LSB +: 16] = head_word[NEXT_LENGTH_LSB +: 16];
+      new_word[NEXT_LENGTH_LSB +: 16] = head_word[NEXT_LENGTH_LSB +: 16];
     else
-      slot_word[SLOT_NEW][NEXT_LENGTH_LSB +: 16] = pred_word[0][NEXT_LENGTH_LSB +: 16];
-    slot_word[SLOT_NEW][HANDLE_LSB +: 40] = new_handle;
-    slot_word[SLOT_NEW][OWN_LENGTH_LSB +: 16] = new_length;
-    slot_word[SLOT_NEW][CLIPPED_BIT] = clipped;
+      new_word[NEXT_LENGTH_LSB +: 16] = pred_word[0][NEXT_LENGTH_LSB +: 16];
+    new_word[HANDLE_LSB +: 40] = new_handle;
+    new_word[OWN_LENGTH_LSB +: 16] = new_length;
+    new_word[CLIPPED_BIT] = clipped;
 
     link_word = '0;
     link_word[8:0] = free_push_link[freed_node[0]];
@@ -391,7 +363,7 @@ module tre_slow_unit #(
   logic [5:0]      slot_bank;
   logic            write_go;
   logic [1:0]      slot_found;
-  logic [1:0][2:0] slot_select;
+  logic [1:0][5:0] slot_pick;
   logic [5:0]      slot_issued;
 
   always_comb begin
@@ -405,16 +377,56 @@ module tre_slow_unit #(
     slot_issued = 6'd0;
     for (int bank = 0; bank < 2; bank++) begin
       slot_found[bank] = 1'b0;
-      slot_select[bank] = 3'd0;
-      for (int slot = 5; slot >= 0; slot--)
-        if (slot_pending[slot] && (slot_bank[slot] == 1'(bank))) begin
+      slot_pick[bank] = 6'd0;
+      for (int slot = 0; slot < 6; slot++)
+        if (slot_pending[slot] && (slot_bank[slot] == 1'(bank)) && !slot_found[bank]) begin
           slot_found[bank] = 1'b1;
-          slot_select[bank] = 3'(slot);
+          slot_pick[bank][slot] = 1'b1;
         end
-      if (write_go && slot_found[bank])
-        slot_issued[slot_select[bank]] = 1'b1;
+      if (write_go)
+        slot_issued = slot_issued | slot_pick[bank];
     end
   end
+
+  // one write word per bank: the picked slot's word, then its links to the new node
+  logic [1:0][247:0] write_word;
+  logic [1:0][7:0]   write_address;
+
+  always_comb
+    for (int bank = 0; bank < 2; bank++) begin
+      logic [3:0] levels;
+
+      write_word[bank] = '0;
+      write_address[bank] = '0;
+      levels = 4'd0;
+      for (int slot = 0; slot < 4; slot++) begin
+        write_word[bank] = write_word[bank] | ({248{slot_pick[bank][slot]}} & {11'd0, pred_word[slot]});
+        write_address[bank] = write_address[bank] | ({8{slot_pick[bank][slot]}} & pred_node[slot][8:1]);
+        levels = levels | ({4{slot_pick[bank][slot]}} & slot_levels[slot]);
+      end
+      write_word[bank] = write_word[bank] | ({248{slot_pick[bank][SLOT_HEAD]}} & head_word);
+      write_address[bank] = write_address[bank] | ({8{slot_pick[bank][SLOT_HEAD]}} & head_address);
+      levels = levels | ({4{slot_pick[bank][SLOT_HEAD]}} & slot_levels[SLOT_HEAD]);
+      write_word[bank] = write_word[bank] | ({248{slot_pick[bank][SLOT_NEW]}} & new_word);
+      write_address[bank] = write_address[bank] | ({8{slot_pick[bank][SLOT_NEW]}} & new_node[8:1]);
+
+      for (int level_index = 0; level_index < 4; level_index++)
+        if (levels[level_index]) begin
+          write_word[bank][41 * level_index +: 9] = new_node;
+          write_word[bank][41 * level_index + 9 +: 32] = new_start;
+        end
+      if (levels[0])
+        write_word[bank][NEXT_LENGTH_LSB +: 16] = new_length;
+
+      // the head also takes the tail shortcut where the new node becomes last
+      if (slot_pick[bank][SLOT_HEAD]) begin
+        for (int level_index = 0; level_index < 4; level_index++)
+          if ((level_index <= new_level) && new_last[level_index])
+            write_word[bank][TAIL_LSB + 9 * level_index +: 9] = new_node;
+        if (new_last[0])
+          write_word[bank][TAIL_END_LSB +: 32] = new_end;
+      end
+    end
 
   // release node at the head of the list
   logic [8:0]   first_node;
@@ -504,15 +516,8 @@ module tre_slow_unit #(
           if (write_go && slot_found[bank]) begin
             bank_request[bank] = 1'b1;
             bank_write[bank] = 1'b1;
-            case (slot_select[bank])
-              3'd0: bank_address[bank] = pred_node[0][8:1];
-              3'd1: bank_address[bank] = pred_node[1][8:1];
-              3'd2: bank_address[bank] = pred_node[2][8:1];
-              3'd3: bank_address[bank] = pred_node[3][8:1];
-              3'd4: bank_address[bank] = head_address;
-              default: bank_address[bank] = new_node[8:1];
-            endcase
-            bank_write_data[bank] = slot_word[slot_select[bank]];
+            bank_address[bank] = write_address[bank];
+            bank_write_data[bank] = write_word[bank];
           end
       end
       default: ;
