@@ -294,7 +294,7 @@ module tre_engine #(
 
   // classify on the landing words, so that C holds only its outcome
   logic [31:0] b_end;
-  logic [63:0] b_entry;
+  logic [43:0] b_entry;
   logic [31:0] b_first;
   logic [31:0] b_expected;
   logic [8:0]  b_pending;
@@ -311,7 +311,7 @@ module tre_engine #(
 
   always_comb begin
     b_end = b_op.sequence_start + {16'd0, b_op.length};
-    b_entry = context_read_data;
+    b_entry = context_read_data[43:0];
     b_first = bank_read_data[b_op.context_number[0]][40:9];
     b_expected = b_entry[31:0];
     b_pending = b_entry[40:32];
@@ -392,7 +392,7 @@ module tre_engine #(
 
   always_ff @(posedge c_clock) begin
     c_op <= {b_op, b_end};
-    c_entry <= b_entry[43:0];
+    c_entry <= b_entry;
     c_fast <= b_fast;
     job_kind <= b_job;
     c_release <= b_release;
