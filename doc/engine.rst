@@ -72,21 +72,31 @@ The banks have no write mask, so every write carries a whole word. Bits 248 to
 Front pipeline
 --------------
 
-An operation is accepted when ``op_valid`` and ``op_ready`` are both high, and
-its context entry and head word are read in the same cycle, straight from
-``op_context``. It then waits in stage B while the macros answer. At the end
-of the next cycle it lands in stage C together with the context entry and the
-first pending start (level-0 next start of the head word). The whole head word
-lands in the bank's read register at the same edge. When C cannot take the
-landing, B keeps its operation and reads both words again in every cycle in
-which its bank is free, so that no landing needs a second buffer.
-``op_ready`` is high when the sweep is done, B is empty or landing, and the
-slow unit does not claim the bank of ``op_context``.
+``op_ready`` is a flop. It is high when the sweep is done and the skid
+register will be empty after the current edge, so the distributor's queue pop
+and issue register never wait on the engine's classify logic. An operation is
+accepted when ``op_valid`` and ``op_ready`` are both high.
 
-C classifies the operation against the entry and either finishes it or hands
-it to the slow unit.
+An accepted operation normally has its context entry and head word read in
+the same cycle, straight from ``op_context``, and moves into stage B. When B
+cannot take it, because B is held or the slow unit claims the operation's
+bank, it waits in the skid register instead and ``op_ready`` falls at the next
+edge. The skid is issued ahead of the input, so operations keep their order,
+and ``op_ready`` rises again at the edge at which the skid issues. With no
+stall the front takes one operation per cycle, and the skid adds no cycle.
 
-.. list-table:: Classification in C
+B waits while the macros answer. At the end of the next cycle the operation
+lands in stage C. The classify compares of the table below are made in that
+landing cycle, on the words at the macros' read pins, and C holds only their
+outcome together with the operation and the context entry. The bank enables
+and ``op_ready`` therefore do not depend on the compares. The whole head word
+lands in the read register at the same edge. When C cannot take the landing,
+B keeps its operation and reads both words again in every cycle in which its
+bank is free, so that no landing needs a second buffer.
+
+C finishes the operation or hands it to the slow unit, as classified.
+
+.. list-table:: Classification at the landing
    :header-rows: 1
 
    * - Operation
@@ -172,8 +182,11 @@ is left alone. Otherwise the plan names up to six writes:
 
 The new node comes from the bank with fewer planned writes (bank 0 on a tie,
 or the other bank when the first has no free node), so at most five writes
-fall in one bank. Both banks write in parallel, lowest plan entry first. The
-first write cycle also pops the free list, steps the level generator and
+fall in one bank. Both banks write in parallel, lowest plan entry first. Each
+bank forms one write word per cycle: it picks its lowest pending entry, takes
+that entry's word (a predecessor, the head or the new node), and sets in it
+the links to the new node, the next length and, for the head, the tail
+shortcut and tail end. The first write cycle also pops the free list, steps the level generator and
 writes the context entry (pending count plus one, top level raised to the new
 level). An append reads its tails before the plan and takes one more cycle to
 draw it up.
@@ -220,11 +233,13 @@ Ports and priorities
      - Priority, highest first
    * - tower bank port
      - clear sweep, slow-unit write, slow-unit read, free-list refill, front
-       read (a new operation or a re-read by B)
+       read (from the skid, the input or a re-read by B)
    * - context table write port
      - clear sweep, slow unit, C
    * - context table read port
      - front only
+   * - tower read register
+     - slow-unit read, front read (free-list refills keep only their link)
    * - release output
      - slow unit release register, C
    * - done output
@@ -243,10 +258,15 @@ Hazards
   ``done_valid``. Done is registered no earlier than the edge at which the
   operation's last table write lands, so the next read of that context, at
   least one edge later, sees the new words.
-- Read registers: a word read in cycle t is in the bank's read register only
-  during cycle t+2, and every user takes it then. The slow unit never waits in
-  such a cycle: it issues a node read only when its release register will be
-  free by the data cycle.
+- Read register: one 248-bit register serves both banks, and a word read in
+  cycle t is in it only during cycle t+2, where every user takes it. When the
+  slow unit and the front read in the same cycle, the register takes the slow
+  unit's word. The front's head word is then lost, but it is used only by a job
+  that starts in cycle t+2, and the slow unit is never idle two cycles after
+  its own read, so that job reads the head again. Each bank also keeps the
+  level-0 link of its last read in a 9-bit register for the free-list refill.
+  The slow unit never waits in a cycle t+2: it issues a node read only when
+  its release register will be free by the data cycle.
 - Release order: a slow-unit release waiting for a credit blocks C's releases,
   so a later operation of the same context cannot overtake it.
 - Free lists: one push or one pop per cycle, both from the serial slow unit.
@@ -257,7 +277,7 @@ Clear sweep
 After every core reset the engine writes, for 64 cycles, context entry
 ``sweep_count`` as zero (closed) and, in the first 32 cycles, head word
 ``sweep_count`` of both banks as zero. ``sweep_done`` rises after the 64th
-cycle, and ``op_ready`` stays low until then. The level generator restarts at
+cycle, and ``op_ready`` rises one edge after it. The level generator restarts at
 0xACE1 and both free-list counters restart at their first node.
 
 Releases and credits
@@ -296,7 +316,12 @@ Cycle 0 is the cycle in which the operation is accepted.
 
 The worst uncontended insert (eight reads, five writes in one bank) therefore
 lands its last write 23 cycles after ``op_valid`` is first high, if the
-operation is accepted in that cycle. An assertion in the slow unit checks that
+operation is accepted in that cycle. With ``op_valid`` registered 2 or 3 edges
+after the acceptance at ``desc_in`` (engines 0 and 1, or 2 and 3), that write
+lands 25 or 26 edges after the acceptance, which meets the 26 of the port
+specification with no cycle to spare. The unit testbench builds this case from
+a list in which a level-3 insert has four distinct predecessors that share the
+head's bank, and measures the 23 edges. An assertion in the slow unit checks that
 every insert that starts from a fresh head word and does not wait for a
 refill writes its last word within 20 cycles of its hand-over from C. A head
 word read again adds three cycles, and a contended engine adds its waits.
@@ -310,18 +335,27 @@ Registers
    * - Group
      - Bits
      - Clock
-   * - read registers, one per bank
-     - 2 x 248
-     - gated by a read issued in the previous cycle
+   * - tower read register
+     - 248
+     - gated by a slow-unit or front read in the previous cycle
+   * - refill links, one per bank
+     - 2 x 9
+     - gated by a read of that bank in the previous cycle
    * - predecessor words
      - 4 x 237
      - gated per level
    * - head word
      - 248
      - gated
-   * - front stages B and C (operation, entry, first start)
-     - 128 + 224
-     - enable
+   * - skid register (operation)
+     - 96
+     - gated while the skid is empty
+   * - stage B (operation)
+     - 96
+     - gated by an issue
+   * - stage C (operation with end, entry, outcome)
+     - 128 + 44 + 9
+     - gated by a landing
    * - slow-unit job, plan and release register
      - about 400
      - enable
@@ -330,3 +364,10 @@ The clock gates are ``tre_clock_gate`` instances whose test enable is
 ``scan_en | test_mode``. The data registers above have no reset; valid flags,
 state, counters and the output handshakes are reset synchronously by
 ``core_reset_n``.
+
+Size
+----
+
+A trial synthesis of one engine alone, with the project's synthesis settings
+and a 1.204 ns clock at the slow corner, gave 11,153 cells, of which 2,490 are
+registers. The slow unit holds about 70 percent of them.
