@@ -200,6 +200,21 @@ module tre_slow_unit #(
     .level        (level)
   );
 
+  // START and SEARCH have flops of their own, because they select wide words in the search
+  // step and a decode of the state register would reach them only through a long fan-out tree.
+  logic starting;
+  logic searching;
+
+  always_ff @(posedge clk)
+    if (!core_reset_n) begin
+      starting <= 1'b0;
+      searching <= 1'b0;
+    end else begin
+      starting <= ((state == IDLE) && job_start && (job_kind != JOB_OPEN) && job_fresh)
+                  || (state == HEAD_LOAD);
+      searching <= (state == SEARCH_WAIT);
+    end
+
   // search step
   logic [247:0] step_word;
   logic [1:0]   step_level;
@@ -219,8 +234,8 @@ module tre_slow_unit #(
   logic [15:0]  step_length;
 
   always_comb begin
-    step_word = (state == START) ? head_word : read_word;
-    step_level = (state == START) ? top_level : current_level;
+    step_word = starting ? head_word : read_word;
+    step_level = starting ? top_level : current_level;
 
     for (int level_index = 0; level_index < 4; level_index++) begin
       step_difference[level_index] = segment_start - link_start(step_word, level_index);
@@ -238,7 +253,7 @@ module tre_slow_unit #(
     step_next_gap = step_difference[step_pick];
 
     // clip against the node where the search stops and its level-0 successor
-    if (state == START)
+    if (starting)
       front_overlap = expected - segment_start;
     else
       front_overlap = {16'd0, step_word[OWN_LENGTH_LSB +: 16]} - current_gap;
@@ -264,8 +279,8 @@ module tre_slow_unit #(
     tail_distance = segment_start - head_word[TAIL_END_LSB +: 32];
     append_case = (pending == 9'd0) || !tail_distance[31];
     search_ends = (kind == JOB_INSERT) && !step_found
-                  && (((state == START) && any_available && !append_case) || (state == SEARCH));
-    hop_limit = (state == SEARCH) && step_found && (reads == 4'd8);
+                  && ((starting && any_available && !append_case) || searching);
+    hop_limit = searching && step_found && (reads == 4'd8);
   end
 
   // write plan, taken where the search stops or after the append reads
@@ -280,8 +295,8 @@ module tre_slow_unit #(
 
   always_comb begin
     for (int level_index = 0; level_index < 4; level_index++) begin
-      if ((state == START) || ((state == SEARCH) && (level_index <= current_level))) begin
-        plan_node[level_index] = (state == START) ? head_node : current_node;
+      if (starting || (searching && (level_index <= current_level))) begin
+        plan_node[level_index] = starting ? head_node : current_node;
         plan_last[level_index] = (link(step_word, level_index) == 9'd0);
       end else begin
         plan_node[level_index] = pred_node[level_index];
@@ -481,7 +496,7 @@ module tre_slow_unit #(
       end
       START, SEARCH: begin
         if ((kind == JOB_INSERT) && step_found && !hop_limit
-            && ((state == SEARCH) || (any_available && !append_case))) begin
+            && (searching || (any_available && !append_case))) begin
           bank_request[step_next[0]] = 1'b1;
           bank_address[step_next[0]] = step_next[8:1];
         end
@@ -702,34 +717,34 @@ module tre_slow_unit #(
 
   // drop reason
   always_ff @(posedge clk)
-    if (state == START)
+    if (starting)
       drop_reason <= any_available ? REASON_EMPTY : REASON_NO_NODE;
     else if (hop_limit)
       drop_reason <= REASON_HOPS;
 
   // search position
   always_ff @(posedge clk) begin
-    if (((state == START) || (state == SEARCH)) && step_found) begin
+    if ((starting || searching) && step_found) begin
       current_node <= step_next;
       current_level <= step_pick;
       current_gap <= step_next_gap;
     end
-    if (state == START)
+    if (starting)
       reads <= 4'd2;
-    else if ((state == SEARCH) && step_found)
+    else if (searching && step_found)
       reads <= reads + 4'd1;
   end
 
   // predecessor nodes
   always_ff @(posedge clk) begin
-    if ((state == START) && append_case) begin
+    if (starting && append_case) begin
       for (int level_index = 0; level_index < 4; level_index++)
         pred_node[level_index] <= (tail(head_word, level_index) != 9'd0) ? tail(head_word, level_index) : head_node;
       append_level <= level;
-    end else if (state == START) begin
+    end else if (starting) begin
       for (int level_index = 0; level_index < 4; level_index++)
         pred_node[level_index] <= head_node;
-    end else if (state == SEARCH) begin
+    end else if (searching) begin
       for (int level_index = 0; level_index < 4; level_index++)
         if ((level_index <= current_level) && (!step_found || (level_index > step_pick)))
           pred_node[level_index] <= current_node;
@@ -745,7 +760,7 @@ module tre_slow_unit #(
 
   always_comb
     for (int level_index = 0; level_index < 4; level_index++)
-      pred_load[level_index] = ((state == SEARCH) && (level_index <= current_level)
+      pred_load[level_index] = (searching && (level_index <= current_level)
                                 && (!step_found || (level_index > step_pick)))
                                || ((state == APPEND_DATA) && (append_level == 2'(level_index)));
 
@@ -792,7 +807,7 @@ module tre_slow_unit #(
 
   // insert plan
   always_ff @(posedge clk) begin
-    if ((state == START) && append_case) begin
+    if (starting && append_case) begin
       trim <= 16'd0;
       cut <= 16'd0;
       new_length <= segment_length;
@@ -853,6 +868,8 @@ module tre_slow_unit #(
   always_ff @(posedge clk)
     if (core_reset_n) begin
       assert (!(job_start && !idle));
+      assert (starting == (state == START));
+      assert (searching == (state == SEARCH));
       assert (!((state == NODE_DATA) && !release_can_load));
       if ((state == WRITE) && first_write)
         assert (free_available[new_bank]);
