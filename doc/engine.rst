@@ -369,5 +369,5 @@ Size
 ----
 
 A trial synthesis of one engine alone, with the project's synthesis settings
-and a 1.204 ns clock at the slow corner, gave 11,153 cells, of which 2,490 are
+and a 1.204 ns clock at the slow corner, gave 11,248 cells, of which 2,492 are
 registers. The slow unit holds about 70 percent of them.
