@@ -33,8 +33,10 @@
     "files": ["tb/tre_tb_pkg.sv", "tb/funchal_tre_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=smoke"]
+    "seconds": 10,
+    "plusargs": ["+test=workload", "+test=core_reset", "+test=apb_reset", "+test=backpressure",
+                 "+test=trims", "+test=wrap", "+test=capacity", "+test=hops", "+test=latency",
+                 "+test=apb", "+test=stress +seed=1", "+test=stress +seed=2"]
   },
   "spec": "doc/interface.rst",
   "model": "model/tre_model.py",
