@@ -204,11 +204,13 @@ module tre_registers (
     endcase
   end
 
+  // the error flag resets high, so that an access whose acknowledge is still crossing to
+  // the apb clock when the core reset asserts ends with an error
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       acknowledge <= 1'b0;
       response_rdata <= '0;
-      response_error <= 1'b0;
+      response_error <= 1'b1;
     end else begin
       if (act) begin
         response_rdata <= '0;
