@@ -27,14 +27,14 @@ Ordinary operation
      - Superseded by S2. The requirement's first-arrival rule applies to
        in-order arrivals too, so the retransmission is clipped at 3000, status
        bit 4 reports the loss, and a context close recovers the flow.
-     - bench case ``r1_retransmission``
+     - bench run ``trims``, case R1
    * - R2
      - Head word 5 holds power-up bits, and a level-2 first insert links
        another context's node into context 5.
      - serious
      - The clear sweep zeroes every head word after each core reset, and open
        writes the head word as an operation of its context.
-     - bench case ``r2_first_insert_after_reset``; gate-level runs from
+     - bench run ``core_reset``, case R2; gate-level runs from
        random and all-ones starts
    * - R3
      - Two contexts pop and push one free list a cycle apart, and a node leaks.
@@ -42,26 +42,26 @@ Ordinary operation
      - Only the engine's serial slow unit touches the free lists, through a
        free-list unit per bank that takes one push or one pop a cycle. Bank
        port priority is fixed.
-     - pipeline model in ``murphi/``; bench case ``r3_pool_cycled``
+     - pipeline model in ``murphi/``; bench run ``capacity``, case R3
    * - R4
      - After one loss every later segment is appended by a search, and a
        quarter of them exceed eight reads.
      - serious
      - Head words keep tail pointers and the tail end, and an arrival at or
        after the tail end is appended with no search.
-     - bench case ``r4_append_after_hole``
+     - bench run ``hops``, case R4
    * - R5
      - The through-bus valid flop is gated by the valid, so one beat repeats.
      - serious
      - Only the 576 data flops are gated.
-     - bench case ``r5_single_beat``
+     - bench run ``core_reset``, case R5
    * - R6
      - Five predecessors in one bank make an insert take 28 cycles.
      - minor
      - The new node goes to the bank with fewer writes. With S1 an insert can
        still need five writes in one bank, which the pipeline fits into 26
        cycles.
-     - bench case ``b2_insert_latency``
+     - bench run ``latency``, case B2
    * - R7
      - A node dropped at head release after an inexact front clip reports
        another length than received.
@@ -69,7 +69,7 @@ Ordinary operation
      - Every insert clips exactly to its gap, and with S2 head release never
        trims, so a covered node cannot occur (reason 2 is never produced).
        Nodes flushed by a close carry their stored fields.
-     - bench cases ``l3_exact_clip`` and ``l2_close_flush``
+     - bench run ``trims``, cases R7, L3 and close_flush
 
 Limits, errors and mode changes
 -------------------------------
@@ -89,7 +89,7 @@ Limits, errors and mode changes
      - serious
      - A 64-cycle clear sweep after every core reset, with ``desc_in_ready``
        low and core register accesses ending in ``apb_pslverr`` until it ends.
-     - bench case ``l1_core_reset_mid_traffic``; gate-level run from all ones
+     - bench run ``core_reset``, case L1; gate-level run from all ones
    * - L2
      - A context reopened with nodes pending delivers the old flow's payload,
        and an APB write that lands mid-insert is lost.
@@ -97,20 +97,20 @@ Limits, errors and mode changes
      - Context commands enter the distributor as operations of their context
        under the same hold. An open of an open context is refused, and a
        close flushes every pending node first.
-     - bench case ``l2_commands``
+     - bench run ``apb``, case L2
    * - L3
      - P [100,200) reached by a level-1 hop, S [150,180) inserted unclipped,
        then U [120,250) clipped to [120,150) loses bytes 200 to 250.
      - serious
      - Each node stores its own length, so every insert clips exactly.
-     - bench case ``l3_exact_clip``
+     - bench run ``trims``, case L3
    * - L4
      - ``rst_n`` falls between edges with a transfer pending, and the
        synchronously reset ready is still high at the next edge.
      - serious
      - The handshake outputs are gated after their registers by the
        asynchronously asserting reset synchronizer output.
-     - bench case ``l4_reset_edge``
+     - bench run ``core_reset``, case L4
    * - L5
      - With 3 engines a descriptor for context 200 has no release path.
      - minor
@@ -147,7 +147,7 @@ Budgets
      - serious
      - The head read goes with the context read, and the queues of engines 2
        and 3 sit east of the centre.
-     - bench case ``b2_insert_latency``
+     - bench run ``latency``, case B2
    * - B3
      - The eco's low-density band ends inside engine 2's channel mouth.
      - minor
@@ -182,11 +182,11 @@ Second review
      - The head word is kept through the search and rewritten whenever the
        new node becomes last at any level, including in an empty list. An
        insert may then need five writes in one bank.
-     - bench case ``s1_tail_after_search``
+     - bench run ``trims``, case tail_shortcut
    * - S2
      - E = 1000, P [1100,1200) pending, D [1000,1150) in order. Released whole,
        D replaces bytes 1100 to 1149 that P supplied first.
      - serious
      - An in-order arrival is clipped to the first pending start, with status
        bit 4 set, and E moves to the clipped end.
-     - bench case ``s2_in_order_clip``; message model in ``murphi/``
+     - bench run ``trims``, case inorder_clip; message model in ``murphi/``
