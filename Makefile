@@ -14,7 +14,7 @@ SIGNOFF_CONFIG := signoff/funchal_tre.toml
 SIGNOFF_JOBS ?= 8
 
 -include tools/tools.mk
--include tools/gate.mk
+-include tools/simulation.mk
 -include flow/flow.mk
 -include murphi/model.mk
 
@@ -56,3 +56,19 @@ gate-selftest:
 	python3 scripts/gate_bench.py --mode reset --netlist $(GATE_NETLIST) --out $(GATE_DIR)/reset-damaged --damage tests/cases/reset_never_asserted.damage
 	! $(call GATE_SIMULATION,$(GATE_DIR)/reset-damaged/files.f,reset_x_tb) > $(GATE_DIR)/reset-damaged/run.log 2>&1
 	@echo "gate checks fail on both damaged netlists, as they must"
+
+# the testbench's runs in the four-state simulator, besides the sign-off command's runs
+BENCH_RUNS = $(shell python3 -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+.PHONY: bench-four-state
+bench-four-state:
+	mkdir -p $(BUILD)/tb
+	python3 -c 'import json, os; d = json.load(open("design.json")); \
+	  cells = os.path.expandvars("$$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"); \
+	  print("\n".join(["-v " + cells] + d["files"] + ["sim/fakeram7_256x256.sv", "sim/fakeregfile_64x64.sv"] + d["bench"]["files"]))' \
+	  > $(BUILD)/tb/sim.f
+	for run in $(BENCH_RUNS); do \
+	  $(call RTL_SIMULATION,$(BUILD)/tb/sim.f,funchal_tre_tb,$$(echo $$run | tr , ' ')) > $(BUILD)/tb/$$run.log 2>&1; \
+	  tail -1 $(BUILD)/tb/$$run.log | grep -q "BENCH PASS" || { echo "fail: $$run"; exit 1; }; \
+	  echo "pass: $$run"; \
+	done
