@@ -93,6 +93,9 @@ if {$mode eq "func" && $test_pins_free} {
   set test_pins [get_ports {scan_en test_mode}]
   set_input_delay {*}$clk_arrival -max [expr {0.50 * $clk_period}] $test_pins
   set_input_delay {*}$clk_arrival -min 0 $test_pins
+  # the test pins are constant in func and switch at the 10 ns shift clock, so their
+  # setup is not held to the core clock. Hold stays, for the scan paths.
+  set_false_path -setup -from $test_pins
 }
 
 # resets
