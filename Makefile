@@ -72,3 +72,11 @@ bench-four-state:
 	  tail -1 $(BUILD)/tb/$$run.log | grep -q "BENCH PASS" || { echo "fail: $$run"; exit 1; }; \
 	  echo "pass: $$run"; \
 	done
+
+# the SLVT share of the layout's cells, which sign-off does not measure
+VT_NETLIST ?= $(BUILD)/flow/place.v
+
+.PHONY: vt-share
+vt-share:
+	python3 scripts/check_vt_share.py $(VT_NETLIST)
+	! python3 scripts/check_vt_share.py tests/cases/vt_share_bad.v > /dev/null
