@@ -48,12 +48,27 @@ export SCAN_CHAINS = 16
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_checks.tcl
 
 # clock tree
+# SRAM_CLOCK_LEAD is in ps at the fast corner: the SRAMs' 50 ps hold with its 10% derate
+# and the 10 ps hold uncertainty, less the shortest clock-to-output of a register there.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts.tcl
+export CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+export SRAM_CLOCK_LEAD = 35
+export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
+# Nearly every scan hop meets hold by under 10 ps at the fast corner, so a margin of 10
+# put a buffer on each of the 11,000 hops. 2 ps keeps a little for routing.
+export HOLD_SLACK_MARGIN = 2
 
 # routing
+# signal and clock nets on M2 to M7, the supplies alone on M8 and M9
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# final
+# the platform gives M8 and M9 no resistance, which stops the final report's drop analysis
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_rc.tcl
 
 export SKIP_REPORT_METRICS = 1

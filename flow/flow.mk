@@ -51,17 +51,28 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/keys/place
 
 # clock tree, with timing repaired against the port budgets of the built tree
 $(FLOW_DIR)/keys/cts: $(FLOW_DIR)/place.odb FORCE
-	@scripts/content_key.sh $@ $< flow/config.mk flow/post_cts.tcl $(CONSTRAINTS)
+	@scripts/content_key.sh $@ $< flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_tree.tcl \
+	  $(CONSTRAINTS) tools/tools.mk
 
-cts: $(FLOW_DIR)/cts.def
+cts: $(FLOW_DIR)/cts.def $(FLOW_DIR)/cts_clock.txt
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/keys/cts
 	$(FLOW) do-cts
 	cp $(ORFS_RESULTS)/4_cts.odb $@
 
+# skew and insertion delay by group of sinks, at each corner
+$(FLOW_DIR)/cts_clock.txt: $(FLOW_DIR)/cts.odb flow/report_clock.tcl flow/clock_tree.tcl
+	for corner in SS TT FF; do \
+	  LAYOUT_DB=$< CORNER_NAME=$$corner $(LAYOUT) flow/report_clock.tcl \
+	    > $(FLOW_DIR)/cts_clock_$$corner.log 2>&1 || { tail $(FLOW_DIR)/cts_clock_$$corner.log; exit 1; }; \
+	  grep "^clock" $(FLOW_DIR)/cts_clock_$$corner.log; \
+	done > $@.new
+	mv $@.new $@
+	cat $@
+
 # global and detailed routing
 $(FLOW_DIR)/keys/route: $(FLOW_DIR)/cts.odb FORCE
-	@scripts/content_key.sh $@ $< flow/config.mk
+	@scripts/content_key.sh $@ $< flow/config.mk tools/tools.mk
 
 route: $(FLOW_DIR)/route.def
 
@@ -71,12 +82,12 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/keys/route
 
 # fill, final reports and GDS
 $(FLOW_DIR)/keys/final: $(FLOW_DIR)/route.odb FORCE
-	@scripts/content_key.sh $@ $< flow/config.mk
+	@scripts/content_key.sh $@ $< flow/config.mk flow/final_rc.tcl
 
 final: $(FLOW_DIR)/final.def $(FLOW_DIR)/final/$(TOP).def
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/keys/final
-	$(FLOW) do-finish
+	$(FLOW) do-finish do-gds
 	cp $(ORFS_RESULTS)/6_final.odb $@
 	mkdir -p $(FLOW_DIR)/final
 	cp $(ORFS_RESULTS)/6_final.gds $(FLOW_DIR)/final/$(TOP).gds

@@ -1,0 +1,45 @@
+# sram clock pins
+# The tree builder would put the SRAMs on a tree of their own, balanced apart from the
+# registers. Their clock pins are taken off the clock before the tree is built, and
+# post_cts.tcl hangs them on the register tree at an early enough point.
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk] getNet]
+set ::sram_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend ::sram_clock_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+  }
+}
+foreach entry $::sram_clock_pins {
+  lassign $entry name pin
+  [[$block findInst $name] findITerm $pin] disconnect
+}
+puts "pre cts: [llength $::sram_clock_pins] sram clock pins taken off clk"
+if {[llength $::sram_clock_pins] == 0} {
+  error "pre cts: no sram clock pin on clk"
+}
+
+# root buffer
+# The tree is built below a buffer fixed at the die centre, so that its branches to the
+# two halves of the die are alike. The port's wire runs to it from the north edge.
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set site [[lindex [$block getRows] 0] getSite]
+set root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_ROOT_BUFFER)] clock_root_buffer]
+set x [expr {[$core xMin] + round(([$die xCenter] - [$core xMin]) / double([$site getWidth])) * [$site getWidth]}]
+set y [expr {[$core yMin] + round(([$die yCenter] - [$core yMin]) / double([$site getHeight])) * [$site getHeight]}]
+$root setLocation $x $y
+$root setPlacementStatus PLACED
+set root_net [odb::dbNet_create $block clk_root]
+$root_net setSigType CLOCK
+foreach iterm [$clock_net getITerms] {
+  $iterm disconnect
+  $iterm connect $root_net
+}
+[$root findITerm A] connect $clock_net
+[$root findITerm Y] connect $root_net
+detailed_placement
+$root setPlacementStatus FIRM
+lassign [$root getLocation] x y
+puts [format "pre cts: root buffer at (%.1f, %.1f) um" [expr {$x / double([$block getDbUnitsPerMicron])}] \
+  [expr {$y / double([$block getDbUnitsPerMicron])}]]
