@@ -35,7 +35,10 @@ export CORE_MARGIN_UM = 1.08
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
-export MACRO_ROWS_HALO_X = 1.08
+# rows, and so the rails and their via stacks, end 2.7 um from a macro's side, to leave
+# room for the wires from the SRAMs' dense M4 pins. Channel rows stay over 14 um long and
+# so get taps.
+export MACRO_ROWS_HALO_X = 2.7
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 

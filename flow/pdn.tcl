@@ -24,8 +24,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset $m8_offset \
   -spacing [expr {$m8_pitch / 2 - $m8_width}]
-# the M9 pitch puts a strap of each supply over every context table, which is only 8.4 um wide
-add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 7.2 -offset 1.0 -spacing 2.0
+# The M9 pitch puts a strap of each supply over every context table, which is only 8.4 um
+# wide. Every strap carries a stack to each rail it crosses, which blocks M3 to M8 under it,
+# so the straps are kept to 0.8 um: the block is fed over the whole of each strap, and its
+# width adds nothing to the drop.
+add_pdn_stripe -grid core -layer M9 -width 0.8 -pitch 7.2 -offset 1.0 -spacing 2.8
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114}
 # pdngen's default cut arrays between M8 and M9 break the deck's cut spacing
