@@ -450,6 +450,11 @@ the release path, the through-bus register and the core registers.
 ``presetn`` resets only the APB slave. Each asserts asynchronously and is
 released through two flip-flops in its own clock domain.
 
+Release times are counted in rising edges of the reset's own clock. Edge 1 is
+the first rising edge after the reset input rises, provided that the rise
+meets the setup time of the reset synchronizer before that edge. A rise that
+misses it moves every figure below one edge later.
+
 Core reset
 ~~~~~~~~~~
 
@@ -458,11 +463,11 @@ From the moment ``rst_n`` falls, ``desc_in_ready``, ``rel_out_valid`` and
 that no transfer is taken or offered then. Descriptors inside the block,
 pending segments, counters and through-bus beats are lost. After ``rst_n``
 rises, the engines clear their context tables to closed and their list heads
-to empty, which takes 64 cycles. Then ``desc_in_ready`` rises, no more than 70
-cycles after ``rst_n`` rose, and a descriptor offered in that first cycle is
-accepted. ``through_out_valid`` follows ``through_in_valid`` again from the
-same cycle on: a beat offered in the first cycle in which ``desc_in_ready`` is
-high is passed through. Core register accesses end with ``apb_pslverr`` until
+to empty, which takes 64 cycles. ``desc_in_ready`` then rises at edge 68 of
+``clk``, so that edge 69 is the first edge at which a descriptor is accepted.
+A descriptor offered in that cycle is taken. ``through_out_valid`` follows
+``through_in_valid`` again from the same cycle on: a beat offered in the first
+cycle in which ``desc_in_ready`` is high is passed through. Core register accesses end with ``apb_pslverr`` until
 ``STATUS`` bit 0 reads 1. An access that starts after ``STATUS`` bit 0 has
 read 1 completes normally. An APB access in progress when the core reset
 asserts ends with ``apb_pslverr``. A context command in progress is lost, and
@@ -473,10 +478,12 @@ APB reset
 
 A reset of ``presetn`` alone leaves the engines, their tables, the core
 registers and both descriptor ports running. An access that was in progress
-is abandoned. After ``presetn`` rises, an access that starts in the first
-``pclk`` cycle is held with ``apb_pready`` low until the slave is out of reset
-and the handshake with the core has come back in step, and then completes
-normally.
+is abandoned. An access may start in the first ``pclk`` cycle after
+``presetn`` rises (``apb_psel`` high and ``apb_penable`` low at edge 1). Such
+an access to ``ID`` or ``STATUS`` ends at edge 4, with ``apb_pready`` low at
+edges 2 and 3. An access to a core register is held with ``apb_pready`` low
+until the slave is out of reset and the handshake with the core has come back
+in step, and then completes normally.
 
 Scan and test
 -------------
