@@ -491,3 +491,10 @@ Scan and test
 ``test_mode`` and ``scan_en`` must be 0 in functional use. In scan shift both
 are 1 and both clocks run at 100 MHz. The chains are inverting (scan flip-flops
 have only an inverted output). ``scan_out`` is 0 in the RTL.
+
+While ``scan_en`` or ``test_mode`` is 1, every clock gate is open. At the
+ports this shows on the through bus: the data register takes
+``through_in_data`` at every rising edge of ``clk``, whatever
+``through_in_valid``, so that ``through_out_data`` equals the
+``through_in_data`` of the cycle before. ``through_out_valid`` still follows
+``through_in_valid``. Either input alone has this effect.
