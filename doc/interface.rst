@@ -437,6 +437,14 @@ ends with ``apb_pslverr`` and is ignored. Operation 0 or 3 changes nothing.
 A refused command changes nothing and sets bit 30. Every context is closed
 after a core reset.
 
+Busy clears only after the command has finished in its engine. For a close
+this means that every segment that it flushes has left the engine, even while
+the engine goes on with descriptors of other contexts. With ``rel_out_ready``
+held high, every reason-8 release of a close is therefore transferred no later
+than L rising edges of ``clk`` after the rising edge of ``pclk`` that ends a
+read of ``COMMAND`` showing busy clear (L as in the latency table for the
+context's engine).
+
 A descriptor of the same context accepted before the ``COMMAND`` write's setup
 cycle is processed before the command, and one accepted after the write's
 ``apb_pready`` is processed after it. For a descriptor accepted in between
