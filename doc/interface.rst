@@ -500,9 +500,11 @@ Scan and test
 are 1 and both clocks run at 100 MHz. The chains are inverting (scan flip-flops
 have only an inverted output). ``scan_out`` is 0 in the RTL.
 
-While ``scan_en`` or ``test_mode`` is 1, every clock gate is open. At the
-ports this shows on the through bus: the data register takes
+While ``test_mode`` is 1 and ``scan_en`` is 0, every clock gate is open. At
+the ports this shows on the through bus: the data register takes
 ``through_in_data`` at every rising edge of ``clk``, whatever
 ``through_in_valid``, so that ``through_out_data`` equals the
 ``through_in_data`` of the cycle before. ``through_out_valid`` still follows
-``through_in_valid``. Either input alone has this effect.
+``through_in_valid``. Nothing is stated for the functional ports while
+``scan_en`` is 1, because the flip-flops of a netlist with scan chains are then
+in shift.
