@@ -6,6 +6,13 @@ ORFS_REPORTS = $(FLOW_DIR)/orfs/reports/asap7/$(TOP)/base
 ORFS_LOGS = $(FLOW_DIR)/orfs/logs/asap7/$(TOP)/base
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 CONSTRAINTS = $(wildcard constraints/*.sdc)
+# The platform bars every cell with xp in its name, the delay cells (HB*xp67) among them,
+# and sets its list after flow/config.mk is read, so the layout's list goes on make's
+# command line. With the delay cells, hold repair pads a path with one cell where it
+# took two or three buffers.
+LAYOUT_DONT_USE = *x1p*_ASAP7* [A-GI-Z]*xp*_ASAP7* HAxp5_ASAP7* SDF* ICG*
+LAYOUT_FLOW = $(FLOW) DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
+
 LAYOUT_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/scan_common.tcl flow/scan_swap.tcl flow/pins.tcl \
   flow/macros.tcl flow/pdn.tcl
 
@@ -17,7 +24,7 @@ $(FLOW_DIR)/keys/synth: FORCE
 	@scripts/content_key.sh $@ $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(CONSTRAINTS)
 
 $(FLOW_DIR)/keys/floorplan: $(FLOW_DIR)/synth/$(TOP).v FORCE
-	@scripts/content_key.sh $@ $< $(LAYOUT_SCRIPTS) $(CONSTRAINTS) tools/tools.mk
+	@KEY_WORDS="$(LAYOUT_DONT_USE)" scripts/content_key.sh $@ $< $(LAYOUT_SCRIPTS) $(CONSTRAINTS) tools/tools.mk
 
 $(FLOW_DIR)/keys/place: $(FLOW_DIR)/floorplan.odb FORCE
 	@KEY_WORDS="PORT_BUDGETS=$(PORT_BUDGETS)" scripts/content_key.sh $@ $< flow/config.mk \
@@ -38,14 +45,14 @@ floorplan: $(FLOW_DIR)/floorplan.def
 
 $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/keys/floorplan
 	rm -rf $(FLOW_DIR)/orfs
-	$(FLOW) do-yosys do-1_synth do-floorplan
+	$(LAYOUT_FLOW) do-yosys do-1_synth do-floorplan
 	cp $(ORFS_RESULTS)/2_floorplan.odb $@
 
 # placement through detailed placement, with the scan chains stitched after global placement
 place: $(FLOW_DIR)/place.def $(FLOW_DIR)/place.png
 
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/keys/place
-	$(FLOW) do-place
+	$(LAYOUT_FLOW) do-place
 	cp $(ORFS_RESULTS)/3_place.odb $@
 	cp $(ORFS_REPORTS)/scan_chains.tsv $(FLOW_DIR)/scan_chains.tsv
 
@@ -57,7 +64,7 @@ $(FLOW_DIR)/keys/cts: $(FLOW_DIR)/place.odb FORCE
 cts: $(FLOW_DIR)/cts.def $(FLOW_DIR)/cts_clock.txt
 
 $(FLOW_DIR)/cts.odb: $(FLOW_DIR)/keys/cts
-	$(FLOW) do-cts
+	$(LAYOUT_FLOW) do-cts
 	cp $(ORFS_RESULTS)/4_cts.odb $@
 
 # skew and insertion delay by group of sinks, at each corner
@@ -77,7 +84,7 @@ $(FLOW_DIR)/keys/route: $(FLOW_DIR)/cts.odb FORCE
 route: $(FLOW_DIR)/route.def
 
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/keys/route
-	$(FLOW) do-route
+	$(LAYOUT_FLOW) do-route
 	cp $(ORFS_RESULTS)/5_route.odb $@
 
 # fill, final reports and GDS
@@ -87,7 +94,7 @@ $(FLOW_DIR)/keys/final: $(FLOW_DIR)/route.odb FORCE
 final: $(FLOW_DIR)/final.def $(FLOW_DIR)/final/$(TOP).def
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/keys/final
-	$(FLOW) do-finish do-gds
+	$(LAYOUT_FLOW) do-finish do-gds
 	cp $(ORFS_RESULTS)/6_final.odb $@
 	mkdir -p $(FLOW_DIR)/final
 	cp $(ORFS_RESULTS)/6_final.gds $(FLOW_DIR)/final/$(TOP).gds
