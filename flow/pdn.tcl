@@ -35,9 +35,13 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # macro grids
-# the SRAMs carry their supplies on horizontal M4 stripes, which the M9 straps reach by via stacks
-define_pdn_grid -name banks -macro -cells {fakeram7_256x256} -voltage_domains CORE
-add_pdn_connect -grid banks -layers {M4 M9} -cut_pitch {0.114 0.114}
-
-define_pdn_grid -name contexts -macro -cells {fakeregfile_64x64} -voltage_domains CORE
-add_pdn_connect -grid contexts -layers {M4 M9} -cut_pitch {0.114 0.114}
+# The SRAMs carry their supplies on horizontal M4 stripes, which the M9 straps reach by
+# via stacks. A macro grid takes the core grid's M8 off its macro, so each one carries the
+# same M8 straps again.
+foreach {grid cells} {banks fakeram7_256x256 contexts fakeregfile_64x64} {
+  define_pdn_grid -name $grid -macro -cells $cells -voltage_domains CORE
+  add_pdn_stripe -grid $grid -layer M8 -width $m8_width -pitch $m8_pitch -offset $m8_offset \
+    -spacing [expr {$m8_pitch / 2 - $m8_width}]
+  add_pdn_connect -grid $grid -layers {M4 M9} -cut_pitch {0.114 0.114}
+  add_pdn_connect -grid $grid -layers {M8 M9} -cut_pitch {0.114 0.114}
+}

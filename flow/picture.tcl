@@ -9,16 +9,24 @@ read_def $::env(LAYOUT_DEF)
 
 # placement view
 # The supply straps and their pins would hide the cells, and display settings do not reach an image drawn
-# without the GUI, so this session drops their wires before drawing.
-foreach name {VDD VSS} {
-  set net [[ord::get_db_block] findNet $name]
-  foreach wire [$net getSWires] {
-    odb::dbSWire_destroy $wire
-  }
-  foreach bterm [$net getBTerms] {
-    foreach pin [$bterm getBPins] {
-      odb::dbBPin_destroy $pin
+# without the GUI, so this session drops their wires before drawing, unless LAYOUT_SUPPLIES is keep.
+if {![info exists ::env(LAYOUT_SUPPLIES)] || $::env(LAYOUT_SUPPLIES) ne "keep"} {
+  foreach name {VDD VSS} {
+    set net [[ord::get_db_block] findNet $name]
+    foreach wire [$net getSWires] {
+      odb::dbSWire_destroy $wire
+    }
+    foreach bterm [$net getBTerms] {
+      foreach pin [$bterm getBPins] {
+        odb::dbBPin_destroy $pin
+      }
     }
   }
 }
-save_image -resolution 0.25 $::env(LAYOUT_PICTURE)
+
+# LAYOUT_AREA (x0 y0 x1 y1 in um) draws a part of the die
+if {[info exists ::env(LAYOUT_AREA)] && $::env(LAYOUT_AREA) ne ""} {
+  save_image -area $::env(LAYOUT_AREA) -resolution 0.02 $::env(LAYOUT_PICTURE)
+} else {
+  save_image -resolution 0.25 $::env(LAYOUT_PICTURE)
+}
