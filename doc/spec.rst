@@ -256,15 +256,56 @@ figures are set from the first routed design.
 Clock tree and power grid
 -------------------------
 
-The ``clk`` tree's root buffer is at the die centre. The SRAM clock pins are
-hung on the register tree early enough to cover the SRAMs' 50 ps hold without
-delay cells. Port registers stay within 30 ps of the mean arrival. The
-``pclk`` tree is small and local to the west edge.
+The ``clk`` tree is built below a root buffer fixed at the die centre, and the
+port's wire runs to it from the north edge. The tree builder bounds skew to
+30 ps and clock-pin slew to 70 ps at SS, which keeps the slew under 60 ps at
+TT. Branches behind clock gates are balanced with the rest of the tree. Port
+registers stay within 30 ps of the mean arrival at every corner. The ``pclk``
+tree is small and local to the west edge.
 
-The grid has M1 and M2 rails, M8 and M9 straps over the whole die, and via
-stacks to the rails and to each macro's M4 supply stripes. The block is fed
-over its M9 straps as block pins. The IR drop analysis adds 4 mW to each tower
-bank and 1 mW to each context table.
+The SRAM clock pins are taken off the tree before it is built. Each then gets
+a buffer of its own at the pin, fed from the latest ungated net of the
+register tree that brings the pin at least 35 ps (FF, early) ahead of the mean
+register arrival. The lead is the SRAM's 50 ps hold and the 10 ps hold
+uncertainty, less about 35 ps of clock-to-output of the launching register at
+FF, plus about 12 ps for the 5% derate on a 250 ps tree. The address and write paths into the SRAMs lose the same time in setup,
+and the read paths gain it. The bank clock pins lie at the north end of the
+band, up to 120 um from the nearest tree net. A bare wire there added 134 ps,
+so each pin has its own buffer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - rails on every row
+     - 0.018
+     - 0.27 (one row)
+   * - M8
+     - horizontal straps, over the macros too
+     - 0.144
+     - 14.58 (54 rows), VDD and VSS 7.29 apart
+   * - M9
+     - vertical straps, the block's supply pins
+     - 0.8
+     - 7.2, VDD and VSS 3.6 apart
+
+Each M9 strap has a via stack down to every rail it crosses and to the M4
+supply stripes of the SRAMs and context tables under it. M8 runs parallel to
+the rails, and a stack needs an M8 landing pad clear of every strap by the
+M8 spacing (0.04 um). Each M8 strap is therefore centred between two rails,
+where a strap of width w leaves 0.135 - w/2 to each neighbouring rail. At
+0.144 um that is 0.063 um. At 0.2 um it was too little, and a 1.6 um strap
+cut about 17 rails off their stacks. The M9 pitch puts one strap of each supply over every
+context table (8.36 um wide). Rows, and so rails and stacks, end 2.7 um from a
+macro's side, which keeps the stacks off the SRAMs' M4 pins while the channel
+rows stay over 14 um long and get taps.
+
+The block is fed over its M9 straps as block pins. The IR drop analysis adds
+4 mW to each tower bank and 1 mW to each context table.
 
 Verification
 ------------

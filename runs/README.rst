@@ -29,3 +29,33 @@ the stage does not produce.
      - \-
      - 79,992
      - 12,350
+   * - :doc:`r02-cts`
+     - 838074e
+     - clock tree (five runs, the last shown)
+     - +25.8 (estimated) / \-
+     - 0 (estimated)
+     - +4.4 (estimated)
+     - \-
+     - \-
+     - \-
+     - \-
+   * - :doc:`r03-route` run 1
+     - f9a7236
+     - detailed routing, final report stopped
+     - \-
+     - \-
+     - \-
+     - 5,111
+     - 353
+     - \-
+     - \-
+   * - :doc:`r03-route` run 2
+     - 7587cbd
+     - GDS, sign-off slack and electrical
+     - +27.5 / +4,096
+     - 0
+     - +3.2
+     - 1,847
+     - 0
+     - 99,010
+     - 15,847
