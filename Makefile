@@ -40,17 +40,17 @@ GATE_DIR := $(BUILD)/gate
 .PHONY: gate-checks scan-shift reset-x gate-selftest
 gate-checks: scan-shift reset-x gate-selftest
 
-scan-shift:
+scan-shift: $(GATE_NETLIST)
 	python3 scripts/gate_bench.py --mode shift --netlist $(GATE_NETLIST) --out $(GATE_DIR)/shift
 	$(call GATE_SIMULATION,$(GATE_DIR)/shift/files.f,scan_shift_tb) > $(GATE_DIR)/shift/run.log 2>&1 || { tail -20 $(GATE_DIR)/shift/run.log; exit 1; }
 	@grep "scan shift:" $(GATE_DIR)/shift/run.log
 
-reset-x:
+reset-x: $(GATE_NETLIST)
 	python3 scripts/gate_bench.py --mode reset --netlist $(GATE_NETLIST) --out $(GATE_DIR)/reset
 	$(call GATE_SIMULATION,$(GATE_DIR)/reset/files.f,reset_x_tb) > $(GATE_DIR)/reset/run.log 2>&1 || { tail -20 $(GATE_DIR)/reset/run.log; exit 1; }
 	@grep "reset:" $(GATE_DIR)/reset/run.log
 
-gate-selftest:
+gate-selftest: $(GATE_NETLIST)
 	python3 scripts/gate_bench.py --mode shift --netlist $(GATE_NETLIST) --out $(GATE_DIR)/shift-damaged --damage tests/cases/scan_flop_in_capture.damage
 	! $(call GATE_SIMULATION,$(GATE_DIR)/shift-damaged/files.f,scan_shift_tb) > $(GATE_DIR)/shift-damaged/run.log 2>&1
 	python3 scripts/gate_bench.py --mode reset --netlist $(GATE_NETLIST) --out $(GATE_DIR)/reset-damaged --damage tests/cases/reset_never_asserted.damage
@@ -77,6 +77,6 @@ bench-four-state:
 VT_NETLIST ?= $(BUILD)/flow/place.v
 
 .PHONY: vt-share
-vt-share:
+vt-share: $(VT_NETLIST)
 	python3 scripts/check_vt_share.py $(VT_NETLIST)
 	! python3 scripts/check_vt_share.py tests/cases/vt_share_bad.v > /dev/null
