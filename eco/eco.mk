@@ -1,0 +1,32 @@
+ECO_DIR := $(FLOW_DIR)/eco
+ECO_BASE ?= $(FLOW_DIR)/final.odb
+ECO_CELL_LIMIT ?= 3000
+ECO_RESULTS = $(FLOW_DIR)/orfs/results/asap7/$(TOP)/eco
+ECO_LOGS = $(FLOW_DIR)/orfs/logs/asap7/$(TOP)/eco
+ECO_FLOW = $(LAYOUT_FLOW) FLOW_VARIANT=eco PORT_BUDGETS=eco
+
+.PHONY: eco
+eco: $(ECO_DIR)/$(TOP).def $(ECO_DIR)/$(TOP).gds $(ECO_DIR)/disturbance.txt
+
+# pins moved, nets rerouted and timing repaired on the routed base database, filled
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_BASE) eco/eco.tcl $(CONSTRAINTS)
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_BASE=$(abspath $(ECO_BASE)) ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) > $(FLOW_DIR)/eco.log 2>&1 \
+	  || { grep -h "^eco\|ERROR" $(FLOW_DIR)/eco.log | tail -20; exit 1; }
+	@grep -h "^eco" $(FLOW_DIR)/eco.log
+
+# final report and GDS of the eco revision
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_FLOW) do-6_report do-gds
+
+$(ECO_DIR)/$(TOP).gds: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_DIR)/$(TOP).odb
+	cp $(ECO_RESULTS)/6_final.def $(ECO_DIR)/$(TOP).def
+	cp $< $@
+
+$(ECO_DIR)/$(TOP).def: $(ECO_DIR)/$(TOP).gds
+
+$(ECO_DIR)/disturbance.txt: $(ECO_RESULTS)/6_1_fill.odb
+	mkdir -p $(@D)
+	grep -h "^eco" $(ECO_LOGS)/6_0_eco.log > $@
