@@ -5,6 +5,7 @@
 # make model     the protocol models (not in CI)
 # make signoff   every level from a clean checkout to GDS, then sign-off
 # make views     hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)
+# make eco       the eco revision, a script on the routed base database
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := test
@@ -16,6 +17,7 @@ SIGNOFF_JOBS ?= 8
 -include tools/tools.mk
 -include tools/simulation.mk
 -include flow/flow.mk
+-include eco/eco.mk
 -include murphi/model.mk
 
 .PHONY: test bench signoff-early signoff release
