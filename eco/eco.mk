@@ -5,7 +5,7 @@ ECO_RESULTS = $(FLOW_DIR)/orfs/results/asap7/$(TOP)/eco
 ECO_LOGS = $(FLOW_DIR)/orfs/logs/asap7/$(TOP)/eco
 ECO_FLOW = $(LAYOUT_FLOW) FLOW_VARIANT=eco PORT_BUDGETS=eco
 
-.PHONY: eco
+.PHONY: eco eco-equivalence
 eco: $(ECO_DIR)/$(TOP).def $(ECO_DIR)/$(TOP).gds $(ECO_DIR)/disturbance.txt
 
 # pins moved, nets rerouted and timing repaired on the routed base database, filled
@@ -30,3 +30,13 @@ $(ECO_DIR)/$(TOP).def: $(ECO_DIR)/$(TOP).gds
 $(ECO_DIR)/disturbance.txt: $(ECO_RESULTS)/6_1_fill.odb
 	mkdir -p $(@D)
 	grep -h "^eco" $(ECO_LOGS)/6_0_eco.log > $@
+
+# equivalence of the eco netlist, scan and all, with the frozen RTL in functional mode
+eco-equivalence: $(ECO_DIR)/equivalence/passed
+
+$(ECO_DIR)/$(TOP).v: $(ECO_DIR)/$(TOP).gds flow/write_netlist.tcl
+	LAYOUT_DB=$(ECO_DIR)/$(TOP).odb LAYOUT_NETLIST=$@ $(LAYOUT) flow/write_netlist.tcl > $@.log 2>&1
+
+$(ECO_DIR)/equivalence/passed: $(ECO_DIR)/$(TOP).v $(RTL_FILES)
+	THREADS=$(THREADS) $(EQUIVALENCE_CHECK) $(DESIGN_JSON) $< $(@D)
+	touch $@
