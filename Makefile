@@ -18,6 +18,7 @@ SIGNOFF_JOBS ?= 8
 -include tools/simulation.mk
 -include flow/flow.mk
 -include eco/eco.mk
+-include flow/views.mk
 -include murphi/model.mk
 
 .PHONY: test bench signoff-early signoff release

@@ -40,3 +40,5 @@ $(ECO_DIR)/$(TOP).v: $(ECO_DIR)/$(TOP).gds flow/write_netlist.tcl
 $(ECO_DIR)/equivalence/passed: $(ECO_DIR)/$(TOP).v $(RTL_FILES)
 	THREADS=$(THREADS) $(EQUIVALENCE_CHECK) $(DESIGN_JSON) $< $(@D)
 	touch $@
+
+$(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/$(TOP).gds
