@@ -12,7 +12,7 @@ eco: $(ECO_DIR)/$(TOP).def $(ECO_DIR)/$(TOP).gds $(ECO_DIR)/disturbance.txt
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_BASE) eco/eco.tcl $(CONSTRAINTS)
 	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_BASE=$(abspath $(ECO_BASE)) ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) > $(FLOW_DIR)/eco.log 2>&1 \
-	  || { grep -h "^eco\|ERROR" $(FLOW_DIR)/eco.log | tail -20; exit 1; }
+	  || { grep -h "^eco\|ERROR\|^Error" $(FLOW_DIR)/eco.log | tail -20; exit 1; }
 	@grep -h "^eco" $(FLOW_DIR)/eco.log
 
 # final report and GDS of the eco revision
