@@ -14,8 +14,13 @@ LAYOUT = $(LAYOUT_EXE) -exit -no_splash -threads $(THREADS)
 # under 60 ps at the typical corner.
 LAYOUT_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -max_slew 70
 
+# routed timing
+# a hook after detailed routing repairs timing on extracted wires and routes again
+LAYOUT_POST_ROUTE = $(CURDIR)/tools/post_route.tcl
+
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) CTS_ARGS="$(LAYOUT_CTS_ARGS)"
+  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) CTS_ARGS="$(LAYOUT_CTS_ARGS)" \
+  POST_DETAIL_ROUTE_TCL=$(LAYOUT_POST_ROUTE)
 
 # equivalence
 EQUIVALENCE_REFERENCE = gatesyn ref
