@@ -79,7 +79,7 @@ $(FLOW_DIR)/cts_clock.txt: $(FLOW_DIR)/cts.odb flow/report_clock.tcl flow/clock_
 
 # global and detailed routing
 $(FLOW_DIR)/keys/route: $(FLOW_DIR)/cts.odb FORCE
-	@scripts/content_key.sh $@ $< flow/config.mk tools/tools.mk
+	@scripts/content_key.sh $@ $< flow/config.mk tools/tools.mk tools/post_route.tcl
 
 route: $(FLOW_DIR)/route.def
 

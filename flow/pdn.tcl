@@ -26,9 +26,10 @@ add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset $m
   -spacing [expr {$m8_pitch / 2 - $m8_width}]
 # The M9 pitch puts a strap of each supply over every context table, which is only 8.4 um
 # wide. Every strap carries a stack to each rail it crosses, which blocks M3 to M8 under it,
-# so the straps are kept to 0.8 um: the block is fed over the whole of each strap, and its
-# width adds nothing to the drop.
-add_pdn_stripe -grid core -layer M9 -width 0.8 -pitch 7.2 -offset 1.0 -spacing 2.8
+# so the straps are kept narrow. The block is fed over the whole of each strap, and its
+# width adds nothing to the drop. The stacks' M7 pads take the strap's width, and the deck
+# allows M7 at most 0.64 um wide and not an even multiple of 0.032 um, hence 0.544 um.
+add_pdn_stripe -grid core -layer M9 -width 0.544 -pitch 7.2 -offset 1.0 -spacing 3.056
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114}
 # pdngen's default cut arrays between M8 and M9 break the deck's cut spacing
