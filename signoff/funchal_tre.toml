@@ -70,3 +70,9 @@ reason = "request words, held stable while the request level is high and read on
 scheme = "qualified"
 from = ["u_registers.response_rdata", "u_registers.response_error"]
 reason = "response words, held stable while the acknowledge level is high and read only after it is synchronized"
+
+# apb inputs that carry nothing for this slave
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "registers are 32-bit words, so byte address bits [1:0] are ignored as the interface specification states; the slave starts an access on apb_psel in its setup cycle and holds pready low until it answers, so apb_penable adds no information"
