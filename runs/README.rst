@@ -59,3 +59,13 @@ the stage does not produce.
      - 0
      - 99,010
      - 15,847
+   * - :doc:`r04-signoff`
+     - abaf835
+     - GDS, whole sign-off (FAIL: structure, slack, drc, record)
+     - +51.3 / +377.8
+     - 0
+     - -0.9
+     - 1,710
+     - 7,515 deck markers
+     - 94,172
+     - 14,884
