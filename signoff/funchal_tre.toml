@@ -1,11 +1,10 @@
-include = "signoff/funchal_tre.limits.toml"
+# one configuration for both revisions: -D variant=eco signs off the eco
+include = ["signoff/funchal_tre.limits.toml", "signoff/funchal_tre-$variant.toml"]
 design = "design.json"
-name = "funchal_tre"
+name = "funchal_tre-$variant"
 
-[files]
-synth = "build/flow/synth/funchal_tre.v"
-def = "build/flow/final/funchal_tre.def"
-gds = "build/flow/final/funchal_tre.gds"
+[vars]
+variant = "base"
 
 [[mode]]
 name = "func"
