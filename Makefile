@@ -32,13 +32,28 @@ test: ci-function ci-flow ci-early ci-floorplan-check gate-checks vt-share
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full
+# both revisions from the frozen RTL to GDS, their views, the sign-off command on each and
+# the project's own checks on each final netlist; every step runs, and any failure fails
+FINAL_NETLIST = $(BUILD)/flow/final.v
+ECO_NETLIST = $(BUILD)/flow/eco/funchal_tre.v
+
+$(FINAL_NETLIST): $(BUILD)/flow/final.odb flow/write_netlist.tcl
+	LAYOUT_DB=$< LAYOUT_NETLIST=$@ $(LAYOUT) flow/write_netlist.tcl > $@.log 2>&1
+
+signoff: final eco eco-equivalence views $(FINAL_NETLIST) $(ECO_NETLIST)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D variant=base --out $(BUILD)/signoff/base || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D variant=eco --out $(BUILD)/signoff/eco || status=1; \
+	$(MAKE) --no-print-directory gate-checks vt-share GATE_NETLIST=$(FINAL_NETLIST) VT_NETLIST=$(FINAL_NETLIST) \
+	  GATE_DIR=$(BUILD)/gate/base || status=1; \
+	$(MAKE) --no-print-directory gate-checks vt-share GATE_NETLIST=$(ECO_NETLIST) VT_NETLIST=$(ECO_NETLIST) \
+	  GATE_DIR=$(BUILD)/gate/eco || status=1; \
+	exit $$status
 
 # gate-level checks of the layout's netlist: scan shift through every chain, and no
 # unknown control output after reset; each is also run on a damaged copy, which must fail
 GATE_NETLIST ?= $(BUILD)/flow/place.v
-GATE_DIR := $(BUILD)/gate
+GATE_DIR ?= $(BUILD)/gate
 
 .PHONY: gate-checks scan-shift reset-x gate-selftest
 gate-checks: scan-shift reset-x gate-selftest
