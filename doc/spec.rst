@@ -212,24 +212,40 @@ Floorplan
 ---------
 
 The outline follows from the memories and the cells at 50% utilization and an
-aspect ratio of 2.5:1:
+aspect ratio of 2.5:1. Before synthesis the standard cells were estimated at
+about 8,000 um2, which gave a core of about 62,560 um2 (about 395 x 158 um).
+The flow instead sizes the core from the synthesized netlist, with flip-flops
+counted at the size of their scan twins.
+
+Frozen outline
+~~~~~~~~~~~~~~
+
+The RTL is frozen at commit 9135ec7, the last change to ``rtl/``, ``sim/`` and
+``design.json``. The frozen outline is derived from the routed base design of
+run r05 (commit 47f89b8), whose core is 428.382 x 171.450 um:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Area (um2)
-   * - 8 tower banks, 33.25 x 84.0
-     - 22,344
-   * - 4 context tables, 8.36 x 28.0
-     - 936
-   * - standard cells (estimate before synthesis)
-     - about 8,000
-   * - total at 50% utilization
-     - about 62,560
+   * - 12 macros (8 x 33.25 x 84.0 + 4 x 8.36 x 28.0)
+     - 23,280.3
+   * - standard cells after routing, taps included, fill and decap left out
+     - 15,307.8
+   * - total
+     - 38,588.1
+   * - core at 50% utilization: 38,588.1 / 0.5
+     - 77,176.2
 
-A core of about 62,560 um2 at 2.5:1 is about 395 um by 158 um. The frozen
-figures are set from the first routed design.
+At 2.5:1 the core height is sqrt(77,176.2 / 2.5) = 175.70 um, or 651 rows of
+0.27 um = 175.77 um. The width is 77,176.2 / 175.77 = 439.07 um, or 8,131 sites
+of 0.054 um = 439.074 um. The frozen core is therefore 439.074 x 175.770 um
+(77,176.0 um2, aspect 2.498:1, 50.0% full after routing). With the core inset
+of 1.08 um (4 rows) on every side, the die is 441.234 x 177.930 um. The routed
+base of run r05 fills its smaller core to 52.5%, since the core was sized from
+the netlist before scan, the clock tree and hold repair added about 3% of area.
+The flow takes the frozen outline as ``CORE_SIZE`` in its configuration.
 
 - The tower banks form one band flush with the north edge. Each engine's two
   banks face each other across a 20 um channel, the west bank mirrored (MY)

@@ -32,6 +32,9 @@ export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export CORE_UTILIZATION_TARGET = 50
 export CORE_ASPECT = 2.5
 export CORE_MARGIN_UM = 1.08
+# the frozen outline, derived from the routed base design in the specification's
+# "Frozen outline" section: 50% utilization after routing at 2.5:1
+export CORE_SIZE = 439.074 175.770
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl

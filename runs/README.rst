@@ -69,3 +69,13 @@ the stage does not produce.
      - 7,515 deck markers
      - 94,172
      - 14,884
+   * - :doc:`r05-signoff`
+     - 47f89b8
+     - GDS, eco, whole sign-off of both revisions
+     - +53.6 / +316.3
+     - 0
+     - +6.3
+     - \-
+     - 14,752 (M5.W.3)
+     - 97,773
+     - 15,071
