@@ -29,7 +29,8 @@ def read_chains(path):
 
 
 def trace_chains(netlist_text):
-    # walk each chain from its scan input through buffers and inverters to the next SI pin
+    # walk each chain from its scan input through buffers (BUF, and the HB delay cells that
+    # slew and hold repair also use) and inverters to the next SI pin
     instance_pattern = re.compile(r"(\w+_ASAP7_75t_R)\s+(\S+)\s*\((.*?)\);", re.S)
     loads = {}
     instances = {}
@@ -48,7 +49,7 @@ def trace_chains(netlist_text):
             cell = instances[name][0]
             if pin == "SI":
                 found.append(("flop", name, 0))
-            elif cell.startswith(("BUF", "INV")) and depth < 8:
+            elif cell.startswith(("BUF", "HB", "INV")) and depth < 8:
                 inverted = 1 if cell.startswith("INV") else 0
                 for kind, target, inversions in next_stage(instances[name][1]["Y"], depth + 1):
                     found.append((kind, target, inversions + inverted))
@@ -104,6 +105,12 @@ def prepare_netlist(source, target, damage):
 
 
 SEQUENTIAL_MODELS = """module DFFHQNx1_ASAP7_75t_R (output logic QN, input logic D, CLK);
+  always @(posedge CLK) QN <= ~D;
+endmodule
+module DFFHQNx2_ASAP7_75t_R (output logic QN, input logic D, CLK);
+  always @(posedge CLK) QN <= ~D;
+endmodule
+module DFFHQNx3_ASAP7_75t_R (output logic QN, input logic D, CLK);
   always @(posedge CLK) QN <= ~D;
 endmodule
 module SDFHx1_ASAP7_75t_R (output logic QN, input logic D, SE, SI, CLK);
