@@ -306,7 +306,7 @@ so each pin has its own buffer.
      - 14.58 (54 rows), VDD and VSS 7.29 apart
    * - M9
      - vertical straps, the block's supply pins
-     - 0.8
+     - 0.456
      - 7.2, VDD and VSS 3.6 apart
 
 Each M9 strap has a via stack down to every rail it crosses and to the M4
@@ -320,14 +320,21 @@ context table (8.36 um wide). Rows, and so rails and stacks, end 2.7 um from a
 macro's side, which keeps the stacks off the SRAMs' M4 pins while the channel
 rows stay over 14 um long and get taps.
 
+A stack's pads on the vertical layers M5 and M7 take the M9 strap's width, up
+to M5's maximum of 0.48 um. The design rules forbid a width on either layer
+that is an even multiple of its minimum width (0.024 um on M5, 0.032 um on
+M7), and M7 may be at most 0.64 um wide. Straps of 0.544 um gave 0.48 um M5
+pads, an even multiple, and about 14,750 markers of rule M5.W.3 in run r05;
+0.456 um is an odd multiple of 0.024 um and no multiple of 0.032 um.
+
 The block is fed over its M9 straps as block pins. The IR drop analysis adds
 4 mW to each tower bank and 1 mW to each context table.
 
 Verification
 ------------
 
-The self-checking testbench (``tb/``) is written from :doc:`interface` by
-another engineer than the RTL's, with its own scoreboard. The reference model
+The self-checking testbench (``tb/``) is written from :doc:`interface`
+independently of the RTL, with its own scoreboard. The reference model
 (``model/``) follows the same page and gives the occupancy estimate. The
 reassembly protocol is model-checked in ``murphi/``. Sign-off is configured in
 ``signoff/``.

@@ -27,9 +27,13 @@ add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset $m
 # The M9 pitch puts a strap of each supply over every context table, which is only 8.4 um
 # wide. Every strap carries a stack to each rail it crosses, which blocks M3 to M8 under it,
 # so the straps are kept narrow. The block is fed over the whole of each strap, and its
-# width adds nothing to the drop. The stacks' M7 pads take the strap's width, and the deck
-# allows M7 at most 0.64 um wide and not an even multiple of 0.032 um, hence 0.544 um.
-add_pdn_stripe -grid core -layer M9 -width 0.544 -pitch 7.2 -offset 1.0 -spacing 3.056
+# width adds nothing to the drop. The stacks' pads on the upright layers M5 and M7 take the
+# strap's width, up to M5's maximum of 0.48 um. The deck allows neither layer a width that is
+# an even multiple of its minimum (0.024 um on M5, 0.032 um on M7), which rules out 0.48 um on
+# M5; 0.456 um is an odd multiple of 0.024 um and no multiple of 0.032 um.
+set m9_width 0.456
+add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch 7.2 -offset 1.0 \
+  -spacing [expr {3.6 - $m9_width}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114}
 # pdngen's default cut arrays between M8 and M9 break the deck's cut spacing
