@@ -13,7 +13,10 @@ export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE = $(PROJECT_DIR)/constraints/funchal_tre_func.sdc
 export FUNC_SDC = $(SDC_FILE)
 export TEST_PINS = free
-export PORT_BUDGETS ?= base
+# the base layout is built against the eco port budgets, as the integration notes ask
+# ("Port budgets"): the eco may add or move only 3,000 cells. Sign-off times each revision
+# at its own budgets.
+export PORT_BUDGETS ?= eco
 
 # libraries
 export ASAP7_USE_VT = RVT LVT SLVT
@@ -44,6 +47,7 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export MACRO_ROWS_HALO_X = 2.7
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/pdn_seams.tcl
 
 # placement
 export PLACE_DENSITY = 0.62
