@@ -33,7 +33,8 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
 
 # both revisions from the frozen RTL to GDS, their views, the sign-off command on each and
-# the project's own checks on each final netlist; every step runs, and any failure fails
+# the project's own checks on each final netlist and on the base layout at the eco budgets;
+# every step runs, and any failure fails
 FINAL_NETLIST = $(BUILD)/flow/final.v
 ECO_NETLIST = $(BUILD)/flow/eco/funchal_tre.v
 
@@ -44,6 +45,7 @@ signoff: final eco eco-equivalence views $(FINAL_NETLIST) $(ECO_NETLIST)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D variant=base --out $(BUILD)/signoff/base || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D variant=eco --out $(BUILD)/signoff/eco || status=1; \
+	$(MAKE) --no-print-directory eco-budgets || status=1; \
 	$(MAKE) --no-print-directory gate-checks vt-share GATE_NETLIST=$(FINAL_NETLIST) VT_NETLIST=$(FINAL_NETLIST) \
 	  GATE_DIR=$(BUILD)/gate/base || status=1; \
 	$(MAKE) --no-print-directory gate-checks vt-share GATE_NETLIST=$(ECO_NETLIST) VT_NETLIST=$(ECO_NETLIST) \

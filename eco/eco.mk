@@ -5,7 +5,7 @@ ECO_RESULTS = $(FLOW_DIR)/orfs/results/asap7/$(TOP)/eco
 ECO_LOGS = $(FLOW_DIR)/orfs/logs/asap7/$(TOP)/eco
 ECO_FLOW = $(LAYOUT_FLOW) FLOW_VARIANT=eco PORT_BUDGETS=eco
 
-.PHONY: eco eco-equivalence
+.PHONY: eco eco-equivalence eco-budgets
 eco: $(ECO_DIR)/$(TOP).def $(ECO_DIR)/$(TOP).gds $(ECO_DIR)/disturbance.txt
 
 # pins moved, nets rerouted and timing repaired on the routed base database, filled
@@ -42,3 +42,9 @@ $(ECO_DIR)/equivalence/passed: $(ECO_DIR)/$(TOP).v $(RTL_FILES)
 	touch $@
 
 $(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/$(TOP).gds
+
+# the base layout at the eco port budgets, as the eco stage timed it before any change;
+# sign-off times each revision only at its own budgets
+eco-budgets: $(ECO_DIR)/disturbance.txt
+	python3 scripts/check_eco_budgets.py $<
+	! python3 scripts/check_eco_budgets.py tests/cases/eco_budgets_bad.txt > /dev/null
