@@ -30,7 +30,8 @@ def read_chains(path):
 
 def trace_chains(netlist_text):
     # walk each chain from its scan input through buffers (BUF, and the HB delay cells that
-    # slew and hold repair also use) and inverters to the next SI pin
+    # slew and hold repair also use) and inverters to the next SI pin; repair strings up to a
+    # dozen of them ahead of a scan output, and 64 bounds the walk
     instance_pattern = re.compile(r"(\w+_ASAP7_75t_R)\s+(\S+)\s*\((.*?)\);", re.S)
     loads = {}
     instances = {}
@@ -49,7 +50,7 @@ def trace_chains(netlist_text):
             cell = instances[name][0]
             if pin == "SI":
                 found.append(("flop", name, 0))
-            elif cell.startswith(("BUF", "HB", "INV")) and depth < 8:
+            elif cell.startswith(("BUF", "HB", "INV")) and depth < 64:
                 inverted = 1 if cell.startswith("INV") else 0
                 for kind, target, inversions in next_stage(instances[name][1]["Y"], depth + 1):
                     found.append((kind, target, inversions + inverted))
