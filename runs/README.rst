@@ -79,3 +79,13 @@ the stage does not produce.
      - 14,752 (M5.W.3)
      - 97,773
      - 15,071
+   * - :doc:`r06-signoff`
+     - 05e54a4
+     - GDS on the frozen outline, eco, whole sign-off of both revisions
+     - +40.8 / +323.3
+     - 0
+     - +4.2
+     - \-
+     - 0
+     - 99,901
+     - 15,236
