@@ -22,21 +22,16 @@ if {[llength [dict get $by_clock pclk]] == 0} {
 
 # chain order
 # the pclk flops form the last chain. The clk flops are cut into vertical stripes of equal
-# count from west to east, one chain each. Each stripe is cut again into a west and an east
-# half: the chain runs north through the west half and back south through the east half, so
-# that consecutive flops stay close and both ends lie at the south edge. A chain's ends are
-# port registers, and the clock reaches the south band near the mean register arrival, while
-# the channels between the north banks are clocked up to 35 ps after it (run r06).
+# count from west to east, one chain each, and every stripe is walked north and south in
+# turn so that consecutive flops stay close.
 set clk_flops [lsort -integer -index 0 [dict get $by_clock clk]]
 set clk_chains [expr {$chains - 1}]
 set per_chain [expr {([llength $clk_flops] + $clk_chains - 1) / $clk_chains}]
 set order {}
 for {set chain 0} {$chain < $clk_chains} {incr chain} {
   set stripe [lrange $clk_flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-  set half [expr {[llength $stripe] / 2}]
-  set north [lsort -integer -index 1 -increasing [lrange $stripe 0 [expr {$half - 1}]]]
-  set south [lsort -integer -index 1 -decreasing [lrange $stripe $half end]]
-  lappend order [concat $north $south]
+  set direction [expr {$chain % 2 ? "-decreasing" : "-increasing"}]
+  lappend order [lsort -integer -index 1 $direction $stripe]
 }
 lappend order [lsort -integer -index 1 [dict get $by_clock pclk]]
 
