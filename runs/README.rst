@@ -6,6 +6,10 @@ the mode's uncertainty. Hold is the worst hold slack at FF. Area is the
 standard-cell area in um2 (macros add 23,280 um2). A dash marks a figure that
 the stage does not produce.
 
+``signoff.csv`` holds the figures of the last whole sign-off of each
+revision; ``signoff run --record`` writes it, and the command's ``record``
+check holds later runs to it.
+
 .. list-table::
    :header-rows: 1
 
@@ -89,3 +93,13 @@ the stage does not produce.
      - 0
      - 99,901
      - 15,236
+   * - :doc:`r07-stitch` (not adopted)
+     - a2304b8
+     - GDS, base only, sign-off clocks and slack
+     - +53.6 / \-
+     - 0
+     - +7.8
+     - \-
+     - \-
+     - \-
+     - \-

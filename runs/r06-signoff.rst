@@ -114,3 +114,15 @@ every corner. The command measured 30.1 ps at SS (22.3 ps TT, 22.8 ps FF), on
 the head of scan chain 11 in engine 3's north channel, where the clock comes
 up to 35 ps after the mean. It stands in ``signoff/pending`` as
 ``port_register_arrival``.
+
+Recording runs
+--------------
+
+With the M5.W.3 and record rows removed from the pending list (8b653ce), the
+same build was signed off again, base then eco, each with ``--record``, which
+wrote ``runs/signoff.csv``::
+
+   SIGNOFF PASS funchal_tre-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS funchal_tre-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Every figure equals the first runs', but the RTL simulation time.
