@@ -320,12 +320,14 @@ context table (8.36 um wide). Rows, and so rails and stacks, end 2.7 um from a
 macro's side, which keeps the stacks off the SRAMs' M4 pins while the channel
 rows stay over 14 um long and get taps.
 
-A stack's pads on the vertical layers M5 and M7 take the M9 strap's width, up
-to M5's maximum of 0.48 um. The design rules forbid a width on either layer
-that is an even multiple of its minimum width (0.024 um on M5, 0.032 um on
-M7), and M7 may be at most 0.64 um wide. Straps of 0.544 um gave 0.48 um M5
-pads, an even multiple, and about 14,750 markers of rule M5.W.3 in run r05;
-0.456 um is an odd multiple of 0.024 um and no multiple of 0.032 um.
+A stack's pads on the vertical layers M5 and M7 are as wide as the row of
+cuts (at 0.114 um pitch) that fits in the M9 strap, up to M5's maximum of
+0.48 um. The design rules forbid a width on either layer that is an even
+multiple of its minimum width (0.024 um on M5, 0.032 um on M7), and M7 may be
+at most 0.64 um wide. Straps of 0.544 um took five cuts and 0.48 um M5 pads,
+an even multiple, which gave about 14,750 markers of rule M5.W.3 in run r05.
+Straps of 0.456 um take four cuts, with M5 pads 0.366 um and M7 pads
+0.374 um wide, neither a multiple of its layer's minimum width.
 
 The block is fed over its M9 straps as block pins. The IR drop analysis adds
 4 mW to each tower bank and 1 mW to each context table.

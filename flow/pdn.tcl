@@ -42,10 +42,11 @@ m8_straps core $core_y $core_y $m8_offset $m8_pitch $m8_width $dbu
 # The M9 pitch puts a strap of each supply over every context table, which is only 8.4 um
 # wide. Every strap carries a stack to each rail it crosses, which blocks M3 to M8 under it,
 # so the straps are kept narrow. The block is fed over the whole of each strap, and its
-# width adds nothing to the drop. The stacks' pads on the upright layers M5 and M7 take the
-# strap's width, up to M5's maximum of 0.48 um. The deck allows neither layer a width that is
-# an even multiple of its minimum (0.024 um on M5, 0.032 um on M7), which rules out 0.48 um on
-# M5; 0.456 um is an odd multiple of 0.024 um and no multiple of 0.032 um.
+# width adds nothing to the drop. The stacks' pads on the upright layers M5 and M7 are as
+# wide as the row of cuts that fits in the strap, up to M5's maximum of 0.48 um. The deck
+# allows neither layer a width that is an even multiple of its minimum (0.024 um on M5,
+# 0.032 um on M7). At 0.544 um five cuts gave 0.48 um M5 pads; at 0.456 um four cuts give
+# 0.366 um on M5 and 0.374 um on M7.
 set m9_width 0.456
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch 7.2 -offset 1.0 \
   -spacing [expr {3.6 - $m9_width}]

@@ -8,45 +8,48 @@ in sequence order within its context, delivered or dropped with a reason. A
 in ASAP7 at 830 MHz as the level `funchal_tre`, with 4 engines and 12 SRAMs,
 in two revisions (`base` and `eco`) from one frozen RTL.
 
-![Routed base layout, run r05](runs/r05-signoff.png)
+![Routed base layout, run r06](runs/r06-signoff.png)
 
-**The design is not signed off.** Run r05 (commit 47f89b8) built the base
-revision to GDS and the eco revision on its routed database, and ran the whole
-sign-off on each. Both end SIGNOFF FAIL on one open item: 14,752 (base) and
-14,787 (eco) deck markers of rule M5.W.3. Every other check passed, or failed
-only because a pending row was no longer needed; those rows are removed.
+**Both revisions are signed off: SIGNOFF PASS.** Run r06 built the base
+revision on the frozen outline from synthesis to GDS (flow at commit 05e54a4),
+the eco revision on its routed database, and ran the whole sign-off on each;
+with the pending list of commit 8b653ce, the recording runs on that build gave
+`SIGNOFF PASS funchal_tre-base` (28 checks passed) and `SIGNOFF PASS
+funchal_tre-eco` (29 passed), and wrote `runs/signoff.csv`. One target of the
+specification that the sign-off command does not hold stays open: port
+register arrival, 30.1 ps from the mean at SS against 30 ps (see Open).
 
-The RTL is frozen at commit 9135ec7. The frozen outline, derived from r05 in
-the specification's "Frozen outline" section, is a 439.074 x 175.770 um core
-inside a 441.234 x 177.930 um die. The flow's configuration now holds it; a
-flow run on it reached the final database (setup +25.7 ps, hold +5.1 ps) but
-has not been signed off, so the figures below are still r05's.
+The RTL is frozen at commit 9135ec7. The frozen outline, derived in the
+specification's "Frozen outline" section, is a 439.074 x 175.770 um core
+inside a 441.234 x 177.930 um die, and r06 is built on it.
 
 ## Targets and results
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 830 MHz (1.204 ns) | WNS +53.6 ps, TNS 0 (func), both revisions | r05, 47f89b8 |
-| scan shift, setup at SS | 100 MHz | WNS +316.3 ps | r05, 47f89b8 |
-| hold, every corner, both modes | 0 ps | WNS +6.3 ps (FF) | r05, 47f89b8 |
-| throughput, one in eight out of order | 1000 descriptors per 1000 cycles | 1000 | r05 bench, 47f89b8 |
+| core clock, setup at SS with 5% OCV | 830 MHz (1.204 ns) | WNS +40.8 ps, TNS 0 (func), both revisions | r06, 05e54a4 |
+| scan shift, setup at SS | 100 MHz | WNS +323.3 ps | r06, 05e54a4 |
+| hold, every corner, both modes | 0 ps | WNS +4.2 ps (FF) | r06, 05e54a4 |
+| port budgets, base layout at the eco values | met | setup +24.7 ps, hold +4.4 ps (desc_in +37.3, rel_out +75.1, through_out +127.7 ps setup) | r06, 05e54a4 |
+| port register arrival | within 30 ps of the mean, every corner | 30.1 ps SS, 22.3 TT, 22.8 FF (the command's bound, 60.2 ps, passes) | r06, 05e54a4 |
+| throughput, one in eight out of order | 1000 descriptors per 1000 cycles | 1000 | r06 bench, 05e54a4 |
 | insert latency | at most 26 cycles | worst constructed insert: 34 cycles to the release of the next descriptor of its context, against 26 + L = 36 (L = 10) | bench `latency`, 4d635ad |
-| size | about 50,000 cells, 12 SRAMs | 97,773 placed cells, 71,827 after synthesis, 12 SRAMs | r05, 47f89b8 |
-| outline | about 2.5:1, 50% utilization | r05: 428.382 x 171.450 um core, 52.5%; frozen: 439.074 x 175.770 um, 50.0% | r05, 47f89b8 |
-| static IR drop | at most 3% per rail | 2.07% (14.5 mV) | r05, 47f89b8 |
-| power at TT, workload | | 89.2 mW, 73.4 of it in the macros | r05, 47f89b8 |
-| SLVT share | at most 28% of cells | 3.7% | r04, abaf835 |
-| routing layers | signal M1 to M7, power M8 and M9 | as required | r05, 47f89b8 |
-| DRC | no markers beyond stock | 14,752 M5.W.3 markers | r05, 47f89b8 |
-| LVS | clean | passed (metal traced to cell pins; no LVS deck for the kit) | r05, 47f89b8 |
-| eco disturbance | at most 3,000 cells added or moved | 0 | r05, 47f89b8 |
-| coverage | 90% lines and branches | 99.2% lines, 98.6% branches | r05, 47f89b8 |
+| size | about 50,000 cells, 12 SRAMs | 99,901 placed cells (limit 100,000), 71,827 after synthesis, 12 SRAMs | r06, 05e54a4 |
+| outline | about 2.5:1, 50% utilization | 439.074 x 175.770 um core (2.498:1), 50.2% | r06, 05e54a4 |
+| static IR drop | at most 3% per rail | 2.17% (15.2 mV) | r06, 05e54a4 |
+| power at TT, workload | | 89.3 mW, 73.4 of it in the macros | r06, 05e54a4 |
+| SLVT share | at most 28% of cells | 4.6% (4,575 of 99,901) | r06, 05e54a4 |
+| routing layers | signal M1 to M7, power M8 and M9 | as required | r06, 05e54a4 |
+| DRC | no markers beyond stock | 0 | r06, 05e54a4 |
+| LVS | clean | passed (metal traced to cell pins; no LVS deck for the kit) | r06, 05e54a4 |
+| eco disturbance | at most 3,000 cells added or moved | 0 (577 nets rerouted) | r06, 05e54a4 |
+| coverage | 90% lines and branches | 99.2% lines, 98.6% branches | r06, 05e54a4 |
 
 The cell count is about twice the estimate. Queue storage at the plan's depths
 and the engines' tower and predecessor registers give 22,400 flip-flops, each
 with an inverter (ASAP7 flip-flops drive only an inverted output), and hold
-repair adds about 14,500 buffers. The locked limit is
-100,000 cells. The reasons for keeping 4 engines are in `runs/r01-trial.rst`.
+repair adds about 14,500 buffers. The locked limit is 100,000 cells, and r06
+is 99 under it. The reasons for keeping 4 engines are in `runs/r01-trial.rst`.
 
 ## Closed and open
 
@@ -57,17 +60,20 @@ Closed:
 - protocol models (`make model`, outside CI): no error in either model
 - testbench: twelve runs, coverage 99.2% of lines and 98.6% of branches,
   mutants 93.3% of all and 95.0% of control caught
-- flow to GDS for both revisions; scan chains checked by a gate-level shift
-  simulation; no unknown control output after reset at gate level
+- both revisions to GDS on the frozen outline and signed off whole (r06),
+  with the figures recorded in `runs/signoff.csv`
+- scan chains checked by a gate-level shift simulation, and no unknown
+  control output after reset at gate level, on both final netlists
 - equivalence of the placed and eco netlists with the RTL
-- in r05, every sign-off check but DRC in both revisions: setup, hold, clocks,
-  IR drop, power, LVS, crossings, gate-level runs, eco frozen items and goal
+- the base layout meets the eco port budgets (`make eco-budgets`)
 
 Open (each stands in `signoff/pending`):
-- DRC rule M5.W.3: 14,752 markers in the base revision, cause not yet read
-- the sign-off record row (needs a passing whole run with `--record`)
-- sign-off of the frozen outline, which the flow now builds
-- the SLVT share was last measured on r04's netlist
+- port register arrival: the specification holds port registers within 30 ps
+  of the mean clock arrival at every corner; r06 has 30.1 ps at SS on the head
+  of scan chain 11. Moving every chain end to the south band (r07) put the
+  through stage's registers 55.6 ps late and was reverted. The tree builder
+  does not hold port registers to the mean; the next step is a stage after
+  the tree that moves such registers to a suitable tree net.
 
 Weaknesses found and not covered by a test:
 - The bench cannot choose node numbers, so a free-list pop that does not wait
@@ -77,6 +83,9 @@ Weaknesses found and not covered by a test:
   at the ports, so no bench case can catch it.
 - Reason 7 (no such engine) needs a 3-engine build, which the bench cannot
   select.
+- The base layout is timed at the eco budgets by the eco stage's own session,
+  on estimated wires, not by the sign-off command, which times each revision
+  at its own budgets.
 
 ## Layout of the repository
 
@@ -101,7 +110,9 @@ Weaknesses found and not covered by a test:
 (coverage and mutants included), the flow through global placement, the
 equivalence check, the early constraint check, the floorplan check, the
 gate-level scan shift and reset checks and the SLVT share check. `make
-signoff` runs the whole sign-off, outside CI. `make model` runs the protocol
+signoff` builds both revisions to GDS from a clean checkout and runs the whole
+sign-off on each, the gate-level and SLVT checks on each final netlist and the
+check of the base layout at the eco budgets, outside CI. `make model` runs the protocol
 models. The tools and the step each runs are named in `tools/README.rst`. The
 sign-off command `signoff` is a tool that the project needs, installed on the
 build machine.
