@@ -64,6 +64,9 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts.tcl
 export CLOCK_ROOT_BUFFER = BUFx24_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+# PORT_CLOCK_WINDOW (ps, slow corner) moves port registers that far or farther from the
+# mean clock arrival to another net of their branch (flow/port_clock.tcl); unset, it is off
+export PORT_CLOCK_WINDOW ?=
 export SRAM_CLOCK_LEAD = 35
 export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
 # Nearly every scan hop meets hold by under 10 ps at the fast corner, so a margin of 10

@@ -58,8 +58,8 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/keys/place
 
 # clock tree, with timing repaired against the port budgets of the built tree
 $(FLOW_DIR)/keys/cts: $(FLOW_DIR)/place.odb FORCE
-	@scripts/content_key.sh $@ $< flow/config.mk flow/pre_cts.tcl flow/post_cts.tcl flow/clock_tree.tcl \
-	  $(CONSTRAINTS) tools/tools.mk
+	@KEY_WORDS="PORT_CLOCK_WINDOW=$(PORT_CLOCK_WINDOW)" scripts/content_key.sh $@ $< flow/config.mk \
+	  flow/pre_cts.tcl flow/post_cts.tcl flow/clock_tree.tcl flow/port_clock.tcl $(CONSTRAINTS) tools/tools.mk
 
 cts: $(FLOW_DIR)/cts.def $(FLOW_DIR)/cts_clock.txt
 

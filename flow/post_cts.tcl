@@ -90,6 +90,8 @@ foreach entry $::sram_clock_pins {
     $name $pin [$chosen getName] $buffer_name $pin_arrival $register_early]
 }
 
+source $::env(PROJECT_DIR)/flow/port_clock.tcl
+
 # repair against the built tree
 repair_timing_helper
 detailed_placement
