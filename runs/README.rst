@@ -103,3 +103,13 @@ check holds later runs to it.
      - \-
      - \-
      - \-
+   * - :doc:`r08-port-clock` (not adopted)
+     - 24909e3
+     - GDS, base only, sign-off clocks and slack
+     - +28.8 / \-
+     - 0
+     - +4.2
+     - \-
+     - \-
+     - \-
+     - \-

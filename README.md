@@ -71,9 +71,14 @@ Open (each stands in `signoff/pending`):
 - port register arrival: the specification holds port registers within 30 ps
   of the mean clock arrival at every corner; r06 has 30.1 ps at SS on the head
   of scan chain 11. Moving every chain end to the south band (r07) put the
-  through stage's registers 55.6 ps late and was reverted. The tree builder
-  does not hold port registers to the mean; the next step is a stage after
-  the tree that moves such registers to a suitable tree net.
+  through stage's registers 55.6 ps late and was reverted. A stage after the
+  tree that moves far port registers to a near net of their branch (r08,
+  `flow/port_clock.tcl`, off by default) found none beyond 21.7 ps there, on
+  estimated wires, and r08 ended at 31.1 ps: the spread comes from routing and
+  the repairs after the tree, so the fix has to be an ECO stage on the routed
+  database.
+- placed cells: 99,901 against the locked limit of 100,000, with no margin
+  for more repair.
 
 Weaknesses found and not covered by a test:
 - The bench cannot choose node numbers, so a free-list pop that does not wait
