@@ -103,7 +103,7 @@ Weaknesses found and not covered by a test:
 | `murphi/` | protocol models (`make model`, outside CI) |
 | `constraints/` | SDC by mode |
 | `flow/` | floorplan, macro and pin placement, power grid, scan and clock scripts |
-| `scripts/` | own checks: floorplan targets, gate-level scan shift and reset, SLVT share |
+| `scripts/` | own checks: floorplan targets, gate-level scan shift and reset, SLVT share, base layout at the eco budgets |
 | `tools/` | how each tool is called, with versions (see `tools/README.rst`) |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes |
