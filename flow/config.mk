@@ -14,8 +14,9 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/funchal_tre_func.sdc
 export FUNC_SDC = $(SDC_FILE)
 export TEST_PINS = free
 # the base layout is built against the eco port budgets, as the integration notes ask
-# ("Port budgets"): the eco may add or move only 3,000 cells. Sign-off times each revision
-# at its own budgets.
+# ("Port budgets"): the eco may add or move only 3,000 cells. The sign-off configuration
+# sets PORT_BUDGETS to the revision's name in each mode, so it times the base layout at
+# the base budgets and the eco layout at the eco budgets.
 export PORT_BUDGETS ?= eco
 
 # libraries

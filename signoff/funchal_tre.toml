@@ -1,5 +1,6 @@
 # one configuration for both revisions: -D variant=eco signs off the eco
-include = ["signoff/funchal_tre.limits.toml", "signoff/funchal_tre-$variant.toml"]
+# the revision's own file comes first, so that its port budgets bind ahead of the base ones
+include = ["signoff/funchal_tre-$variant.toml", "signoff/funchal_tre.limits.toml"]
 design = "design.json"
 name = "funchal_tre-$variant"
 
@@ -9,10 +10,12 @@ variant = "base"
 [[mode]]
 name = "func"
 sdc = ["constraints/funchal_tre_func.sdc"]
+vars = { PORT_BUDGETS = "$variant" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/funchal_tre_shift.sdc"]
+vars = { PORT_BUDGETS = "$variant" }
 
 # scan ports keep their shift budget in functional mode too, where case analysis holds scan_en low
 [[timing.port]]
