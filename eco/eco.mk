@@ -5,7 +5,7 @@ ECO_RESULTS = $(FLOW_DIR)/orfs/results/asap7/$(TOP)/eco
 ECO_LOGS = $(FLOW_DIR)/orfs/logs/asap7/$(TOP)/eco
 ECO_FLOW = $(LAYOUT_FLOW) FLOW_VARIANT=eco PORT_BUDGETS=eco
 
-.PHONY: eco eco-equivalence eco-budgets
+.PHONY: eco eco-equivalence eco-budgets eco-pins
 eco: $(ECO_DIR)/$(TOP).def $(ECO_DIR)/$(TOP).gds $(ECO_DIR)/disturbance.txt
 
 # pins moved, nets rerouted and timing repaired on the routed base database, filled
@@ -48,3 +48,18 @@ $(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/$(TOP).gds
 eco-budgets: $(ECO_DIR)/disturbance.txt
 	python3 scripts/check_eco_budgets.py $<
 	! python3 scripts/check_eco_budgets.py tests/cases/eco_budgets_bad.txt > /dev/null
+
+# the eco's pins against the base's, from the two final DEFs, and the check's failure on each
+# bad case. The target builds nothing: make signoff runs it once both revisions are built.
+ECO_CHECK_DIR = $(BUILD)/ecocheck
+
+eco-pins:
+	mkdir -p $(ECO_CHECK_DIR)
+	python3 scripts/check_eco_pins.py $(FLOW_DIR)/final/$(TOP).def $(ECO_DIR)/$(TOP).def \
+	  | tee $(ECO_CHECK_DIR)/pins.txt; exit $${PIPESTATUS[0]}
+	python3 scripts/check_eco_pins.py tests/cases/eco_pins_base.def tests/cases/eco_pins_good.def > /dev/null
+	! python3 scripts/check_eco_pins.py tests/cases/eco_pins_base.def tests/cases/eco_pins_swapped.def > /dev/null
+	! python3 scripts/check_eco_pins.py tests/cases/eco_pins_base.def tests/cases/eco_pins_west.def > /dev/null
+	! python3 scripts/check_eco_pins.py tests/cases/eco_pins_base.def tests/cases/eco_pins_layer.def > /dev/null
+	! python3 scripts/check_eco_pins.py tests/cases/eco_pins_base.def tests/cases/eco_pins_other.def > /dev/null
+	@echo "eco pins: the check fails on each bad case, as it must"
