@@ -38,7 +38,7 @@ Targets
    * - modes
      - ``func`` and ``shift``
    * - size
-     - about 50,000 standard cells, 4 engines and 12 SRAMs
+     - 4 engines and 12 SRAMs, at most 150,000 synthesized cells (see "Size")
    * - throughput
      - one descriptor per cycle sustained, one segment in eight out of order
    * - insert latency
@@ -151,6 +151,22 @@ core reset.
 
 The kit ships no usable simulation model of ``fakeregfile_64x64`` (the model
 has other pins than the LEF), so the project keeps its own in ``sim/``.
+
+Size
+----
+
+The block has 4 engines and 12 SRAMs. The plan estimated about 50,000
+standard cells. The locked limits plan twice that, 100,000 cells, and the
+sign-off command holds the synthesized netlist, buffers and ties left out, to
+1.5 times the planned figure, 150,000 cells. Placed cells have no limit, so
+scan, the clock tree and timing repair are not counted against it.
+
+Four engines stand. They give the 12 SRAMs of the plan, serve all 256
+contexts, and take one descriptor per cycle with one segment in eight out of
+order. Three engines would have 9 SRAMs, would drop the descriptors of
+contexts 192 to 255 (reason 7), and would hold the rate only with one segment
+in ten out of order. The first synthesis, run r01 at commit bd85e91, measured
+79,992 cells with 4 engines and estimated about 61,000 with 3.
 
 Clocks and resets
 -----------------

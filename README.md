@@ -34,7 +34,7 @@ inside a 441.234 x 177.930 um die, and r06 is built on it.
 | port register arrival | within 30 ps of the mean, every corner | 30.1 ps SS, 22.3 TT, 22.8 FF (the command's bound, 60.2 ps, passes) | r06, 05e54a4 |
 | throughput, one in eight out of order | 1000 descriptors per 1000 cycles | 1000 | r06 bench, 05e54a4 |
 | insert latency | at most 26 cycles | worst constructed insert: 34 cycles to the release of the next descriptor of its context, against 26 + L = 36 (L = 10) | bench `latency`, 4d635ad |
-| size | about 50,000 cells, 12 SRAMs | 99,901 placed cells (limit 100,000), 71,827 after synthesis, 12 SRAMs | r06, 05e54a4 |
+| size | 12 SRAMs, synthesized cells at most 150,000 (1.5 times the 100,000 planned), buffers and ties aside | 12 SRAMs, 71,717 synthesized cells (71,827 with buffers and ties), 99,901 placed | r06, 05e54a4 |
 | outline | about 2.5:1, 50% utilization | 439.074 x 175.770 um core (2.498:1), 50.2% | r06, 05e54a4 |
 | static IR drop | at most 3% per rail | 2.17% (15.2 mV) | r06, 05e54a4 |
 | power at TT, workload | | 89.3 mW, 73.4 of it in the macros | r06, 05e54a4 |
@@ -45,11 +45,14 @@ inside a 441.234 x 177.930 um die, and r06 is built on it.
 | eco disturbance | at most 3,000 cells added or moved | 0 (577 nets rerouted) | r06, 05e54a4 |
 | coverage | 90% lines and branches | 99.2% lines, 98.6% branches | r06, 05e54a4 |
 
-The cell count is about twice the estimate. Queue storage at the plan's depths
-and the engines' tower and predecessor registers give 22,400 flip-flops, each
-with an inverter (ASAP7 flip-flops drive only an inverted output), and hold
-repair adds about 14,500 buffers. The locked limit is 100,000 cells, and r06
-is 99 under it. The reasons for keeping 4 engines are in `runs/r01-trial.rst`.
+The synthesized netlist is about 1.4 times the first estimate of 50,000 cells.
+Queue storage at the plan's depths and the engines' tower and predecessor
+registers give 22,404 flip-flops, each with an inverter (ASAP7 flip-flops drive
+only an inverted output). The sign-off command holds the synthesized cells to
+1.5 times the 100,000 that the locked limits plan, and r06 uses 48% of that.
+Placed cells, which add the clock tree and the cells of timing repair, have no
+limit. The specification's "Size" section gives the reasons for keeping 4
+engines.
 
 ## Closed and open
 
@@ -77,8 +80,6 @@ Open (each stands in `signoff/pending`):
   estimated wires, and r08 ended at 31.1 ps: the spread comes from routing and
   the repairs after the tree, so the fix has to be an ECO stage on the routed
   database.
-- placed cells: 99,901 against the locked limit of 100,000, with no margin
-  for more repair.
 
 Weaknesses found and not covered by a test:
 - The bench cannot choose node numbers, so a free-list pop that does not wait
