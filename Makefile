@@ -93,6 +93,14 @@ bench-four-state:
 	  echo "pass: $$run"; \
 	done
 
+# cells of the synthesized netlist by unit
+SYNTH_NETLIST ?= $(BUILD)/flow/synth/funchal_tre.v
+
+.PHONY: synth-breakdown
+synth-breakdown:
+	python3 scripts/synth_breakdown.py $(SYNTH_NETLIST)
+	! python3 scripts/synth_breakdown.py tests/cases/synth_breakdown_bad.v > /dev/null 2>&1
+
 # the SLVT share of the layout's cells, which sign-off does not measure
 VT_NETLIST ?= $(BUILD)/flow/place.v
 

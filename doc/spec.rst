@@ -161,12 +161,54 @@ sign-off command holds the synthesized netlist, buffers and ties left out, to
 1.5 times the planned figure, 150,000 cells. Placed cells have no limit, so
 scan, the clock tree and timing repair are not counted against it.
 
+Synthesis of the frozen RTL (commit 9135ec7) in run r06 gives 71,827
+standard cells with 4 engines, 71,717 of them without buffers and ties, and
+22,404 registers. ``scripts/synth_breakdown.py`` divides the synthesized
+netlist by unit. Registers and clock gates keep their hierarchical names. A
+cell that synthesis names is counted with the unit whose cells it feeds, or
+failing that with the unit that feeds it.
+
+.. list-table:: Synthesized cells by unit (run r06, RTL 9135ec7)
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Share
+     - Registers
+   * - queue storage: the distributor's 4 engine queues (16 descriptors each)
+       and the release merge's 4 queues (8 releases each)
+     - 18,698
+     - 26.0%
+     - 10,450
+   * - engines, 4 of 11,635 to 11,682 cells
+     - 46,622
+     - 64.9%
+     - 9,968
+   * - through stage
+     - 1,155
+     - 1.6%
+     - 577
+   * - the rest: distributor and release merge outside their queues, APB
+       slave, core registers, reset synchronizers, 58 cells shared between
+       units
+     - 5,352
+     - 7.5%
+     - 1,409
+   * - total
+     - 71,827
+     - 100%
+     - 22,404
+
+Of the registers, 8,940 drive an inverter, because ASAP7 flip-flops have only
+an inverted output. The 12 SRAMs are not counted.
+
 Four engines stand. They give the 12 SRAMs of the plan, serve all 256
 contexts, and take one descriptor per cycle with one segment in eight out of
 order. Three engines would have 9 SRAMs, would drop the descriptors of
 contexts 192 to 255 (reason 7), and would hold the rate only with one segment
 in ten out of order. The first synthesis, run r01 at commit bd85e91, measured
-79,992 cells with 4 engines and estimated about 61,000 with 3.
+79,992 cells with 4 engines and estimated about 61,000 with 3. The 4 engines
+of r06 take 71,827 cells, within the limit with room to spare.
 
 Clocks and resets
 -----------------

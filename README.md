@@ -46,13 +46,13 @@ inside a 441.234 x 177.930 um die, and r06 is built on it.
 | coverage | 90% lines and branches | 99.2% lines, 98.6% branches | r06, 05e54a4 |
 
 The synthesized netlist is about 1.4 times the first estimate of 50,000 cells.
-Queue storage at the plan's depths and the engines' tower and predecessor
-registers give 22,404 flip-flops, each with an inverter (ASAP7 flip-flops drive
-only an inverted output). The sign-off command holds the synthesized cells to
-1.5 times the 100,000 that the locked limits plan, and r06 uses 48% of that.
-Placed cells, which add the clock tree and the cells of timing repair, have no
-limit. The specification's "Size" section gives the reasons for keeping 4
-engines.
+The engines take 65% of its cells and the queue storage 26%, and 8,940 of its
+22,404 flip-flops drive an inverter (ASAP7 flip-flops drive only an inverted
+output). The sign-off command holds the synthesized cells to 1.5 times the
+100,000 that the locked limits plan, and r06 uses 48% of that. Placed cells,
+which add the clock tree and the cells of timing repair, have no limit. The
+specification's "Size" section gives the breakdown by unit (`make
+synth-breakdown`) and the reasons for keeping 4 engines.
 
 ## Closed and open
 
@@ -104,7 +104,7 @@ Weaknesses found and not covered by a test:
 | `murphi/` | protocol models (`make model`, outside CI) |
 | `constraints/` | SDC by mode |
 | `flow/` | floorplan, macro and pin placement, power grid, scan and clock scripts |
-| `scripts/` | own checks: floorplan targets, gate-level scan shift and reset, SLVT share, base layout at the eco budgets |
+| `scripts/` | own checks: floorplan targets, gate-level scan shift and reset, SLVT share, base layout at the eco budgets; synthesized cells by unit |
 | `tools/` | how each tool is called, with versions (see `tools/README.rst`) |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes |
