@@ -5,7 +5,7 @@ ECO_RESULTS = $(FLOW_DIR)/orfs/results/asap7/$(TOP)/eco
 ECO_LOGS = $(FLOW_DIR)/orfs/logs/asap7/$(TOP)/eco
 ECO_FLOW = $(LAYOUT_FLOW) FLOW_VARIANT=eco PORT_BUDGETS=eco
 
-.PHONY: eco eco-equivalence eco-budgets eco-pins
+.PHONY: eco eco-equivalence eco-budgets eco-pins eco-clocks
 eco: $(ECO_DIR)/$(TOP).def $(ECO_DIR)/$(TOP).gds $(ECO_DIR)/disturbance.txt
 
 # pins moved, nets rerouted and timing repaired on the routed base database, filled
@@ -63,3 +63,15 @@ eco-pins:
 	! python3 scripts/check_eco_pins.py tests/cases/eco_pins_base.def tests/cases/eco_pins_layer.def > /dev/null
 	! python3 scripts/check_eco_pins.py tests/cases/eco_pins_base.def tests/cases/eco_pins_other.def > /dev/null
 	@echo "eco pins: the check fails on each bad case, as it must"
+
+# clock cells, clock nets and each sink's leaf net of both revisions, which must be identical;
+# the bad cases run first, so that a difference on the build still leaves the check tested
+eco-clocks:
+	mkdir -p $(ECO_CHECK_DIR)
+	python3 scripts/compare_clock_trees.py tests/cases/eco_clocks_base.def tests/cases/eco_clocks_good.def > /dev/null
+	! python3 scripts/compare_clock_trees.py tests/cases/eco_clocks_base.def tests/cases/eco_clocks_buffer.def > /dev/null
+	! python3 scripts/compare_clock_trees.py tests/cases/eco_clocks_base.def tests/cases/eco_clocks_leaf.def > /dev/null
+	! python3 scripts/compare_clock_trees.py tests/cases/eco_clocks_base.def tests/cases/eco_clocks_wire.def > /dev/null
+	@echo "clock trees: the comparison fails on each bad case, as it must"
+	python3 scripts/compare_clock_trees.py $(FLOW_DIR)/final/$(TOP).def $(ECO_DIR)/$(TOP).def \
+	  | tee $(ECO_CHECK_DIR)/clocks.txt; exit $${PIPESTATUS[0]}
