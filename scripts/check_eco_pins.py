@@ -242,17 +242,18 @@ def check(base_path, eco_path):
             problems.append(f"{name}: {' and '.join(fields)} differ from the base's")
 
     def span(rects):
-        return (f"{um(min(r[1] for name in rects for r in rects[name]))} to "
-                f"{um(max(r[3] for name in rects for r in rects[name]))} um")
+        def edges(layer):
+            shapes = [r for name in rects for r in rects[name] if layer in (None, r[0])]
+            return f"{um(min(r[1] for r in shapes))} to {um(max(r[3] for r in shapes))}"
+        layers = sorted({r[0] for name in rects for r in rects[name]})
+        return f"{edges(None)} um ({', '.join(f'{layer} {edges(layer)}' for layer in layers)})"
 
     shifts = sorted({min(r[1] for r in eco_rects[name]) - min(r[1] for r in base_rects[name])
                      for name in eco_group})
-    shift = f"{um(shifts[0])} um" if len(shifts) == 1 else \
-        f"{um(shifts[0])} to {um(shifts[-1])} um"
-    layers = sorted({r[0] for name in eco_group for r in eco_rects[name]})
+    shift = f"{um(shifts[0])} um" if len(shifts) == 1 else f"{um(shifts[0])} to {um(shifts[-1])} um"
     summary = (f"eco pins: {len(eco_group)} through_out pins on the south edge in base order, {eco_order[0]} to "
-               f"{eco_order[-1]}, x {span(eco_rects)} (base {span(base_rects)}, eastern third from "
-               f"{um(die_x0 + 2 * width / 3)} um), layers {' '.join(layers)} as in the base, moved {shift} east; "
+               f"{eco_order[-1]}, x {span(eco_rects)}, base {span(base_rects)}, eastern third from "
+               f"{um(die_x0 + 2 * width / 3)} um, layers as in the base, moved {shift} east; "
                f"{len(others)} other pins as in the base")
     return problems, summary
 
