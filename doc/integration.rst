@@ -8,46 +8,10 @@ top.
 Port budgets
 ------------
 
-A budget is the share of the port clock's period that the top may spend
-outside the block, counted from the mean clock arrival at the block's
-registers. The block meets the eco budgets in the base layout already, so the
-eco changes no internal timing.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Ports
-     - Edge
-     - Base
-     - Eco
-   * - ``desc_in_*``
-     - west
-     - 40%
-     - 50%
-   * - ``rel_out_*``
-     - east
-     - 45%
-     - 55%
-   * - ``through_in_*``
-     - north, centred
-     - 50%
-     - 50%
-   * - ``through_out_*``
-     - south, centred (eco: from the west end of the eastern third)
-     - 50%
-     - 50%
-   * - ``apb_*``
-     - west
-     - 50% of ``pclk``
-     - 50% of ``pclk``
-   * - ``scan_*``, ``test_mode``
-     - west
-     - 50% in shift
-     - 50% in shift
-
-The through-bus pins alternate between M5 and M7. ``clk`` enters on the north
-edge beside the bus pins, and ``pclk``, ``presetn`` and ``rst_n`` on the west
-edge.
+The port budgets, the pin map and the timing figures of each revision are
+given in :doc:`handoff`. The eco revision leaves the block a smaller share of
+the period on the descriptor and release ports. The base layout meets the eco
+budgets already, so the eco changes no internal timing.
 
 Clocks and resets
 -----------------
@@ -62,7 +26,8 @@ Power
 
 The block takes VDD and VSS on its M9 straps, which are its supply pins. The
 top's grid must land on them. The block's own static IR drop limit is 3% per
-rail, and the top must count its own drop on top of that.
+rail, and the top must count its own drop on top of that. The straps' positions
+and the block's power and drop are given in :doc:`handoff`.
 
 Hand-off views
 --------------

@@ -1,0 +1,428 @@
+Hand-off notes
+==============
+
+.. |run| replace:: r06
+.. |flow| replace:: 05e54a4
+.. |rtl| replace:: 9135ec7
+
+Funchal-TRE is handed to chip integration as the hardened block
+``funchal_tre`` in two revisions. The base revision is the layout built from
+the frozen RTL. The eco revision is the same layout with the 577 through-bus
+outputs moved 92.16 um east along the south edge and their nets rerouted. The
+eco adds, removes, resizes and moves no cell, so the revisions differ only in
+those pins and wires, which :doc:`eco` describes.
+
+Every figure on this page comes from run |run|, built by the flow at commit
+|flow| from the RTL at commit |rtl|. Where a figure comes from a stage of the
+flow rather than from the sign-off command, the table says so. The placement
+of the block on the chip and the delivered views are described in
+:doc:`integration`.
+
+Outline and pins
+----------------
+
+.. list-table:: Outline, both revisions (run |run|)
+   :header-rows: 1
+
+   * - Item
+     - Size (um)
+   * - die, origin at the south-west corner
+     - 441.234 x 177.930
+   * - core, inset 1.08 um on every side
+     - 439.074 x 175.770
+
+All signal pins lie on the die edge. Positions below are pin centres along
+the edge, in um from the south-west corner (y on the west and east edges, x on
+the north and south edges).
+
+On the west and east edges the pins follow the order of the table from south
+to north, in pairs 0.384 um apart. The first pin of each pair is on M4 and the
+second on M6, 0.028 um south of the first. On the north and south edges each
+layer carries its own row, with the bit number rising from west to east. M5
+carries the valid bit and the odd data bits at a pitch of 0.096 um, and M7 the
+even data bits at 0.128 um. Both rows are centred on the die.
+
+.. list-table:: Pin groups, from the final DEFs (run |run|)
+   :header-rows: 1
+
+   * - Pins, in order
+     - Edge
+     - Layers
+     - First pin
+     - Last pin
+   * - ``scan_out[15]`` down to ``scan_out[0]``
+     - west
+     - M4, M6
+     - 68.460 (``scan_out[15]``)
+     - 71.120 (``scan_out[0]``)
+   * - ``apb_pslverr``, ``apb_pready``, ``apb_prdata[31]`` to ``[0]``,
+       ``apb_pwdata[31]`` to ``[0]``, ``apb_paddr[11]`` to ``[0]``,
+       ``apb_pwrite``, ``apb_penable``, ``apb_psel``
+     - west
+     - M4, M6
+     - 71.532 (``apb_pslverr``)
+     - 86.892 (``apb_psel``)
+   * - ``presetn``, ``pclk``
+     - west
+     - M6, M4
+     - 86.864 (``presetn``)
+     - 87.276 (``pclk``)
+   * - ``desc_in_ready``, ``desc_in_data[95]`` to ``[0]``,
+       ``desc_in_valid``
+     - west
+     - M6, M4
+     - 87.248 (``desc_in_ready``)
+     - 106.092 (``desc_in_valid``)
+   * - ``scan_in[15]`` to ``[0]``, ``scan_en``, ``test_mode``, ``rst_n``
+     - west
+     - M6, M4
+     - 106.064 (``scan_in[15]``)
+     - 109.520 (``rst_n``)
+   * - ``rel_out_ready``, ``rel_out_data[103]`` to ``[0]``,
+       ``rel_out_valid``
+     - east
+     - M4, M6
+     - 79.020 (``rel_out_ready``)
+     - 98.960 (``rel_out_valid``)
+   * - ``clk``
+     - north
+     - M5
+     - 198.636
+     -
+   * - ``through_in_valid``, ``through_in_data[1]``, ``[3]`` to ``[575]``
+     - north
+     - M5
+     - 206.796 (``through_in_valid``)
+     - 234.444 (``through_in_data[575]``)
+   * - ``through_in_data[0]``, ``[2]`` to ``[574]``
+     - north
+     - M7
+     - 202.192 (``through_in_data[0]``)
+     - 238.928 (``through_in_data[574]``)
+   * - ``through_out_valid``, ``through_out_data[1]``, ``[3]`` to ``[575]``
+     - south
+     - M5
+     - base 206.796, eco 298.956 (``through_out_valid``)
+     - base 234.444, eco 326.604 (``through_out_data[575]``)
+   * - ``through_out_data[0]``, ``[2]`` to ``[574]``
+     - south
+     - M7
+     - base 202.192, eco 294.352 (``through_out_data[0]``)
+     - base 238.928, eco 331.088 (``through_out_data[574]``)
+
+The M4 and M6 pin shapes are 0.084 x 0.024 um and 0.070 x 0.032 um, and the
+M5 and M7 shapes 0.024 x 0.084 um and 0.032 x 0.070 um, each reaching in from
+the edge.
+
+Port timing
+-----------
+
+A budget is the share of the port clock's period that the top may spend
+outside the block. It is counted from the mean clock arrival at the block's
+registers (see "Clocks"), for the latest arrival and for the earliest, which
+is 0. An input may therefore change no earlier than that mean edge and must
+settle no later than the budget after it. An output changes no earlier than
+the mean edge and settles no later than the period less the budget after it.
+The SDC drives every input with a ``BUFx4_ASAP7_75t_R`` and loads every output
+with 10 fF.
+
+.. list-table:: Port budgets, from the interface constraints
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Base
+     - Eco
+   * - ``desc_in_valid``, ``desc_in_data``, ``desc_in_ready``
+     - ``clk``
+     - 40% (481.6 ps)
+     - 50% (602.0 ps)
+   * - ``rel_out_valid``, ``rel_out_data``, ``rel_out_ready``
+     - ``clk``
+     - 45% (541.8 ps)
+     - 55% (662.2 ps)
+   * - ``through_in_*``, ``through_out_*``
+     - ``clk``
+     - 50% (602.0 ps)
+     - 50% (602.0 ps)
+   * - ``apb_*``
+     - ``pclk``
+     - 50% (5.0 ns)
+     - 50% (5.0 ns)
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk``
+     - 50% in both modes (602.0 ps in ``func``, 5.0 ns in ``shift``)
+     - as base
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``pclk``
+     - 50% (5.0 ns)
+     - as base
+   * - ``scan_en``, ``test_mode``
+     - \-
+     - held at 0 in ``func`` and at 1 in ``shift``
+     - as base
+   * - ``rst_n``, ``presetn``
+     - \-
+     - asynchronous (see "Resets and the APB crossing")
+     - as base
+
+.. list-table:: Timing against the budgets, setup at SS and hold at FF, 5% OCV (run |run|)
+   :header-rows: 1
+
+   * - Layout
+     - Budgets
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Timed by
+   * - base
+     - base
+     - +40.8 (``func``), +323.3 (``shift``)
+     - +4.2
+     - the sign-off command
+   * - base
+     - eco
+     - +24.7
+     - +4.4
+     - the eco stage, before its changes
+   * - eco
+     - eco
+     - +25.5
+     - +4.4
+     - the eco stage, after the pin move
+   * - eco
+     - base
+     - +40.8 (``func``), +323.3 (``shift``)
+     - +4.2
+     - the sign-off command (see "Known faults of run r06")
+
+The eco stage times the routed database on the layout tool's extraction, at
+the eco budgets. Its figures for each port group are given in :doc:`eco`.
+
+Paths into and out of the SRAMs are estimates, because the SRAMs' timing
+views are typical only. The SDC derates their cells by 10% in place of 5%.
+
+Clocks
+------
+
+The insertion delay below is the mean arrival of the clock edge at the
+registers' clock pins, measured from the block's clock pin, midway between
+early and late arrival. The port budgets count from the same mean. The top
+therefore balances ``clk`` and ``pclk`` at the block's pins against these
+insertion delays, at each corner.
+
+.. list-table:: Clock arrival (run |run|)
+   :header-rows: 1
+
+   * - Figure
+     - Corner
+     - Base
+     - Eco
+   * - ``clk`` insertion delay (ps)
+     - SS / TT / FF
+     - 430.0 / 308.9 / 240.3
+     - 430.1 / 308.9 / 240.4
+   * - ``pclk`` insertion delay (ps)
+     - SS / TT / FF
+     - 119.2 / 84.7 / 65.5
+     - 119.2 / 84.7 / 65.5
+   * - ``clk`` port register farthest from the mean (ps), 1,012 registers
+     - SS / TT / FF
+     - 30.1 / 22.3 / 22.8
+     - 30.1 / 22.4 / 22.8
+   * - ``pclk`` port register farthest from the mean (ps), 79 registers
+     - SS / TT / FF
+     - 0.7 / 0.7 / 0.8
+     - 0.7 / 0.7 / 0.8
+   * - ``clk`` skew over all registers (ps)
+     - SS
+     - 56.8
+     - 56.8
+   * - worst clock pin slew (ps)
+     - TT
+     - 44.7
+     - 44.7
+
+The specification holds port registers within 30 ps of the mean, which the
+30.1 ps at SS misses (see "Open items"). The sign-off command's own bound of
+60.2 ps is met.
+
+Resets and the APB crossing
+---------------------------
+
+``rst_n`` resets the core clock domain and ``presetn`` the APB slave. Each may
+be asserted at any time, independently of the other and of the clocks. Each is
+released through a two-flop synchronizer in its own clock domain. The SDC
+bounds the path from each reset pin to its synchronizer to 1.2 ns and sets no
+hold requirement on it. The release timing seen at the ports is given in
+:doc:`interface`.
+
+``clk`` and ``pclk`` are asynchronous, and the top must treat them so. The APB
+slave reaches the core registers through a four-phase request and acknowledge
+handshake. Each level crosses through a two-flop synchronizer, and the request
+and response words are held stable while the other side reads them. Every
+path between the two clocks is bounded to 1.2 ns and has no hold requirement.
+The sign-off command found 1,751 crossings in run |run|, every one of a
+scheme that the configuration lists.
+
+Scan
+----
+
+The block is full scan with 16 chains. Chains never mix clocks.
+
+.. list-table:: Test modes
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``clk``
+     - ``pclk``
+   * - ``func``
+     - 0
+     - 0
+     - 830 MHz
+     - 100 MHz
+   * - ``shift``
+     - 1
+     - 1
+     - 100 MHz
+     - 100 MHz
+
+.. list-table:: Scan chains, as the gate-level shift check traced them in both final netlists (run |run|)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops per chain
+     - Bit at ``scan_out`` after a full shift
+   * - 0 to 13
+     - ``clk``
+     - 1,488
+     - as shifted in
+   * - 14
+     - ``clk``
+     - 1,484
+     - as shifted in
+   * - 15
+     - ``pclk``
+     - 81
+     - complemented
+
+Of the 22,404 registers, 22,397 are on the chains. The four flops of the reset
+synchronizers and the first stages of the three level synchronizers (request,
+acknowledge and core ready) are not.
+
+In shift, ``scan_en`` and ``test_mode`` are held at 1 and both clocks run at
+100 MHz. A full load takes 1,488 cycles. The gate-level shift check of run
+|run| drove both clocks in phase, changed ``scan_in`` at the falling edge and
+compared ``scan_out`` before the next rising edge.
+
+ASAP7 scan flip-flops have only an inverted output, so every flop passes its
+bit on complemented. Timing repair has also put inverters into some chains.
+The polarity of the bit held in each flop is therefore set by its place in the
+chain and by the inverters ahead of it, and the pattern generation must take
+both from the final netlist of the revision. Setup in shift has +323.3 ps of
+slack at SS.
+
+While ``test_mode`` is 1 and ``scan_en`` is 0, every clock gate is open. That
+capture state is not a mode of the SDC and has not been timed.
+
+Supplies and power
+------------------
+
+The block has one voltage domain with the supplies ``VDD`` and ``VSS``. Its
+supply pins are its M9 straps, 61 of each supply, which run over the core's
+height from y = 1.04 to 176.89 um.
+
+.. list-table:: Power grid, both revisions (run |run|)
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch (um)
+     - Position (um)
+   * - M9
+     - vertical straps, the block's supply pins
+     - 0.456
+     - 7.2
+     - ``VSS`` at x = 2.080 + 7.2 k, ``VDD`` at x = 5.680 + 7.2 k, k = 0 to 60
+   * - M8
+     - horizontal straps, inside the block
+     - 0.144
+     - 14.58
+     - ``VSS`` centred 3.645 above the core's lower edge, ``VDD`` 7.29 above
+       each ``VSS`` strap
+   * - M1, M2
+     - rails on every row
+     - 0.018
+     - 0.27
+     - on the row boundaries
+
+The static IR drop below takes every M9 strap of a supply as an ideal source
+over its whole length, because the sign-off configuration names no other
+source. The top must feed every strap, and its own drop adds to the block's.
+The IR analysis adds 4 mW to each tower bank and 1 mW to each context table,
+as the locked limits set.
+
+.. list-table:: Power at TT on the workload, and static IR drop (run |run|)
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Eco
+   * - total power (mW)
+     - 89.3
+     - 89.7
+   * - of it in the 12 SRAMs, estimate (mW)
+     - 73.4
+     - 73.4
+   * - of it in standard cells: clock, sequential, combinational (mW)
+     - 3.5, 7.8, 4.6
+     - 3.5, 7.8, 5.0
+   * - ``VDD`` drop, estimate
+     - 1.79% (12.5 mV), at engine 0's context table
+     - 1.79% (12.5 mV)
+   * - ``VSS`` drop, estimate
+     - 2.17% (15.2 mV), at engine 3's context table
+     - 2.17% (15.2 mV)
+
+The SRAMs' power and the drop rest on the SRAMs' typical-only views and on the
+added macro power, so both are estimates. The workload is the testbench's
+``workload`` run (87.2 us at 830 MHz), and its activity comes from a
+simulation without cell delays, so glitch power is left out.
+
+Layers and keep-outs
+--------------------
+
+Signal and clock nets are routed on M2 to M7 inside the block, M1 carries the
+rails and cell pins, and M8 and M9 carry only the supplies. The LEF abstract
+of each revision obstructs M1 to M9 over the whole outline, and the
+threshold-voltage implant layers as well. The top therefore routes no signal
+over the block. It reaches the signal pins at the edges on their own layers,
+and its power grid meets the block only on the M9 straps.
+
+Open items
+----------
+
+.. list-table:: Rows of the pending list (run |run|)
+   :header-rows: 1
+
+   * - Row
+     - Requirement
+     - Figure
+   * - ``port_register_arrival``
+     - port registers within 30 ps of the mean clock arrival at every corner
+       (the specification's "Clock tree and power grid")
+     - 30.1 ps at SS, 22.3 ps at TT, 22.8 ps at FF, on the head of scan chain
+       11 in engine 3's north channel
+
+Known faults of run r06
+-----------------------
+
+The eco sign-off of run r06 read the SDC at the base budgets, because the
+sign-off configuration did not yet pass the revision to the SDC. Its slack
+figures for the eco revision are therefore those of the base budgets. The
+configuration was corrected at commit 3c3a7a3. Until a sign-off run at that
+commit or later, the eco revision's timing at its own budgets is the eco
+stage's (see "Port timing").

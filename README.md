@@ -107,7 +107,7 @@ Weaknesses found and not covered by a test:
 | `scripts/` | own checks: floorplan targets, gate-level scan shift and reset, SLVT share, base layout at the eco budgets; synthesized cells by unit |
 | `tools/` | how each tool is called, with versions (see `tools/README.rst`) |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, integration notes, hand-off notes per revision |
 | `runs/` | run table and run records |
 
 ## Use
