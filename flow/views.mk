@@ -1,8 +1,20 @@
 VIEWS_DIR := $(BUILD)/views
-VIEWS_FLOW = $(LAYOUT_FLOW) FLOW_VARIANT=views
+VIEWS_BASE_DB ?= $(FLOW_DIR)/final.odb
+VIEWS_BASE_GDS ?= $(FLOW_DIR)/final/$(TOP).gds
+VIEWS_ECO_DB ?= $(ECO_DIR)/$(TOP).odb
+VIEWS_ECO_GDS ?= $(ECO_DIR)/$(TOP).gds
 NODRIVE_SDC = $(VIEWS_DIR)/constraints/funchal_tre_func.sdc
 
-.PHONY: views
+# The views are timed in the functional mode as sign-off times it, with the test pins held
+# by case analysis, so the layout flow's TEST_PINS=free is cleared.
+VIEWS_SESSION = $(LAYOUT_FLOW) FLOW_VARIANT=views TEST_PINS=
+VIEWS_FLOW = $(VIEWS_SESSION) WORK_HOME=$(abspath $(VIEWS_DIR))/orfs
+
+# the committed views, which sign-off holds equal to each rebuild
+VIEWS_SMALL = $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP)_func.sdc $(TOP)_shift.sdc
+VIEWS_FILES = $(TOP).odb $(TOP).def $(TOP).gds $(TOP).v $(TOP).spef $(VIEWS_SMALL)
+
+.PHONY: views views-commit views-manifest
 views: $(VIEWS_DIR)/base/done $(VIEWS_DIR)/eco/done
 
 # the functional constraints without set_driving_cell, for the timing models
@@ -23,6 +35,7 @@ $(call views_step,slow,$(NODRIVE_SDC))
 $(call views_step,fast,$(NODRIVE_SDC))
 $(call views_step,func,constraints/funchal_tre_func.sdc)
 $(call views_step,shift,constraints/funchal_tre_shift.sdc)
+cp $< $(@D)/$(TOP).odb
 cp $(word 2,$^) $(@D)/$(TOP).gds
 touch $@
 endef
@@ -30,8 +43,24 @@ endef
 # the base GDS comes with the final database
 $(FLOW_DIR)/final/$(TOP).gds: $(FLOW_DIR)/final.odb
 
-$(VIEWS_DIR)/base/done: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final/$(TOP).gds $(NODRIVE_SDC) flow/views.tcl
+$(VIEWS_DIR)/base/done: $(VIEWS_BASE_DB) $(VIEWS_BASE_GDS) $(NODRIVE_SDC) flow/views.tcl
 	$(write_views)
 
-$(VIEWS_DIR)/eco/done: $(ECO_DIR)/$(TOP).odb $(ECO_DIR)/$(TOP).gds $(NODRIVE_SDC) flow/views.tcl
+$(VIEWS_DIR)/eco/done: $(VIEWS_ECO_DB) $(VIEWS_ECO_GDS) $(NODRIVE_SDC) flow/views.tcl
 	$(write_views)
+
+# the built small views into views/, to be committed after a closure run
+views-commit: views
+	for revision in base eco; do \
+	  mkdir -p views/$$revision && cp $(addprefix $(VIEWS_DIR)/$$revision/,$(VIEWS_SMALL)) views/$$revision/ || exit 1; \
+	done
+
+# size and sha256 of every built view, for the release notes
+views-manifest: views
+	cd $(VIEWS_DIR) && for revision in base eco; do \
+	  for file in $(addprefix $$revision/,$(VIEWS_FILES)); do \
+	    test -f $$file || { echo "views: $$file is missing" >&2; exit 1; }; \
+	    printf '%s %11d %s\n' $$(sha256sum $$file | cut -d' ' -f1) $$(stat -c %s $$file) $$file; \
+	  done; \
+	done > manifest.txt
+	cat $(VIEWS_DIR)/manifest.txt
