@@ -54,7 +54,9 @@ export POST_PDN_TCL = $(PROJECT_DIR)/flow/pdn_seams.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/place_density.tcl
+export ECO_BAND_DENSITY = 30
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/post_global_place.tcl
 export SCAN_CHAINS = 16
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_checks.tcl
 
@@ -70,11 +72,15 @@ export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export PORT_CLOCK_WINDOW ?=
 export SRAM_CLOCK_LEAD = 35
 export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_R
-# Nearly every scan hop meets hold by under 10 ps at the fast corner, so a margin of 10
-# put a buffer on each of the 11,000 hops. 2 ps keeps a little for routing.
-export HOLD_SLACK_MARGIN = 2
+# Hold inside the block reads 4 to 6 ps worse in flat timing at the chip top than in the
+# block alone, so hold is repaired to 7 ps here and again after routing. The chains are
+# ordered by clock leaf after the tree (flow/scan_order.tcl), so most scan hops have no
+# skew to cover.
+export HOLD_SLACK_MARGIN = 7
 
 # routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_layers.tcl
+export M6_ADJUSTMENT = 0.10
 # signal and clock nets on M2 to M7, the supplies alone on M8 and M9
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -28,7 +28,7 @@ $(FLOW_DIR)/keys/floorplan: $(FLOW_DIR)/synth/$(TOP).v FORCE
 
 $(FLOW_DIR)/keys/place: $(FLOW_DIR)/floorplan.odb FORCE
 	@KEY_WORDS="PORT_BUDGETS=$(PORT_BUDGETS)" scripts/content_key.sh $@ $< flow/config.mk \
-	  flow/scan_stitch.tcl flow/place_checks.tcl $(CONSTRAINTS)
+	  flow/scan_stitch.tcl flow/place_checks.tcl flow/place_density.tcl flow/post_global_place.tcl $(CONSTRAINTS)
 
 # synthesis
 synth: $(FLOW_DIR)/synth/$(TOP).v
@@ -59,7 +59,7 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/keys/place
 # clock tree, with timing repaired against the port budgets of the built tree
 $(FLOW_DIR)/keys/cts: $(FLOW_DIR)/place.odb FORCE
 	@KEY_WORDS="PORT_CLOCK_WINDOW=$(PORT_CLOCK_WINDOW)" scripts/content_key.sh $@ $< flow/config.mk \
-	  flow/pre_cts.tcl flow/post_cts.tcl flow/clock_tree.tcl flow/port_clock.tcl $(CONSTRAINTS) tools/tools.mk
+	  flow/pre_cts.tcl flow/post_cts.tcl flow/clock_tree.tcl flow/port_clock.tcl flow/scan_order.tcl flow/scan_common.tcl $(CONSTRAINTS) tools/tools.mk
 
 cts: $(FLOW_DIR)/cts.def $(FLOW_DIR)/cts_clock.txt
 
@@ -79,7 +79,7 @@ $(FLOW_DIR)/cts_clock.txt: $(FLOW_DIR)/cts.odb flow/report_clock.tcl flow/clock_
 
 # global and detailed routing
 $(FLOW_DIR)/keys/route: $(FLOW_DIR)/cts.odb FORCE
-	@scripts/content_key.sh $@ $< flow/config.mk tools/tools.mk tools/post_route.tcl
+	@scripts/content_key.sh $@ $< flow/config.mk tools/tools.mk tools/post_route.tcl flow/route_layers.tcl
 
 route: $(FLOW_DIR)/route.def
 

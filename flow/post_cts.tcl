@@ -90,6 +90,10 @@ foreach entry $::sram_clock_pins {
     $name $pin [$chosen getName] $buffer_name $pin_arrival $register_early]
 }
 
+source $::env(PROJECT_DIR)/flow/scan_order.tcl
+estimate_parasitics -placement
+repair_design
+
 source $::env(PROJECT_DIR)/flow/port_clock.tcl
 
 # repair against the built tree
