@@ -41,7 +41,7 @@ ECO_NETLIST = $(BUILD)/flow/eco/funchal_tre.v
 $(FINAL_NETLIST): $(BUILD)/flow/final.odb flow/write_netlist.tcl
 	LAYOUT_DB=$< LAYOUT_NETLIST=$@ $(LAYOUT) flow/write_netlist.tcl > $@.log 2>&1
 
-signoff: final eco eco-equivalence views $(FINAL_NETLIST) $(ECO_NETLIST)
+signoff: final eco eco-equivalence views $(FINAL_NETLIST) $(ECO_NETLIST) $(FLOW_DIR)/congestion.png
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D variant=base --out $(BUILD)/signoff/base || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D variant=eco --out $(BUILD)/signoff/eco || status=1; \

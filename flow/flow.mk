@@ -1,6 +1,7 @@
 FLOW_DIR := build/flow
 DESIGN_JSON ?= design.json
 TOP := funchal_tre
+PYTHON_EXE ?= python3
 ORFS_RESULTS = $(FLOW_DIR)/orfs/results/asap7/$(TOP)/base
 ORFS_REPORTS = $(FLOW_DIR)/orfs/reports/asap7/$(TOP)/base
 ORFS_LOGS = $(FLOW_DIR)/orfs/logs/asap7/$(TOP)/base
@@ -81,11 +82,22 @@ $(FLOW_DIR)/cts_clock.txt: $(FLOW_DIR)/cts.odb flow/report_clock.tcl flow/clock_
 $(FLOW_DIR)/keys/route: $(FLOW_DIR)/cts.odb FORCE
 	@scripts/content_key.sh $@ $< flow/config.mk tools/tools.mk tools/post_route.tcl flow/route_layers.tcl
 
-route: $(FLOW_DIR)/route.def
+route: $(FLOW_DIR)/route.def $(FLOW_DIR)/overflow.txt
 
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/keys/route
 	$(LAYOUT_FLOW) do-route
 	cp $(ORFS_RESULTS)/5_route.odb $@
+
+# global route overflow by layer, and the congested edges drawn over the floorplan
+$(FLOW_DIR)/overflow.txt: $(FLOW_DIR)/route.odb
+	grep -h "GRT-9038\|^M[0-9] \|^Total" $(ORFS_LOGS)/5_1_grt.log > $@
+	grep -q "^Total" $@
+	cp $(ORFS_REPORTS)/congestion.rpt $(FLOW_DIR)/congestion.rpt
+
+$(FLOW_DIR)/congestion.png: $(FLOW_DIR)/overflow.txt $(FLOW_DIR)/final.def scripts/congestion_map.py
+	$(PYTHON_EXE) scripts/congestion_map.py $(FLOW_DIR)/final.def \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef,$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
+	  $(FLOW_DIR)/congestion.rpt $@
 
 # fill, final reports and GDS
 $(FLOW_DIR)/keys/final: $(FLOW_DIR)/route.odb FORCE
