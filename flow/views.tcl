@@ -47,24 +47,48 @@ switch $step {
     # abstract
     # The abstract blocks each layer in use over the whole die. M8 holds only the power grid,
     # and M9 only the supply straps, which are the block's pins: M8 is blocked along its
-    # straps and under the M9 straps, where the via stacks are, and M9 is left open so that
-    # the top can reach the pins.
+    # straps, under the M9 straps where the via stacks are, and on every pad that sticks out
+    # from under them, and M9 is left open so that the top can reach the pins.
     write_abstract_lef -bloat_occupied_layers $out/$top.lef
     set block [ord::get_db_block]
-    set micron [expr {double([$block getDbUnitsPerMicron])}]
-    set grid ""
+    set straps {}
+    set stripes {}
+    set pads {}
     foreach net [$block getNets] {
       if {![$net isSpecial]} continue
       foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
-          if {[$box isVia]} continue
-          set layer [[$box getTechLayer] getName]
-          if {$layer eq "M9" || ($layer eq "M8" && [$box getWireShapeType] eq "STRIPE")} {
-            set corners [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / $micron}}]
-            append grid "     RECT  [join $corners] ;\n"
+          set via [$box isVia]
+          foreach part [expr {$via ? [$box getViaBoxes] : [list $box]}] {
+            set layer [[$part getTechLayer] getName]
+            set corners [list [$part xMin] [$part yMin] [$part xMax] [$part yMax]]
+            if {$layer eq "M9" && !$via} {
+              lappend straps $corners
+            } elseif {$layer eq "M8" && !$via && [$box getWireShapeType] eq "STRIPE"} {
+              lappend stripes $corners
+            } elseif {$layer eq "M8"} {
+              lappend pads $corners
+            }
           }
         }
       }
+    }
+    set straps [lsort -integer -index 0 $straps]
+    set starts [lmap strap $straps {lindex $strap 0}]
+    set blocked [concat $stripes $straps]
+    foreach pad $pads {
+      lassign $pad x1 y1 x2 y2
+      set at [lsearch -sorted -integer -bisect $starts $x1]
+      if {$at >= 0} {
+        lassign [lindex $straps $at] strap_x1 strap_y1 strap_x2 strap_y2
+        if {$x2 <= $strap_x2 && $y1 >= $strap_y1 && $y2 <= $strap_y2} continue
+      }
+      lappend blocked $pad
+    }
+    set micron [expr {double([$block getDbUnitsPerMicron])}]
+    set grid ""
+    foreach corners $blocked {
+      append grid "     RECT  [join [lmap value $corners {expr {$value / $micron}}]] ;\n"
     }
     set stream [open $out/$top.lef]
     set lef [read $stream]
