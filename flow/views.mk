@@ -64,3 +64,29 @@ views-manifest: views
 	  done; \
 	done > manifest.txt
 	cat $(VIEWS_DIR)/manifest.txt
+
+# checks of the views, each seen to fail on its bad case, cut from the r06 base views by
+# tests/cases/views_bad/generate.py
+VIEWS_CHECK_DIR := $(BUILD)/viewscheck
+VIEWS_BAD = tests/cases/views_bad
+VIEWS_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+
+.PHONY: views-check views-lef-check
+views-check: views-lef-check
+
+# abstract against the layout: pins, edges and order, blockages
+views-lef-check: views
+	mkdir -p $(VIEWS_CHECK_DIR)
+	status=0; for revision in base eco; do \
+	  python3 scripts/check_views_lef.py $(VIEWS_DIR)/$$revision/$(TOP).lef $(VIEWS_DIR)/$$revision/$(TOP).def \
+	    $(VIEWS_TECH_LEF) > $(VIEWS_CHECK_DIR)/lef_$$revision.txt || status=1; \
+	  echo "$$revision: $$(tail -1 $(VIEWS_CHECK_DIR)/lef_$$revision.txt)"; \
+	done; exit $$status
+	! python3 scripts/check_views_lef.py $(VIEWS_BAD)/$(TOP).lef $(VIEWS_BAD)/$(TOP).def $(VIEWS_TECH_LEF) \
+	  > $(VIEWS_CHECK_DIR)/lef_bad.txt
+	grep -q "order: west edge" $(VIEWS_CHECK_DIR)/lef_bad.txt
+	grep -q "clk: layer differ" $(VIEWS_CHECK_DIR)/lef_bad.txt
+	grep -q "M7 is not blocked" $(VIEWS_CHECK_DIR)/lef_bad.txt
+	grep -q "M8: .* neither blocked nor pins" $(VIEWS_CHECK_DIR)/lef_bad.txt
+	grep -q "M9: obstructions lie over pins VDD, VSS" $(VIEWS_CHECK_DIR)/lef_bad.txt
+	@echo "views-lef-check: the bad abstract fails on each planted fault"
