@@ -71,8 +71,8 @@ VIEWS_CHECK_DIR := $(BUILD)/viewscheck
 VIEWS_BAD = tests/cases/views_bad
 VIEWS_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
-.PHONY: views-check views-lef-check
-views-check: views-lef-check
+.PHONY: views-check views-lef-check views-liberty-check
+views-check: views-lef-check views-liberty-check
 
 # abstract against the layout: pins, edges and order, blockages
 views-lef-check: views
@@ -90,3 +90,18 @@ views-lef-check: views
 	grep -q "M8: .* neither blocked nor pins" $(VIEWS_CHECK_DIR)/lef_bad.txt
 	grep -q "M9: obstructions lie over pins VDD, VSS" $(VIEWS_CHECK_DIR)/lef_bad.txt
 	@echo "views-lef-check: the bad abstract fails on each planted fault"
+
+# every port of each model has its arcs, every clock its insertion delay
+views-liberty-check: views
+	mkdir -p $(VIEWS_CHECK_DIR)
+	status=0; for revision in base eco; do for corner in slow fast; do \
+	  python3 scripts/check_views_liberty.py $(VIEWS_DIR)/$$revision/$(TOP)_$$corner.lib $(VIEWS_DIR)/$$revision/$(TOP)_func.sdc \
+	    > $(VIEWS_CHECK_DIR)/liberty_$${revision}_$$corner.txt || status=1; \
+	  echo "$$revision $$corner: $$(tail -1 $(VIEWS_CHECK_DIR)/liberty_$${revision}_$$corner.txt)"; \
+	done; done; exit $$status
+	! python3 scripts/check_views_liberty.py $(VIEWS_BAD)/model.lib $(VIEWS_BAD)/func.sdc > $(VIEWS_CHECK_DIR)/liberty_bad.txt
+	grep -q "no insertion delay for clock clk" $(VIEWS_CHECK_DIR)/liberty_bad.txt
+	grep -q "desc_in_data\[0\]: no hold check against clk" $(VIEWS_CHECK_DIR)/liberty_bad.txt
+	grep -q "rel_out_valid: no clock-to-output arc from clk" $(VIEWS_CHECK_DIR)/liberty_bad.txt
+	grep -q "apb_pwdata\[0\]: no setup check against pclk" $(VIEWS_CHECK_DIR)/liberty_bad.txt
+	@echo "views-liberty-check: the bad model fails on each planted fault"
