@@ -71,8 +71,8 @@ VIEWS_CHECK_DIR := $(BUILD)/viewscheck
 VIEWS_BAD = tests/cases/views_bad
 VIEWS_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
-.PHONY: views-check views-lef-check views-liberty-check
-views-check: views-lef-check views-liberty-check
+.PHONY: views-check views-lef-check views-liberty-check views-timing-check
+views-check: views-lef-check views-liberty-check views-timing-check
 
 # abstract against the layout: pins, edges and order, blockages
 views-lef-check: views
@@ -105,3 +105,36 @@ views-liberty-check: views
 	grep -q "rel_out_valid: no clock-to-output arc from clk" $(VIEWS_CHECK_DIR)/liberty_bad.txt
 	grep -q "apb_pwdata\[0\]: no setup check against pclk" $(VIEWS_CHECK_DIR)/liberty_bad.txt
 	@echo "views-liberty-check: the bad model fails on each planted fault"
+
+# ports timed against flat timing, inputs and outputs of each interface
+VIEWS_TIMING_PORTS = desc_in_data[0] through_in_data[0] apb_pwdata[0] rel_out_valid through_out_data[0] apb_prdata[0]
+VIEWS_PORT_WORDS = $(foreach port,$(VIEWS_TIMING_PORTS),'$(port)')
+
+# one timing session: flat or model, revision, corner, model file, output folder
+views_timing = python3 scripts/check_views_timing.py wrapper $(4) $(5)/wrapper.v && \
+  $(VIEWS_SESSION) WORK_HOME=$(abspath $(VIEWS_CHECK_DIR))/orfs run RUN_SCRIPT=$(CURDIR)/scripts/views_port_timing.tcl \
+  RUN_LOG_NAME_STEM=timing_$(2)_$(3)_$(1) VIEWS_TIMING=$(1) VIEWS_CORNER=$$(echo $(3) | tr a-z A-Z) \
+  VIEWS_DB=$(abspath $(VIEWS_DIR))/$(2)/$(TOP).odb VIEWS_SPEF=$(abspath $(VIEWS_DIR))/$(2)/$(TOP).spef \
+  VIEWS_MODEL=$(CURDIR)/$(4) VIEWS_WRAPPER=$(CURDIR)/$(5)/wrapper.v VIEWS_SDC=$(abspath $(NODRIVE_SDC)) \
+  VIEWS_TABLE=$(CURDIR)/$(5)/$(1).txt VIEWS_TIMING_PORTS='$(VIEWS_TIMING_PORTS)' PORT_BUDGETS=$(2) \
+  > $(5)/$(1).log 2>&1 || { tail $(5)/$(1).log; exit 1; }
+
+# the models against flat timing of the same layout, SPEF and constraints, at each corner
+views-timing-check: views
+	status=0; for revision in base eco; do for corner in slow fast; do \
+	  out=$(VIEWS_CHECK_DIR)/$$revision/$$corner; mkdir -p $$out; \
+	  model=$(VIEWS_DIR)/$$revision/$(TOP)_$$corner.lib; \
+	  $(call views_timing,flat,$$revision,$$corner,$$model,$$out); \
+	  $(call views_timing,model,$$revision,$$corner,$$model,$$out); \
+	  python3 scripts/check_views_timing.py compare $$out/flat.txt $$out/model.txt --ports $(VIEWS_PORT_WORDS) \
+	    > $$out/compare.txt || status=1; \
+	  echo "$$revision $$corner: $$(tail -1 $$out/compare.txt)"; \
+	done; done; exit $$status
+	out=$(VIEWS_CHECK_DIR)/bad; mkdir -p $$out; \
+	$(call views_timing,model,base,slow,$(VIEWS_BAD)/timing.lib,$$out); \
+	! python3 scripts/check_views_timing.py compare $(VIEWS_CHECK_DIR)/base/slow/flat.txt $$out/model.txt \
+	  --ports $(VIEWS_PORT_WORDS) > $$out/compare.txt
+	grep -q "^desc_in_data\[0\] *setup .* off$$" $(VIEWS_CHECK_DIR)/bad/compare.txt
+	grep -q "^rel_out_valid *late .* off$$" $(VIEWS_CHECK_DIR)/bad/compare.txt
+	grep -q "^clk *latency_max .* off$$" $(VIEWS_CHECK_DIR)/bad/compare.txt
+	@echo "views-timing-check: the bad model fails on each planted fault"
