@@ -32,3 +32,16 @@ load_ff = 10
 figure = "eco_cells_disturbed"
 value = "cells_added + cells_moved"
 max = 3000
+
+# hand-off views: make views must rebuild the committed copies (make views-commit renews them)
+[[rebuilt]]
+committed = "views/eco/*.lef"
+built = "build/views/eco/*.lef"
+
+[[rebuilt]]
+committed = "views/eco/*.lib"
+built = "build/views/eco/*.lib"
+
+[[rebuilt]]
+committed = "views/eco/*.sdc"
+built = "build/views/eco/*.sdc"
