@@ -397,10 +397,46 @@ Layers and keep-outs
 
 Signal and clock nets are routed on M2 to M7 inside the block, M1 carries the
 rails and cell pins, and M8 and M9 carry only the supplies. The LEF abstract
-of each revision obstructs M1 to M9 over the whole outline, and the
-threshold-voltage implant layers as well. The top therefore routes no signal
-over the block. It reaches the signal pins at the edges on their own layers,
-and its power grid meets the block only on the M9 straps.
+of each revision obstructs M1 to M7 over the whole outline, and the
+threshold-voltage implant layers as well. On M8 it obstructs the block's
+straps, the strip under each M9 strap where the via stacks are, and the 105
+fill pieces that reach up to 61 nm out from under an M9 strap. M9 holds
+nothing but the supply pins and is not obstructed. The top therefore routes no
+signal over the block, reaches the signal pins at the edges on their own
+layers, and meets the block's power grid on the M9 straps. These blockages are
+those of the abstracts that ``make views`` wrote at commit 9ffd053 from the
+run |run| databases.
+
+Timing models
+-------------
+
+The Liberty models of each revision, at SS and at FF, were written by ``make
+views`` at commit 9ffd053 from the run |run| databases, each corner in a
+session of its own and from the functional SDC without its driving cells.
+Their setup and hold checks carry the SDC's 5% OCV derate. Their
+clock-to-output arcs and clock tree paths are nominal, and the top's own
+``set_timing_derate -cell_delay`` applies to them. With the block's derates
+set at the top, the models give the block's flat timing back: on the ports
+that ``make views-check`` compares, every figure was within 0.9 ps at both
+corners. A top that times the models without that derate sees every output's
+late arrival 5% early and its early arrival 5% late.
+
+The clock tree paths give the range of nominal latency from the clock pin to
+every clock pin inside, the SRAMs' included. They are not the insertion delays
+of "Clocks", which are means over the registers with the derates applied.
+
+.. list-table:: Clock tree paths of the models, rising edge at 0 ps slew (run |run|, both revisions)
+   :header-rows: 1
+
+   * - Clock
+     - SS (ps)
+     - FF (ps)
+   * - ``clk``
+     - 217.3 to 422.2
+     - 137.1 to 245.2
+   * - ``pclk``
+     - 93.0 to 100.9
+     - 53.1 to 58.4
 
 Open items
 ----------

@@ -32,6 +32,11 @@ and the block's power and drop are given in :doc:`handoff`.
 Hand-off views
 --------------
 
-Each revision is delivered as a routed database with GDS, LEF abstract,
-Liberty timing models for the slow and fast corners (each written in a session
-with that corner alone), the final netlist, SPEF and the SDC of each mode.
+Each revision is delivered as a routed database (ODB and DEF) with GDS, LEF
+abstract, Liberty timing models for the slow and fast corners (each written in
+a session with that corner alone), the final netlist, SPEF and the SDC of each
+mode. The SDC of the functional mode holds ``scan_en`` and ``test_mode`` at 0,
+as sign-off times it. The abstract, the models and the SDCs are kept in the
+repository under ``views/``, and sign-off requires every rebuild to equal
+them. The abstract's blockages and the derates that the models expect at the
+top are given in :doc:`handoff`.

@@ -104,7 +104,8 @@ Weaknesses found and not covered by a test:
 | `murphi/` | protocol models (`make model`, outside CI) |
 | `constraints/` | SDC by mode |
 | `flow/` | floorplan, macro and pin placement, power grid, scan and clock scripts |
-| `scripts/` | own checks: floorplan targets, gate-level scan shift and reset, SLVT share, base layout at the eco budgets; synthesized cells by unit |
+| `scripts/` | own checks: floorplan targets, gate-level scan shift and reset, SLVT share, base layout at the eco budgets, hand-off views; synthesized cells by unit |
+| `views/` | the committed abstract, timing models and SDCs of each revision, written by `make views` |
 | `tools/` | how each tool is called, with versions (see `tools/README.rst`) |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, design review, integration notes, hand-off notes per revision |
@@ -119,6 +120,10 @@ gate-level scan shift and reset checks and the SLVT share check. `make
 signoff` builds both revisions to GDS from a clean checkout and runs the whole
 sign-off on each, the gate-level and SLVT checks on each final netlist and the
 check of the base layout at the eco budgets, outside CI. `make model` runs the protocol
-models. The tools and the step each runs are named in `tools/README.rst`. The
+models. `make views` writes each revision's hand-off views into `build/views`,
+`make views-check` checks them (abstract against the DEF, the models' arcs,
+the models against flat timing), `make views-commit` copies the abstract,
+models and SDCs into `views/`, and `make views-manifest` lists every view's
+size and sha256. The tools and the step each runs are named in `tools/README.rst`. The
 sign-off command `signoff` is a tool that the project needs, installed on the
 build machine.
