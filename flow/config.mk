@@ -86,6 +86,11 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+# PORT_ARRIVAL_WINDOW (ps, slow corner): after routing, branches whose port registers lie
+# farther than this after the mean clock arrival are hung one buffer higher
+# (flow/port_arrival.tcl). 22 ps keeps 8 ps for the difference between the flow's
+# extraction and sign-off's.
+export PORT_ARRIVAL_WINDOW = 22
 
 # final
 # the platform gives M8 and M9 no resistance, which stops the final report's drop analysis
