@@ -48,6 +48,7 @@ signoff: final eco eco-equivalence views $(FINAL_NETLIST) $(ECO_NETLIST) $(FLOW_
 	$(MAKE) --no-print-directory eco-budgets || status=1; \
 	$(MAKE) --no-print-directory eco-pins || status=1; \
 	$(MAKE) --no-print-directory eco-clocks || status=1; \
+	$(MAKE) --no-print-directory views-check || status=1; \
 	$(MAKE) --no-print-directory gate-checks vt-share GATE_NETLIST=$(FINAL_NETLIST) VT_NETLIST=$(FINAL_NETLIST) \
 	  GATE_DIR=$(BUILD)/gate/base || status=1; \
 	$(MAKE) --no-print-directory gate-checks vt-share GATE_NETLIST=$(ECO_NETLIST) VT_NETLIST=$(ECO_NETLIST) \
