@@ -19,6 +19,7 @@ SIGNOFF_JOBS ?= 8
 -include flow/flow.mk
 -include eco/eco.mk
 -include flow/views.mk
+-include flow/reports.mk
 -include murphi/model.mk
 
 .PHONY: test bench signoff-early signoff release
