@@ -142,8 +142,10 @@ dict for {name place} $moves {
     error "eco: $name lies at [$box xMin] on [[$box getTechLayer] getName], not at [expr {$x_min + $shift}] on $layer"
   }
 
-  # joining the port to its net again marks the net for the incremental global route
+  # joining the port to its net again marks the net for the incremental global route. The
+  # net is freed for repair, since its wire now runs to the eastern third.
   set net [$bterm getNet]
+  $net setDoNotTouch 0
   $bterm disconnect
   $bterm connect $net
   if {[$net getWire] ne "NULL"} {
@@ -175,8 +177,10 @@ foreach inst $held {
 # repair rounds
 # Each round repairs limits, setup against the eco budgets and hold at the ends that miss,
 # on extracted wires, then places only the new and resized cells and routes their nets.
+# The first round always runs, because the moved outputs' longer wires can break the
+# slew and capacitance limits of their port buffers with timing still met.
 set round 0
-while {($setup < 0 || $hold < 0) && $round < 3} {
+while {$round == 0 || (($setup < 0 || $hold < 0) && $round < 3)} {
   incr round
   global_route -start_incremental
   repair_design

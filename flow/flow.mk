@@ -29,7 +29,7 @@ $(FLOW_DIR)/keys/floorplan: $(FLOW_DIR)/synth/$(TOP).v FORCE
 
 $(FLOW_DIR)/keys/place: $(FLOW_DIR)/floorplan.odb FORCE
 	@KEY_WORDS="PORT_BUDGETS=$(PORT_BUDGETS)" scripts/content_key.sh $@ $< flow/config.mk \
-	  flow/scan_stitch.tcl flow/place_checks.tcl flow/place_density.tcl flow/post_global_place.tcl $(CONSTRAINTS)
+	  flow/scan_stitch.tcl flow/place_checks.tcl flow/place_density.tcl flow/post_global_place.tcl flow/port_buffers.tcl $(CONSTRAINTS)
 
 # synthesis
 synth: $(FLOW_DIR)/synth/$(TOP).v

@@ -10,4 +10,5 @@ foreach box $::eco_band_boxes {
   [odb::dbBlockage_create $block {*}$box] setSoft
 }
 
+source $::env(PROJECT_DIR)/flow/port_buffers.tcl
 source $::env(PROJECT_DIR)/flow/scan_stitch.tcl
