@@ -43,11 +43,13 @@ $(ECO_DIR)/equivalence/passed: $(ECO_DIR)/$(TOP).v $(RTL_FILES)
 
 $(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/$(TOP).gds
 
-# the base layout at the eco port budgets, as the eco stage timed it before any change;
-# sign-off times each revision only at its own budgets
+# both layouts at the eco port budgets, as the eco stage timed them on extracted wires
+# before and after its changes. Sign-off reads the eco's SDC at the eco budgets, but holds
+# the SDC itself only to the locked base budgets.
 eco-budgets: $(ECO_DIR)/disturbance.txt
 	python3 scripts/check_eco_budgets.py $<
-	! python3 scripts/check_eco_budgets.py tests/cases/eco_budgets_bad.txt > /dev/null
+	! python3 scripts/check_eco_budgets.py tests/cases/eco_budgets_base_bad.txt > /dev/null
+	! python3 scripts/check_eco_budgets.py tests/cases/eco_budgets_after_bad.txt > /dev/null
 
 # the eco's pins against the base's, from the two final DEFs, and the check's failure on each
 # bad case. The target builds nothing: make signoff runs it once both revisions are built.
