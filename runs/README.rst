@@ -113,3 +113,13 @@ check holds later runs to it.
      - \-
      - \-
      - \-
+   * - :doc:`r09-closure-first`
+     - 9fcfb98
+     - GDS, eco, views; whole sign-off of the eco (FAIL: electrical); the base run stopped by the memory limit
+     - +42.7 / +305.5
+     - 0
+     - +10.7
+     - 8
+     - 0
+     - 89,799
+     - 14,574
