@@ -35,7 +35,7 @@ cell-causes:
 # bad case is a report with a line the reader does not know, and it must fail.
 WORST_PATHS_SIGNOFF ?= $(BUILD)/signoff/base-record
 WORST_PATHS_BUDGETS ?= base
-WORST_PATHS_RUN ?= r06
+WORST_PATHS_RUN ?= r10
 WORST_PATHS_TIMER ?= openroad -exit -no_init -no_splash -threads $(THREADS)
 WORST_PATHS_DIR = $(REPORT_DIR)/worst_paths
 

@@ -123,3 +123,13 @@ check holds later runs to it.
      - 0
      - 89,799
      - 14,574
+   * - :doc:`r10-closure`
+     - 6505a25
+     - GDS, eco, views; whole sign-off of both revisions, SIGNOFF PASS
+     - +26.2 / +299.9 (eco +25.2)
+     - 0
+     - +10.4
+     - 11
+     - 0
+     - 88,760
+     - 14,529

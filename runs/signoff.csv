@@ -1,30 +1,30 @@
 name,figure,value
 funchal_tre-base,bench_descriptors_per_kcycle,1000
-funchal_tre-base,cell_area_um2,15236
+funchal_tre-base,cell_area_um2,14529.1
 funchal_tre-base,core_area_um2,77176
 funchal_tre-base,die_area_um2,78508.8
 funchal_tre-base,excepted_endpoints,720
 funchal_tre-base,exceptions,12
-funchal_tre-base,hold_slack_ns,0.004169
+funchal_tre-base,hold_slack_ns,0.010363
 funchal_tre-base,max_delays_ns,1.2
 funchal_tre-base,period_ns,1.204
-funchal_tre-base,power_mw,89.3188
-funchal_tre-base,setup_slack_ns,0.040783
+funchal_tre-base,power_mw,89.1664
+funchal_tre-base,setup_slack_ns,0.026193
 funchal_tre-base,synth_cells,71827
 funchal_tre-base,timed_endpoints,95958
-funchal_tre-base,wire_length_um,1.04254e+06
+funchal_tre-base,wire_length_um,942305
 funchal_tre-eco,bench_descriptors_per_kcycle,1000
-funchal_tre-eco,cell_area_um2,15236
+funchal_tre-eco,cell_area_um2,14529.1
 funchal_tre-eco,core_area_um2,77176
 funchal_tre-eco,die_area_um2,78508.8
 funchal_tre-eco,eco_cells_disturbed,0
 funchal_tre-eco,excepted_endpoints,720
 funchal_tre-eco,exceptions,12
-funchal_tre-eco,hold_slack_ns,0.004169
+funchal_tre-eco,hold_slack_ns,0.010363
 funchal_tre-eco,max_delays_ns,1.2
 funchal_tre-eco,period_ns,1.204
-funchal_tre-eco,power_mw,89.7044
-funchal_tre-eco,setup_slack_ns,0.040801
+funchal_tre-eco,power_mw,89.6484
+funchal_tre-eco,setup_slack_ns,0.02517
 funchal_tre-eco,synth_cells,71827
 funchal_tre-eco,timed_endpoints,95958
-funchal_tre-eco,wire_length_um,1.09642e+06
+funchal_tre-eco,wire_length_um,996990
