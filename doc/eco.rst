@@ -5,7 +5,7 @@ The eco revision is the routed base layout with the 577 through-bus outputs
 moved along the south edge into its eastern third, in the same order and on
 the same layers, and their nets routed again. It is made by a script on the
 routed base database (``eco/eco.tcl``, run by ``make eco``), not by a new
-pass of the flow. There is no RTL change, and in r06 no cell changed either.
+pass of the flow. There is no RTL change, and in r10 no cell changed either.
 
 The top's next floorplan needs it. The packet buffer south of the block has
 grown and the inspection engines have moved, so the through bus leaves the
@@ -16,9 +16,9 @@ base, so both revisions ship. The clock tree, the SRAMs and every other pin are
 frozen. At most 3,000 standard cells may be added or moved, and every flop
 keeps its clock leaf.
 
-The figures below are from run r06, whose layout was built by the flow at
-commit 05e54a4 (RTL of 9135ec7). The outputs of the eco checks are written to
-``build/ecocheck``.
+The figures below are from run r10, whose layout was built from an empty
+build folder by the flow at commit 6505a25 (RTL of 9135ec7). The outputs of the
+eco checks are written to ``build/ecocheck``.
 
 Pins
 ----
@@ -32,7 +32,7 @@ multiple of 0.192 um, the least common multiple of the M5 (0.048 um) and M7
 The west end lands on the first such step at or past two thirds of the die
 width. The die is 441.234 um wide, so the eastern third begins at 294.156 um.
 
-.. list-table:: Through-bus outputs on the south edge, run r06
+.. list-table:: Through-bus outputs on the south edge, run r10
    :header-rows: 1
 
    * - Pins
@@ -54,7 +54,7 @@ revisions. The group moved 92.160 um east (480 steps), and its west end lies
 0.180 um past the bound. ``make eco-pins`` reads both final DEFs and checks
 that every through-bus pin lies on the south edge at or east of the bound, in
 the base's order and on the base's layer and shape, and that the 902 other
-pins match the base's in name, direction, layer, shape and place. On r06 it
+pins match the base's in name, direction, layer, shape and place. On r10 it
 passes, and prints the spans above.
 
 Port budgets
@@ -101,15 +101,19 @@ Its slow and fast corners use the SS and FF libraries.
 #. Move. The 577 through-bus outputs are moved east as one group, as described
    under Pins. Each pin is placed on its base layer at the die boundary, and
    the script stops if a pin lands elsewhere. The wires of each pin's net are
-   removed.
+   removed. The flow holds every port net from repair, and the eco releases
+   the moved outputs' nets, since their wires now run to the eastern third.
 #. Reroute. Global and detailed routing of the nets without wires. The script
    stops if the router leaves any violation. Wires are extracted again and
    timing is reported.
-#. Repair, only if setup or hold slack is negative. Up to three rounds of
-   design-rule, setup (5 ps margin, no cell moves) and hold repair (1 ps
-   margin, at failing ends only). Every register and every cell on a clock
-   net is held untouched, and only new or resized cells are placed, with
-   every other cell locked. The nets of moved cells are routed again.
+#. Repair. Rounds of design-rule, setup (5 ps margin, no cell moves) and hold
+   repair (1 ps margin, at failing ends only). The first round always runs,
+   because the longer wires can break the slew and capacitance limits of the
+   outputs' port buffers while timing is still met. Further rounds, up to
+   three in all, run only while setup or hold slack is negative. Every
+   register and every cell on a clock net is held untouched, and only new or
+   resized cells are placed, with every other cell locked. The nets of moved
+   cells are routed again.
 #. Fill. Fillers are placed again and the supplies connected.
 #. Count. Cells added, removed, resized and moved against the recorded ones,
    and nets rerouted. The script stops if cells added plus moved exceed 3,000
@@ -119,16 +123,16 @@ Its slow and fast corners use the SS and FF libraries.
 and never touched. The clock cells and registers keep their masters and
 places, and every other pin keeps its place, since only the bus pins are
 moved. Clock nets are not protected from the router. It may reroute any net
-near the new bus wires, and in r06 it did so on two clock leaf nets (see
-Clock tree).
+near the new bus wires, and in r10 it did so on two clock nets (see Clock
+tree).
 
-In r06 the slacks stayed positive after the move, so no repair round ran, and
-the router ended with no violation.
+In r10 the router ended with no violation. The repair round found no limit,
+setup or hold violation and changed no cell.
 
 Disturbance
 -----------
 
-.. list-table:: Disturbance, run r06
+.. list-table:: Disturbance, run r10
    :header-rows: 1
 
    * - Figure
@@ -153,13 +157,13 @@ Disturbance
      -
    * - nets rerouted
      - 577
-     - 612
+     - 588
      -
 
 No cell was added or moved, so there is no list of them. The eco stage counts
-the nets whose wires it removed. The sign-off command counts 612, 35 more,
+the nets whose wires it removed. The sign-off command counts 588, 11 more,
 because the router also rerouted nets beside the new bus wires. Two of them
-are clock leaf nets (see Clock tree).
+are clock nets (see Clock tree).
 
 Clock tree
 ----------
@@ -170,7 +174,7 @@ compares the two revisions. A clock cell is compared by name, master and
 place, a clock net by its connections and its wires, and each sink by its
 leaf net.
 
-.. list-table:: Clock tree of both revisions, run r06
+.. list-table:: Clock tree of both revisions, run r10
    :header-rows: 1
 
    * - Item
@@ -178,20 +182,20 @@ leaf net.
      - Eco
      - Compared
    * - clock cells
-     - 1,844
-     - 1,844
+     - 1,966
+     - 1,966
      - identical
    * - of which clock gates
      - 151
      - 151
      -
-   * - of which buffers (root buffer, 16 SRAM clock buffers and 5 delay cells among them)
-     - 1,693
-     - 1,693
+   * - of which buffers (root buffer, 16 SRAM clock buffers and 7 delay cells among them)
+     - 1,815
+     - 1,815
      -
    * - clock nets
-     - 1,846
-     - 1,846
+     - 1,968
+     - 1,968
      - identical connections, 2 with other wires
    * - sinks, register clock pins
      - 22,404
@@ -203,30 +207,45 @@ leaf net.
      - same leaf net each
 
 The 12 SRAMs have 16 clock pins, since each context table has a read and a
-write clock. The wires of ``clknet_leaf_0__024794_`` and
-``clknet_leaf_0__024795_`` differ, near x 247.4 um, y 32.6 to 35.3 um. On
-the first an M5 segment was shortened and a jog on M3 and M4 added, and on
-the second one sink pin is reached at another access point. The comparison
-therefore fails on r06.
+write clock. The cells, connections and leaves are identical, but the wires
+of two clock nets differ, both beside the new bus wires:
 
-The sign-off command's ``frozen`` check of the r06 eco run passed 7 of 7
+- ``clknet_0__024803_``, which feeds nine leaf buffers. The vias down to the
+  input pin of ``clkbuf_leaf_5__024803_`` (x 286.0 um, y 4.2 um) lie 0.096 um
+  further north, with a short M3 piece back to the pin.
+- ``clknet_leaf_6__024804_``. The M7 riser at x 308.496 um takes an M6 jog at
+  y 21.392 um and runs its last 0.192 um one track east, at x 308.624 um.
+
+The comparison therefore fails on r10. This result replaces that of r06,
+where the wires of two other clock leaf nets differed.
+
+The sign-off command's ``frozen`` check of the r10 eco run passed 7 of 7
 items, with ``clock_tree`` at 0 changes and the 577 pin changes allowed by the
-``through_out_*`` exception. The hand-off asks for identical clock nets, so
-the eco script must leave the wires of clock nets alone before the comparison
-can pass.
+``through_out_*`` exception, because it does not compare wires. The hand-off
+asks for identical clock nets, so the eco script must leave the wires of clock
+nets alone before the comparison can pass.
 
 Timing at the eco budgets
 -------------------------
 
-The r06 sign-off of the eco read the SDC at the base budgets, a fault of the
-sign-off configuration that was corrected at commit 3c3a7a3. Its slacks
-(setup +40.8 ps at SS, hold +4.2 ps at FF) are therefore the base budgets'
-figures. What r06 has at the eco budgets is the eco stage's own timing on
-the eco database, on the layout tool's extraction and not the sign-off
-command's. The next closure run's sign-off will time the eco database at the
-eco budgets.
+The r10 sign-off of the eco times the eco database at the eco budgets, since
+each mode reads the SDC with ``PORT_BUDGETS`` set to the revision. Its worst
+slacks are setup +25.2 ps at SS (``func``, from ``rel_out_ready``) and hold
++10.4 ps at FF, against +26.2 ps and +10.4 ps for the base at its own budgets.
+The r06 sign-off of the eco still read the SDC at the base budgets, a fault
+of the sign-off configuration that was corrected at commit 3c3a7a3, so its
+slacks for the eco were those of the base budgets.
 
-.. list-table:: Eco stage timing at the eco budgets, run r06 (ps)
+The sign-off command holds each revision's SDC only to the locked base
+budgets, and it would pass an eco SDC that kept the base values. This stands
+as the tool row ``eco_port_budgets`` in ``signoff/pending``. ``make
+eco-budgets`` therefore checks the eco stage's own timing at the eco budgets,
+on the layout tool's extraction, for the base layout before the change and
+for the eco layout after it. Both pass on r10. On the eco layout at the eco
+budgets, the eco stage's setup slack over all paths (+11.7 ps) lies 13.5 ps
+below the sign-off command's (+25.2 ps), which times its own extraction.
+
+.. list-table:: Eco stage timing at the eco budgets, run r10 (ps)
    :header-rows: 1
 
    * - Paths
@@ -235,36 +254,37 @@ eco budgets.
      - Eco, setup (SS)
      - Eco, hold (FF)
    * - all
-     - +24.7
-     - +4.4
-     - +25.5
-     - +4.4
+     - +11.6
+     - +10.6
+     - +11.7
+     - +10.6
    * - ``desc_in``
-     - +37.3
-     - +16.0
-     - +37.4
-     - +16.0
+     - +102.5
+     - +11.9
+     - +102.7
+     - +11.3
    * - ``rel_out``
-     - +75.1
-     - +17.1
-     - +75.6
-     - +17.0
+     - +32.8
+     - +42.8
+     - +32.9
+     - +42.8
    * - ``through_out``
-     - +127.7
-     - +59.3
-     - +90.7
-     - +83.7
+     - +128.3
+     - +54.7
+     - +88.9
+     - +87.0
 
-Setup TNS is 0 in both. Paths into and out of the SRAMs are timed on their
-typical-only views with a 10% derate, so the slacks over all paths are
-estimates. The through-bus outputs lost 37.0 ps of setup slack to the longer
-wires to the east, and kept 90.7 ps.
+The eco columns are those after the repair round, which equal those after the
+move. Setup TNS is 0 in both. Paths into and out of the SRAMs are timed on
+their typical-only views with a 10% derate, so the slacks over all paths are
+estimates. The through-bus outputs lost 39.4 ps of setup slack to the longer
+wires to the east, and kept 88.9 ps.
 
 Equivalence
 -----------
 
 ``make eco-equivalence`` writes the eco netlist from the eco database and
-proves it equal to the frozen RTL. In r06 the proof passed, with all 3,882
+proves it equal to the frozen RTL. In r10 the proof passed, with all 3,882
 compare points compared and no difference.
 
 ``scan_en`` and ``test_mode`` are held at 0. The scan chains are inserted
@@ -305,7 +325,7 @@ Rerunning
    * - ``make eco-equivalence``
      - the eco netlist against the frozen RTL
    * - ``make eco-budgets``
-     - the check of the base layout at the eco budgets, from the eco stage's report
+     - the check of both layouts at the eco budgets, from the eco stage's timing before and after its change
    * - ``make eco-pins``
      - the pin check on both final DEFs, and its failure on the cases in ``tests/cases``
    * - ``make eco-clocks``

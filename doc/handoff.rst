@@ -1,8 +1,8 @@
 Hand-off notes
 ==============
 
-.. |run| replace:: r06
-.. |flow| replace:: 05e54a4
+.. |run| replace:: r10
+.. |flow| replace:: 6505a25
 .. |rtl| replace:: 9135ec7
 
 Funchal-TRE is handed to chip integration as the hardened block
@@ -10,7 +10,7 @@ Funchal-TRE is handed to chip integration as the hardened block
 the frozen RTL. The eco revision is the same layout with the 577 through-bus
 outputs moved 92.16 um east along the south edge and their nets rerouted. The
 eco adds, removes, resizes and moves no cell, so the revisions differ only in
-those pins and wires, which :doc:`eco` describes.
+those pins and in wires beside them, which :doc:`eco` describes.
 
 Every figure on this page comes from run |run|, built by the flow at commit
 |flow| from the RTL at commit |rtl|. Where a figure comes from a stage of the
@@ -124,7 +124,9 @@ is 0. An input may therefore change no earlier than that mean edge and must
 settle no later than the budget after it. An output changes no earlier than
 the mean edge and settles no later than the period less the budget after it.
 The SDC drives every input with a ``BUFx4_ASAP7_75t_R`` and loads every output
-with 10 fF.
+with 10 fF. Inside the block, every connected signal port meets exactly one
+cell (a buffer, delay cell or inverter) and no logic, and the flow holds the
+port nets from timing repair.
 
 .. list-table:: Port budgets, from the interface constraints
    :header-rows: 1
@@ -176,27 +178,35 @@ with 10 fF.
      - Timed by
    * - base
      - base
-     - +40.8 (``func``), +323.3 (``shift``)
-     - +4.2
+     - +26.2 (``func``), +299.9 (``shift``)
+     - +10.4
      - the sign-off command
    * - base
      - eco
-     - +24.7
-     - +4.4
-     - the eco stage, before its changes
+     - +11.6
+     - +10.6
+     - the eco stage, before its change
    * - eco
      - eco
-     - +25.5
-     - +4.4
-     - the eco stage, after the pin move
+     - +11.7
+     - +10.6
+     - the eco stage, after its change
    * - eco
-     - base
-     - +40.8 (``func``), +323.3 (``shift``)
-     - +4.2
-     - the sign-off command (see "Known faults of run r06")
+     - eco
+     - +25.2 (``func``), +299.9 (``shift``)
+     - +10.4
+     - the sign-off command
 
 The eco stage times the routed database on the layout tool's extraction, at
-the eco budgets. Its figures for each port group are given in :doc:`eco`.
+the eco budgets, before and after its change. Its figures for each port group
+are given in :doc:`eco`. The sign-off command times each revision at its own
+budgets, although it holds the SDC itself only to the locked base budgets (see
+"Open items"). In run r06 the eco sign-off read the base budgets, so its eco
+slacks were those of the base budgets.
+
+Hold is repaired with a margin of 7 ps after the clock tree and 8 ps after
+routing, to leave room for the 4 to 6 ps that flat timing at the chip top
+takes from hold inside the block.
 
 Paths into and out of the SRAMs are estimates, because the SRAMs' timing
 views are typical only. The SDC derates their cells by 10% in place of 5%.
@@ -219,32 +229,35 @@ insertion delays, at each corner.
      - Eco
    * - ``clk`` insertion delay (ps)
      - SS / TT / FF
-     - 430.0 / 308.9 / 240.3
-     - 430.1 / 308.9 / 240.4
+     - 398.7 / 285.7 / 222.1
+     - 398.8 / 285.8 / 222.2
    * - ``pclk`` insertion delay (ps)
      - SS / TT / FF
-     - 119.2 / 84.7 / 65.5
-     - 119.2 / 84.7 / 65.5
-   * - ``clk`` port register farthest from the mean (ps), 1,012 registers
+     - 74.2 / 52.0 / 39.6
+     - 74.2 / 52.0 / 39.6
+   * - ``clk`` port register farthest from the mean (ps), 1,013 registers
      - SS / TT / FF
-     - 30.1 / 22.3 / 22.8
-     - 30.1 / 22.4 / 22.8
+     - 21.7 / 21.3 / 20.0
+     - 21.6 / 21.2 / 19.9
    * - ``pclk`` port register farthest from the mean (ps), 79 registers
      - SS / TT / FF
-     - 0.7 / 0.7 / 0.8
-     - 0.7 / 0.7 / 0.8
+     - 1.6 / 1.2 / 1.1
+     - 1.6 / 1.2 / 1.1
    * - ``clk`` skew over all registers (ps)
      - SS
-     - 56.8
-     - 56.8
+     - 49.5
+     - 49.6
    * - worst clock pin slew (ps)
      - TT
-     - 44.7
-     - 44.7
+     - 43.3
+     - 43.3
 
-The specification holds port registers within 30 ps of the mean, which the
-30.1 ps at SS misses (see "Open items"). The sign-off command's own bound of
-60.2 ps is met.
+The specification holds port registers within 30 ps of the mean at every
+corner, which both revisions meet. After routing, a stage of the flow hangs
+late port-register branches one buffer higher in the tree, and undoes the
+move if the farthest port register ends farther from the mean. In run |run| it
+moved no cell, with the port registers between -19.7 and +20.9 ps of the mean
+at SS on the layout tool's extraction.
 
 Resets and the APB crossing
 ---------------------------
@@ -288,7 +301,7 @@ The block is full scan with 16 chains. Chains never mix clocks.
      - 100 MHz
      - 100 MHz
 
-.. list-table:: Scan chains, as the gate-level shift check traced them in both final netlists (run |run|)
+.. list-table:: Scan chains, traced through both final netlists (run |run|)
    :header-rows: 1
 
    * - Chains
@@ -312,17 +325,24 @@ Of the 22,404 registers, 22,397 are on the chains. The four flops of the reset
 synchronizers and the first stages of the three level synchronizers (request,
 acknowledge and core ready) are not.
 
+The chains are stitched at placement and ordered again by clock leaf after the
+clock tree. Each chain keeps its flops, and its ends lie on the leaves nearest
+the mean clock arrival. In run |run| 2,131 of the 22,381 hops change leaf. The
+order of the flops along a chain is therefore that of the final netlist, not
+that of placement.
+
 In shift, ``scan_en`` and ``test_mode`` are held at 1 and both clocks run at
-100 MHz. A full load takes 1,488 cycles. The gate-level shift check of run
-|run| drove both clocks in phase, changed ``scan_in`` at the falling edge and
-compared ``scan_out`` before the next rising edge.
+100 MHz. A full load takes 1,488 cycles. The gate-level shift check drives
+both clocks in phase, changes ``scan_in`` at the falling edge and compares
+``scan_out`` before the next rising edge. It has not yet been run on the
+netlists of run |run|.
 
 ASAP7 scan flip-flops have only an inverted output, so every flop passes its
 bit on complemented. Timing repair has also put inverters into some chains.
 The polarity of the bit held in each flop is therefore set by its place in the
 chain and by the inverters ahead of it, and the pattern generation must take
-both from the final netlist of the revision. Setup in shift has +323.3 ps of
-slack at SS.
+both from the final netlist of the revision. Setup in shift has +299.9 ps of
+slack at SS in both revisions.
 
 While ``test_mode`` is 1 and ``scan_en`` is 0, every clock gate is open. That
 capture state is not a mode of the SDC and has not been timed.
@@ -371,15 +391,15 @@ as the locked limits set.
    * - Figure
      - Base
      - Eco
-   * - total power (mW)
-     - 89.3
-     - 89.7
+   * - total power, estimate (mW)
+     - 89.2
+     - 89.6
    * - of it in the 12 SRAMs, estimate (mW)
      - 73.4
      - 73.4
    * - of it in standard cells: clock, sequential, combinational (mW)
-     - 3.5, 7.8, 4.6
-     - 3.5, 7.8, 5.0
+     - 3.7, 7.7, 4.4
+     - 3.7, 7.7, 4.9
    * - ``VDD`` drop, estimate
      - 1.79% (12.5 mV), at engine 0's context table
      - 1.79% (12.5 mV)
@@ -404,22 +424,24 @@ fill pieces that reach up to 61 nm out from under an M9 strap. M9 holds
 nothing but the supply pins and is not obstructed. The top therefore routes no
 signal over the block, reaches the signal pins at the edges on their own
 layers, and meets the block's power grid on the M9 straps. These blockages are
-those of the abstracts that ``make views`` wrote at commit 9ffd053 from the
-run |run| databases.
+those of the abstracts that ``make views`` wrote from the run |run| databases
+and that were committed at 569f429.
 
 Timing models
 -------------
 
 The Liberty models of each revision, at SS and at FF, were written by ``make
-views`` at commit 9ffd053 from the run |run| databases, each corner in a
-session of its own and from the functional SDC without its driving cells.
+views`` from the run |run| databases and committed at 569f429, each corner in
+a session of its own and from the functional SDC without its driving cells.
 Their setup and hold checks carry the SDC's 5% OCV derate. Their
 clock-to-output arcs and clock tree paths are nominal, and the top's own
-``set_timing_derate -cell_delay`` applies to them. With the block's derates
-set at the top, the models give the block's flat timing back: on the ports
-that ``make views-check`` compares, every figure was within 0.9 ps at both
-corners. A top that times the models without that derate sees every output's
-late arrival 5% early and its early arrival 5% late.
+``set_timing_derate -cell_delay`` applies to them. A top that times the models
+without that derate sees every output's late arrival 5% early and its early
+arrival 5% late. The abstracts and the models of run |run| pass the checks
+of ``make views-lef-check`` and ``make views-liberty-check``. Their comparison
+with flat timing (``make views-timing-check``) has not yet been run on them,
+so how closely these models give the block's flat timing back is not yet
+measured.
 
 The clock tree paths give the range of nominal latency from the clock pin to
 every clock pin inside, the SRAMs' included. They are not the insertion delays
@@ -432,11 +454,11 @@ of "Clocks", which are means over the registers with the derates applied.
      - SS (ps)
      - FF (ps)
    * - ``clk``
-     - 217.3 to 422.2
-     - 137.1 to 245.2
+     - 204.2 to 387.8
+     - 134.4 to 230.4
    * - ``pclk``
-     - 93.0 to 100.9
-     - 53.1 to 58.4
+     - 55.9 to 64.1
+     - 32.0 to 35.8
 
 Open items
 ----------
@@ -450,15 +472,11 @@ Open items
    * - ``port_register_arrival``
      - port registers within 30 ps of the mean clock arrival at every corner
        (the specification's "Clock tree and power grid")
-     - 30.1 ps at SS, 22.3 ps at TT, 22.8 ps at FF, on the head of scan chain
-       11 in engine 3's north channel
-
-Known faults of run r06
------------------------
-
-The eco sign-off of run r06 read the SDC at the base budgets, because the
-sign-off configuration did not yet pass the revision to the SDC. Its slack
-figures for the eco revision are therefore those of the base budgets. The
-configuration was corrected at commit 3c3a7a3. Until a sign-off run at that
-commit or later, the eco revision's timing at its own budgets is the eco
-stage's (see "Port timing").
+     - base 21.7 ps at SS, 21.3 ps at TT, 20.0 ps at FF, eco 21.6, 21.2 and
+       19.9 ps, on the release registers at the east edge. Both revisions
+       meet it in run |run|, and the row is still listed.
+   * - ``eco_port_budgets``
+     - each revision's SDC held to that revision's port budgets (a limit of
+       the sign-off command, which holds it only to the locked base budgets)
+     - the eco's SDC is read at 50% and 55%, and ``make eco-budgets`` passes
+       on both layouts at the eco budgets
