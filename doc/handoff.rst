@@ -253,7 +253,8 @@ insertion delays, at each corner.
      - 43.3
 
 The specification holds port registers within 30 ps of the mean at every
-corner, which both revisions meet. After routing, a stage of the flow hangs
+corner, which both revisions meet, the farthest being release registers at the
+east edge. After routing, a stage of the flow hangs
 late port-register branches one buffer higher in the tree, and undoes the
 move if the farthest port register ends farther from the mean. In run |run| it
 moved no cell, with the port registers between -19.7 and +20.9 ps of the mean
@@ -469,12 +470,6 @@ Open items
    * - Row
      - Requirement
      - Figure
-   * - ``port_register_arrival``
-     - port registers within 30 ps of the mean clock arrival at every corner
-       (the specification's "Clock tree and power grid")
-     - base 21.7 ps at SS, 21.3 ps at TT, 20.0 ps at FF, eco 21.6, 21.2 and
-       19.9 ps, on the release registers at the east edge. Both revisions
-       meet it in run |run|, and the row is still listed.
    * - ``eco_port_budgets``
      - each revision's SDC held to that revision's port budgets (a limit of
        the sign-off command, which holds it only to the locked base budgets)
