@@ -30,9 +30,10 @@ def read_chains(path):
 
 def trace_chains(netlist_text):
     # walk each chain from its scan input through buffers (BUF, and the HB delay cells that
-    # slew and hold repair also use) and inverters to the next SI pin; repair strings up to a
-    # dozen of them ahead of a scan output, and 64 bounds the walk
-    instance_pattern = re.compile(r"(\w+_ASAP7_75t_R)\s+(\S+)\s*\((.*?)\);", re.S)
+    # slew and hold repair also use) and inverters (INV, and the CKINV cells that repair
+    # also uses) of every threshold flavour to the next SI pin; repair strings up to a dozen
+    # of them ahead of a scan output, and 64 bounds the walk
+    instance_pattern = re.compile(r"(\w+_ASAP7_75t_(?:R|L|SL))\s+(\S+)\s*\((.*?)\);", re.S)
     loads = {}
     instances = {}
     for match in instance_pattern.finditer(netlist_text):
@@ -50,8 +51,8 @@ def trace_chains(netlist_text):
             cell = instances[name][0]
             if pin == "SI":
                 found.append(("flop", name, 0))
-            elif cell.startswith(("BUF", "HB", "INV")) and depth < 64:
-                inverted = 1 if cell.startswith("INV") else 0
+            elif cell.startswith(("BUF", "HB", "INV", "CKINV")) and depth < 64:
+                inverted = 1 if cell.startswith(("INV", "CKINV")) else 0
                 for kind, target, inversions in next_stage(instances[name][1]["Y"], depth + 1):
                     found.append((kind, target, inversions + inverted))
         if outputs.get(net, "").startswith("scan_out"):
