@@ -8,78 +8,97 @@ in sequence order within its context, delivered or dropped with a reason. A
 in ASAP7 at 830 MHz as the level `funchal_tre`, with 4 engines and 12 SRAMs,
 in two revisions (`base` and `eco`) from one frozen RTL.
 
-![Routed base layout, run r06](runs/r06-signoff.png)
+![Routed base layout, run r10](runs/r10-closure.png)
 
-**Both revisions are signed off: SIGNOFF PASS.** Run r06 built the base
-revision on the frozen outline from synthesis to GDS (flow at commit 05e54a4),
-the eco revision on its routed database, and ran the whole sign-off on each;
-with the pending list of commit 8b653ce, the recording runs on that build gave
-`SIGNOFF PASS funchal_tre-base` (28 checks passed) and `SIGNOFF PASS
-funchal_tre-eco` (29 passed), and wrote `runs/signoff.csv`. One target of the
-specification that the sign-off command does not hold stays open: port
-register arrival, 30.1 ps from the mean at SS against 30 ps (see Open).
+**Both revisions are signed off: SIGNOFF PASS.** Run r10 built the base
+revision from an empty build folder on the frozen outline, from synthesis to
+GDS with the flow of commit 6505a25, the eco revision on its routed database
+and the hand-off views of both (committed at 569f429). The recording runs of
+the sign-off command at commit 569f429 gave `SIGNOFF PASS funchal_tre-base`
+(29 checks passed) and `SIGNOFF PASS funchal_tre-eco` (30 passed, the eco's
+constraints read at the eco budgets), and wrote `runs/signoff.csv`. Release
+1.0 and what is still open are described in `doc/release-1.0.rst`.
 
 The RTL is frozen at commit 9135ec7. The frozen outline, derived in the
 specification's "Frozen outline" section, is a 439.074 x 175.770 um core
-inside a 441.234 x 177.930 um die, and r06 is built on it.
+inside a 441.234 x 177.930 um die.
 
 ## Targets and results
 
-| Target | Required | Measured | Run, commit |
-|---|---|---|---|
-| core clock, setup at SS with 5% OCV | 830 MHz (1.204 ns) | WNS +40.8 ps, TNS 0 (func), both revisions | r06, 05e54a4 |
-| scan shift, setup at SS | 100 MHz | WNS +323.3 ps | r06, 05e54a4 |
-| hold, every corner, both modes | 0 ps | WNS +4.2 ps (FF) | r06, 05e54a4 |
-| port budgets, base layout at the eco values | met | setup +24.7 ps, hold +4.4 ps (desc_in +37.3, rel_out +75.1, through_out +127.7 ps setup) | r06, 05e54a4 |
-| port register arrival | within 30 ps of the mean, every corner | 30.1 ps SS, 22.3 TT, 22.8 FF (the command's bound, 60.2 ps, passes) | r06, 05e54a4 |
-| throughput, one in eight out of order | 1000 descriptors per 1000 cycles | 1000 | r06 bench, 05e54a4 |
-| insert latency | at most 26 cycles | worst constructed insert: 34 cycles to the release of the next descriptor of its context, against 26 + L = 36 (L = 10) | bench `latency`, 4d635ad |
-| size | 12 SRAMs, synthesized cells at most 150,000 (1.5 times the 100,000 planned), buffers and ties aside | 12 SRAMs, 71,717 synthesized cells (71,827 with buffers and ties), 99,901 placed | r06, 05e54a4 |
-| outline | about 2.5:1, 50% utilization | 439.074 x 175.770 um core (2.498:1), 50.2% | r06, 05e54a4 |
-| static IR drop | at most 3% per rail | 2.17% (15.2 mV) | r06, 05e54a4 |
-| power at TT, workload | | 89.3 mW, 73.4 of it in the macros | r06, 05e54a4 |
-| SLVT share | at most 28% of cells | 4.6% (4,575 of 99,901) | r06, 05e54a4 |
-| routing layers | signal M1 to M7, power M8 and M9 | as required | r06, 05e54a4 |
-| DRC | no markers beyond stock | 0 | r06, 05e54a4 |
-| LVS | clean | passed (metal traced to cell pins; no LVS deck for the kit) | r06, 05e54a4 |
-| eco disturbance | at most 3,000 cells added or moved | 0 (577 nets rerouted) | r06, 05e54a4 |
-| coverage | 90% lines and branches | 99.2% lines, 98.6% branches | r06, 05e54a4 |
+Figures of run r10 (flow 6505a25, sign-off at 569f429), both revisions unless
+marked.
+
+| Target | Required | Measured |
+|---|---|---|
+| core clock, setup at SS with 5% OCV | 830 MHz (1.204 ns) | WNS +26.2 ps base, +25.2 ps eco at the eco budgets, TNS 0 |
+| scan shift, setup at SS | 100 MHz | WNS +299.9 ps (the clock-domain crossing bound; the worst scan hop has +9,377 ps) |
+| hold, every corner, both modes | 0 ps, and 6 ps of margin for timing at the chip top | WNS +10.4 ps (FF, an APB input); worst register-to-register hold +11.3 ps |
+| port budgets at the eco values | met by both layouts | base +11.6 ps setup, +10.6 ps hold; eco +11.7 ps, +10.6 ps (the eco stage's extraction, `make eco-budgets`) |
+| port register arrival | within 30 ps of the mean, every corner | 21.7 ps SS, 21.3 TT, 20.0 FF (eco 21.6, 21.2, 19.9) |
+| throughput, one in eight out of order | 1000 descriptors per 1000 cycles | 1000 |
+| insert latency | at most 26 cycles | worst constructed insert: 34 cycles to the release of the next descriptor of its context, against 26 + L = 36 (L = 10); bench `latency`, 4d635ad |
+| size | 12 SRAMs, synthesized cells at most 150,000 (1.5 times the 100,000 planned), buffers and ties aside | 12 SRAMs, 71,717 synthesized cells (71,827 with buffers and ties); 88,760 placed |
+| outline | about 2.5:1, 50% utilization | 439.074 x 175.770 um core (2.498:1), 49.3% |
+| static IR drop | at most 3% per rail | 2.17% (15.2 mV), an estimate resting on the SRAMs' stated power |
+| power at TT, workload | | 89.2 mW base, 89.6 mW eco, 73.4 of it in the macros (an estimate) |
+| SLVT share | at most 28% of cells | 4.9% (4,347 of 88,760 cells, `make vt-share`) |
+| routing layers | signal M1 to M7, power M8 and M9 | as required |
+| global route overflow | none before detailed routing | 11 tracks on 11 edges (open) |
+| DRC | no markers beyond stock | 0 |
+| LVS | clean | passed (metal traced to cell pins; no LVS deck for the kit) |
+| eco disturbance | at most 3,000 cells added or moved | 0 (577 nets rerouted by the eco stage) |
+| clock cells and nets of both revisions | identical | cells, connections and leaves identical; wires of two clock nets redrawn (open) |
+| coverage | 90% lines and branches | 99.2% lines, 98.6% branches |
 
 The synthesized netlist is about 1.4 times the first estimate of 50,000 cells.
 The engines take 65% of its cells and the queue storage 26%, and 8,940 of its
 22,404 flip-flops drive an inverter (ASAP7 flip-flops drive only an inverted
 output). The sign-off command holds the synthesized cells to 1.5 times the
-100,000 that the locked limits plan, and r06 uses 48% of that. Placed cells,
-which add the clock tree and the cells of timing repair, have no limit. The
-specification's "Size" section gives the breakdown by unit (`make
-synth-breakdown`) and the reasons for keeping 4 engines.
+100,000 that the locked limits plan, and r10 uses 48% of that. Placed cells,
+which add the clock tree and the cells of timing repair, have no limit; r10
+has 88,760, 11,141 fewer than r06, because ordering the scan chains by clock
+leaf cut the hold cells on scan hops from 13,390 to 2,508. The specification's
+"Size" section gives the breakdown by unit (`make synth-breakdown`) and the
+reasons for keeping 4 engines.
 
 ## Closed and open
 
 Closed:
 - specification (`doc/spec.rst`, `doc/interface.rst`), design review table,
-  integration notes; RTL freeze at 9135ec7 and the frozen outline
+  integration notes, eco description (`doc/eco.rst`) and hand-off notes per
+  revision (`doc/handoff.rst`); RTL freeze at 9135ec7 and the frozen outline
 - RTL at full size, passing every bench run in two simulators
 - protocol models (`make model`, outside CI): no error in either model
 - testbench: twelve runs, coverage 99.2% of lines and 98.6% of branches,
   mutants 93.3% of all and 95.0% of control caught
-- both revisions to GDS on the frozen outline and signed off whole (r06),
+- both revisions to GDS on the frozen outline and signed off whole (r10),
   with the figures recorded in `runs/signoff.csv`
+- port register arrival within 30 ps at every corner (r10)
 - scan chains checked by a gate-level shift simulation, and no unknown
   control output after reset at gate level, on both final netlists
 - equivalence of the placed and eco netlists with the RTL
-- the base layout meets the eco port budgets (`make eco-budgets`)
+- both layouts meet the eco port budgets (`make eco-budgets`), the eco's pins
+  lie in the eastern third in the base order and layers (`make eco-pins`)
+- hand-off views of both revisions, with their checks (`make views-check`)
 
 Open (each stands in `signoff/pending`):
-- port register arrival: the specification holds port registers within 30 ps
-  of the mean clock arrival at every corner; r06 has 30.1 ps at SS on the head
-  of scan chain 11. Moving every chain end to the south band (r07) put the
-  through stage's registers 55.6 ps late and was reverted. A stage after the
-  tree that moves far port registers to a near net of their branch (r08,
-  `flow/port_clock.tcl`, off by default) found none beyond 21.7 ps there, on
-  estimated wires, and r08 ended at 31.1 ps: the spread comes from routing and
-  the repairs after the tree, so the fix has to be an ECO stage on the routed
-  database.
+- eco clock wires: the requirements ask for identical clock cells and nets in
+  both revisions. r10's eco keeps every clock cell, connection and leaf (the
+  sign-off command's frozen check finds no clock tree change), but its
+  detailed route redrew the wires of `clknet_0__024803_` and
+  `clknet_leaf_6__024804_` beside the moved bus (`make eco-clocks` fails).
+  The eco script does not yet hold clock wires.
+- eco port budgets (a `tool:` row): the sign-off command holds each
+  revision's constraints only to the locked base budgets. The eco's SDC is
+  read at 50% and 55%, so its slack is timed there, and `make eco-budgets`
+  times both layouts at the eco budgets.
+
+Not met and not in the pending list, since the sign-off command holds no
+figure for it:
+- global route overflow: 11 tracks on 11 edges, one track each, over the
+  context tables of engines 2 and 3 and in engine 3's channel, against zero
+  before detailed routing. Three changes brought it from 371 and 213 tracks to
+  8 and then 11 (r09, r10). The router's first pass cleared them.
 
 Weaknesses found and not covered by a test:
 - The bench cannot choose node numbers, so a free-list pop that does not wait
@@ -89,9 +108,8 @@ Weaknesses found and not covered by a test:
   at the ports, so no bench case can catch it.
 - Reason 7 (no such engine) needs a 3-engine build, which the bench cannot
   select.
-- The base layout is timed at the eco budgets by the eco stage's own session,
-  on estimated wires, not by the sign-off command, which times each revision
-  at its own budgets.
+- The timing models' clock-to-output arcs and clock tree paths are nominal,
+  so the top must apply the block's 5% derate (see the hand-off notes).
 
 ## Layout of the repository
 
@@ -104,7 +122,7 @@ Weaknesses found and not covered by a test:
 | `murphi/` | protocol models (`make model`, outside CI) |
 | `constraints/` | SDC by mode |
 | `flow/` | floorplan, macro and pin placement, power grid, scan and clock scripts |
-| `scripts/` | own checks: floorplan targets, gate-level scan shift and reset, SLVT share, base layout at the eco budgets, hand-off views; synthesized cells by unit |
+| `scripts/` | own checks: floorplan targets, gate-level scan shift and reset, SLVT share, both layouts at the eco budgets, the eco's pins and clock trees, hand-off views; synthesized cells by unit, worst paths, congestion map |
 | `views/` | the committed abstract, timing models and SDCs of each revision, written by `make views` |
 | `tools/` | how each tool is called, with versions (see `tools/README.rst`) |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
@@ -119,7 +137,8 @@ equivalence check, the early constraint check, the floorplan check, the
 gate-level scan shift and reset checks and the SLVT share check. `make
 signoff` builds both revisions to GDS from a clean checkout and runs the whole
 sign-off on each, the gate-level and SLVT checks on each final netlist and the
-check of the base layout at the eco budgets, outside CI. `make model` runs the protocol
+checks of both layouts at the eco budgets, of the eco's pins and clock trees
+and of the views, outside CI. `make model` runs the protocol
 models. `make views` writes each revision's hand-off views into `build/views`,
 `make views-check` checks them (abstract against the DEF, the models' arcs,
 the models against flat timing), `make views-commit` copies the abstract,
