@@ -114,6 +114,15 @@ The worst hold path of the base is an APB input (+10.4 ps). The worst
 register-to-register hold path is a scan hop at +11.3 ps (worst paths below),
 against the hand-off margin of 6 ps.
 
+The same build was signed off again with ``--release`` (base at d14a1f6,
+eco at fd5366d): ``SIGNOFF PASS funchal_tre-base: 30 passed`` and ``SIGNOFF
+PASS funchal_tre-eco: 31 passed``, with nothing listed as open. The own
+checks on the build passed: gate-level scan shift and reset on both final
+netlists (16 chains, 5,507 bits, 0 errors; 757 control samples, 0 unknown),
+SLVT 4.9%, both layouts at the eco budgets, the eco's pins, and the views
+(models within 5 ps of flat timing at SS and FF). The comparison of the two
+clock trees failed on the wires of two clock nets (see Not run or not met).
+
 Cells by cause
 --------------
 
@@ -306,6 +315,12 @@ The sign-off timing reports of run r10 (``build/signoff/base-record``) list only
 
 Not run or not met
 ------------------
+
+* The eco's detailed route redrew the wires of ``clknet_0__024803_`` and
+  ``clknet_leaf_6__024804_`` beside the moved bus, so ``make eco-clocks``
+  fails, although clock cells, connections and leaves are identical and the
+  command's frozen check finds no clock tree change. It stands in
+  ``signoff/pending``.
 
 * The global route overflow is 11 tracks, not zero. Every edge is one track
   over, at the context tables of engines 2 and 3 and in engine 3's channel.

@@ -16,8 +16,10 @@ GDS with the flow of commit 6505a25, the eco revision on its routed database
 and the hand-off views of both (committed at 569f429). The recording runs of
 the sign-off command at commit 569f429 gave `SIGNOFF PASS funchal_tre-base`
 (29 checks passed) and `SIGNOFF PASS funchal_tre-eco` (30 passed, the eco's
-constraints read at the eco budgets), and wrote `runs/signoff.csv`. Release
-1.0 and what is still open are described in `doc/release-1.0.rst`.
+constraints read at the eco budgets), and wrote `runs/signoff.csv`. Runs with `--release` on the
+same build passed on both revisions. Release 1.0 is the commit tagged `v1.0`,
+the one that adds `doc/release-1.0.rst`, which lists its contents, figures,
+views and what is still open.
 
 The RTL is frozen at commit 9135ec7. The frozen outline, derived in the
 specification's "Frozen outline" section, is a 439.074 x 175.770 um core
