@@ -100,6 +100,7 @@ $(FLOW_DIR)/congestion.png: $(FLOW_DIR)/overflow.txt $(FLOW_DIR)/final.def scrip
 	  $(FLOW_DIR)/congestion.rpt $@
 
 # fill, final reports and GDS
+# The GDS is copied with its dates fixed, so that a rebuild matches it by checksum.
 $(FLOW_DIR)/keys/final: $(FLOW_DIR)/route.odb FORCE
 	@scripts/content_key.sh $@ $< flow/config.mk flow/final_rc.tcl
 
@@ -109,7 +110,7 @@ $(FLOW_DIR)/final.odb: $(FLOW_DIR)/keys/final
 	$(LAYOUT_FLOW) do-finish do-gds
 	cp $(ORFS_RESULTS)/6_final.odb $@
 	mkdir -p $(FLOW_DIR)/final
-	cp $(ORFS_RESULTS)/6_final.gds $(FLOW_DIR)/final/$(TOP).gds
+	python3 scripts/gds_fixed_date.py $(ORFS_RESULTS)/6_final.gds $(FLOW_DIR)/final/$(TOP).gds
 
 $(FLOW_DIR)/final/$(TOP).def: $(FLOW_DIR)/final.def
 	cp $< $@
