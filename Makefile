@@ -13,6 +13,8 @@ SHELL := /bin/bash
 BUILD ?= build
 SIGNOFF_CONFIG := signoff/funchal_tre.toml
 SIGNOFF_JOBS ?= 8
+# --release or --record for a release run
+SIGNOFF_FLAGS ?=
 
 -include tools/tools.mk
 -include tools/simulation.mk
@@ -44,11 +46,12 @@ $(FINAL_NETLIST): $(BUILD)/flow/final.odb flow/write_netlist.tcl
 
 signoff: final eco eco-equivalence views $(FINAL_NETLIST) $(ECO_NETLIST) $(FLOW_DIR)/congestion.png
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D variant=base --out $(BUILD)/signoff/base || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D variant=eco --out $(BUILD)/signoff/eco || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D variant=base $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/base || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D variant=eco $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco || status=1; \
 	$(MAKE) --no-print-directory eco-budgets || status=1; \
 	$(MAKE) --no-print-directory eco-pins || status=1; \
 	$(MAKE) --no-print-directory eco-clocks || status=1; \
+	$(MAKE) --no-print-directory eco-wires || status=1; \
 	$(MAKE) --no-print-directory views-check || status=1; \
 	$(MAKE) --no-print-directory gate-checks vt-share GATE_NETLIST=$(FINAL_NETLIST) VT_NETLIST=$(FINAL_NETLIST) \
 	  GATE_DIR=$(BUILD)/gate/base || status=1; \

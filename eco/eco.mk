@@ -5,8 +5,8 @@ ECO_RESULTS = $(FLOW_DIR)/orfs/results/asap7/$(TOP)/eco
 ECO_LOGS = $(FLOW_DIR)/orfs/logs/asap7/$(TOP)/eco
 ECO_FLOW = $(LAYOUT_FLOW) FLOW_VARIANT=eco PORT_BUDGETS=eco
 
-.PHONY: eco eco-equivalence eco-budgets eco-pins eco-clocks
-eco: $(ECO_DIR)/$(TOP).def $(ECO_DIR)/$(TOP).gds $(ECO_DIR)/disturbance.txt
+.PHONY: eco eco-equivalence eco-budgets eco-pins eco-clocks eco-wires
+eco: $(ECO_DIR)/$(TOP).def $(ECO_DIR)/$(TOP).gds $(ECO_DIR)/disturbance.txt $(ECO_DIR)/rerouted_nets.txt
 
 # pins moved, nets rerouted and timing repaired on the routed base database, filled
 $(ECO_RESULTS)/6_1_fill.odb: $(ECO_BASE) eco/eco.tcl $(CONSTRAINTS)
@@ -23,13 +23,17 @@ $(ECO_DIR)/$(TOP).gds: $(ECO_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $(ECO_RESULTS)/6_final.odb $(ECO_DIR)/$(TOP).odb
 	cp $(ECO_RESULTS)/6_final.def $(ECO_DIR)/$(TOP).def
-	cp $< $@
+	python3 scripts/gds_fixed_date.py $< $@
 
 $(ECO_DIR)/$(TOP).def: $(ECO_DIR)/$(TOP).gds
 
 $(ECO_DIR)/disturbance.txt: $(ECO_RESULTS)/6_1_fill.odb
 	mkdir -p $(@D)
 	grep -h "^eco" $(ECO_LOGS)/6_0_eco.log > $@
+
+$(ECO_DIR)/rerouted_nets.txt: $(ECO_RESULTS)/6_1_fill.odb
+	mkdir -p $(@D)
+	cp $(ECO_RESULTS)/6_1_rerouted_nets.txt $@
 
 # equivalence of the eco netlist, scan and all, with the frozen RTL in functional mode
 eco-equivalence: $(ECO_DIR)/equivalence/passed
@@ -77,3 +81,17 @@ eco-clocks:
 	@echo "clock trees: the comparison fails on each bad case, as it must"
 	python3 scripts/compare_clock_trees.py $(FLOW_DIR)/final/$(TOP).def $(ECO_DIR)/$(TOP).def \
 	  | tee $(ECO_CHECK_DIR)/clocks.txt; exit $${PIPESTATUS[0]}
+
+# nets whose wires differ between the two final DEFs, each of which must be one that the eco
+# freed and routed again; the bad cases run first
+eco-wires: $(ECO_DIR)/rerouted_nets.txt
+	mkdir -p $(ECO_CHECK_DIR)
+	python3 scripts/check_eco_wires.py tests/cases/eco_wires_base.def tests/cases/eco_wires_good.def \
+	  tests/cases/eco_wires_freed.txt > /dev/null
+	! python3 scripts/check_eco_wires.py tests/cases/eco_wires_base.def tests/cases/eco_wires_other.def \
+	  tests/cases/eco_wires_freed.txt > /dev/null
+	! python3 scripts/check_eco_wires.py tests/cases/eco_wires_base.def tests/cases/eco_wires_clock.def \
+	  tests/cases/eco_wires_freed.txt > /dev/null
+	@echo "eco wires: the check fails on each bad case, as it must"
+	python3 scripts/check_eco_wires.py $(FLOW_DIR)/final/$(TOP).def $(ECO_DIR)/$(TOP).def $< \
+	  | tee $(ECO_CHECK_DIR)/wires.txt; exit $${PIPESTATUS[0]}

@@ -64,22 +64,57 @@ proc cell_places {block} {
   return $places
 }
 
-# detailed route of the nets that have lost their wires
+# Nets that keep their wires are marked special while both routers run, and normal again
+# after. The detailed router otherwise moves routed wires to make way for new ones (r10's eco
+# redrew 11 such nets, two clock nets among them), and neither dont-touch nor wire type FIXED
+# holds them.
+proc hold_routed_nets {block} {
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      $net setSpecial
+      lappend held $net
+    }
+  }
+  return $held
+}
+
+# global and detailed route of the nets that have lost their wires, with every other net held
 proc route_changes {block stage} {
   global rerouted
+  set routed {}
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
       continue
     }
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend routed [$net getName]
       dict set rerouted [$net getName] 1
     }
   }
+  set held [hold_routed_nets $block]
+  puts "eco route $stage: [llength $routed] nets to route, [llength $held] held"
+  global_route -end_incremental
   set report $::env(REPORTS_DIR)/eco_route_${stage}_drc.rpt
   detailed_route -output_drc $report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  foreach net $held {
+    $net clearSpecial
+  }
+  foreach name $routed {
+    if {[[$block findNet $name] getWire] eq "NULL"} {
+      error "eco: net $name has no wire after the $stage route"
+    }
+  }
   if {[file size $report] > 0} {
     error "eco: violations left after the $stage route, see $report"
+  }
+
+  # the whole layout again, with the held nets back to normal
+  set report $::env(REPORTS_DIR)/eco_route_${stage}_check.rpt
+  drt::check_drc -output_file $report
+  if {[file size $report] > 0} {
+    error "eco: violations after the $stage route with every net normal, see $report"
   }
   extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 }
@@ -152,7 +187,6 @@ dict for {name place} $moves {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
 route_changes $block pins
 lassign [timing_summary pins_moved] setup hold
 
@@ -202,18 +236,24 @@ while {$round == 0 || (($setup < 0 || $hold < 0) && $round < 3)} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+
+  # new wires for the nets of every added, resized or moved cell
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $base_cells $name] && [lrange [dict get $base_cells $name] 1 2] ne [$inst getLocation]} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
+    if {[[$inst getMaster] isFiller] || [string match TAPCELL* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[dict exists $base_cells $name]
+        && [dict get $base_cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
       }
     }
   }
-  global_route -end_incremental
   route_changes $block repair_$round
   lassign [timing_summary repair_$round] setup hold
 }
@@ -252,5 +292,8 @@ if {$setup < 0 || $hold < 0} {
   error "eco: timing still misses after $round repair rounds"
 }
 
+set stream [open $::env(RESULTS_DIR)/6_1_rerouted_nets.txt w]
+puts $stream [join [lsort [dict keys $rerouted]] \n]
+close $stream
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
