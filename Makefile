@@ -13,7 +13,7 @@ SHELL := /bin/bash
 BUILD ?= build
 SIGNOFF_CONFIG := signoff/funchal_tre.toml
 SIGNOFF_JOBS ?= 8
-# --release or --record for a release run
+# --release for a release run; --record needs a run of its own
 SIGNOFF_FLAGS ?=
 
 -include tools/tools.mk

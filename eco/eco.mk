@@ -95,3 +95,8 @@ eco-wires: $(ECO_DIR)/rerouted_nets.txt
 	@echo "eco wires: the check fails on each bad case, as it must"
 	python3 scripts/check_eco_wires.py $(FLOW_DIR)/final/$(TOP).def $(ECO_DIR)/$(TOP).def $< \
 	  | tee $(ECO_CHECK_DIR)/wires.txt; exit $${PIPESTATUS[0]}
+
+# the through-bus output wires in the south strip, for the run record
+$(ECO_DIR)/bus.png: $(ECO_DIR)/$(TOP).def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PICTURE=$@ LAYOUT_NETS='through_out_*' \
+	  LAYOUT_AREA="150 0 350 50" LAYOUT_RESOLUTION=0.2 openroad -exit -no_splash flow/picture.tcl > $@.log 2>&1

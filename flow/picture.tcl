@@ -24,9 +24,22 @@ if {![info exists ::env(LAYOUT_SUPPLIES)] || $::env(LAYOUT_SUPPLIES) ne "keep"} 
   }
 }
 
+# LAYOUT_NETS (a pattern) draws the wires of the matching nets alone
+if {[info exists ::env(LAYOUT_NETS)] && $::env(LAYOUT_NETS) ne ""} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {![string match $::env(LAYOUT_NETS) [$net getName]] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
 # LAYOUT_AREA (x0 y0 x1 y1 in um) draws a part of the die
 if {[info exists ::env(LAYOUT_AREA)] && $::env(LAYOUT_AREA) ne ""} {
-  save_image -area $::env(LAYOUT_AREA) -resolution 0.02 $::env(LAYOUT_PICTURE)
+  set resolution 0.02
+  if {[info exists ::env(LAYOUT_RESOLUTION)]} {
+    set resolution $::env(LAYOUT_RESOLUTION)
+  }
+  save_image -area $::env(LAYOUT_AREA) -resolution $resolution $::env(LAYOUT_PICTURE)
 } else {
   save_image -resolution 0.25 $::env(LAYOUT_PICTURE)
 }

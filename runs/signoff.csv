@@ -23,8 +23,8 @@ funchal_tre-eco,exceptions,12
 funchal_tre-eco,hold_slack_ns,0.010363
 funchal_tre-eco,max_delays_ns,1.2
 funchal_tre-eco,period_ns,1.204
-funchal_tre-eco,power_mw,89.6484
-funchal_tre-eco,setup_slack_ns,0.02517
+funchal_tre-eco,power_mw,89.6696
+funchal_tre-eco,setup_slack_ns,0.026193
 funchal_tre-eco,synth_cells,71827
 funchal_tre-eco,timed_endpoints,95958
-funchal_tre-eco,wire_length_um,996990
+funchal_tre-eco,wire_length_um,997020
