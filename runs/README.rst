@@ -133,3 +133,23 @@ check holds later runs to it.
      - 0
      - 88,760
      - 14,529
+   * - :doc:`r11-eco-wires`
+     - 768e66b, d46ccf8
+     - GDS, eco, views from a fresh clone; whole sign-off of the eco with ``--record``, SIGNOFF PASS; release run of both with ``--release``
+     - +26.2 / +299.9 (eco +26.2)
+     - 0
+     - +10.4
+     - 11
+     - 0
+     - 88,760
+     - 14,529
+   * - :doc:`r11-eco-wires` (base at 93dfe5c, r09's flow)
+     - 93dfe5c
+     - GDS, base only, sign-off slack alone
+     - +59.7 / +305.5
+     - 0
+     - +10.7
+     - 8
+     - \-
+     - \-
+     - \-
