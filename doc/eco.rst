@@ -5,7 +5,9 @@ The eco revision is the routed base layout with the 577 through-bus outputs
 moved along the south edge into its eastern third, in the same order and on
 the same layers, and their nets routed again. It is made by a script on the
 routed base database (``eco/eco.tcl``, run by ``make eco``), not by a new
-pass of the flow. There is no RTL change, and in r10 no cell changed either.
+pass of the flow. There is no RTL change, and in r11 no cell changed either.
+Only the nets that the eco frees get new wires, and every other net keeps the
+wires of the base.
 
 The top's next floorplan needs it. The packet buffer south of the block has
 grown and the inspection engines have moved, so the through bus leaves the
@@ -16,9 +18,10 @@ base, so both revisions ship. The clock tree, the SRAMs and every other pin are
 frozen. At most 3,000 standard cells may be added or moved, and every flop
 keeps its clock leaf.
 
-The figures below are from run r10, whose layout was built from an empty
-build folder by the flow at commit 6505a25 (RTL of 9135ec7). The outputs of the
-eco checks are written to ``build/ecocheck``.
+The figures below are from run r11, whose base layout was built from an
+empty build folder at commit 768e66b by the flow of 6505a25 (RTL of 9135ec7),
+the same layout as r10's. The outputs of the eco checks are written to
+``build/ecocheck``.
 
 Pins
 ----
@@ -32,7 +35,7 @@ multiple of 0.192 um, the least common multiple of the M5 (0.048 um) and M7
 The west end lands on the first such step at or past two thirds of the die
 width. The die is 441.234 um wide, so the eastern third begins at 294.156 um.
 
-.. list-table:: Through-bus outputs on the south edge, run r10
+.. list-table:: Through-bus outputs on the south edge, run r11
    :header-rows: 1
 
    * - Pins
@@ -54,7 +57,7 @@ revisions. The group moved 92.160 um east (480 steps), and its west end lies
 0.180 um past the bound. ``make eco-pins`` reads both final DEFs and checks
 that every through-bus pin lies on the south edge at or east of the bound, in
 the base's order and on the base's layer and shape, and that the 902 other
-pins match the base's in name, direction, layer, shape and place. On r10 it
+pins match the base's in name, direction, layer, shape and place. On r11 it
 passes, and prints the spans above.
 
 Port budgets
@@ -103,36 +106,47 @@ Its slow and fast corners use the SS and FF libraries.
    the script stops if a pin lands elsewhere. The wires of each pin's net are
    removed. The flow holds every port net from repair, and the eco releases
    the moved outputs' nets, since their wires now run to the eastern third.
-#. Reroute. Global and detailed routing of the nets without wires. The script
-   stops if the router leaves any violation. Wires are extracted again and
-   timing is reported.
+#. Reroute. Global and detailed routing of the nets without wires. Every net
+   that keeps its wires is marked special while the two routers run, so that
+   neither routes it again and the new wires must find room beside its fixed
+   wires. The marks are then cleared and the whole layout is checked for
+   design-rule violations. The script stops if the router leaves any
+   violation, if a freed net has no wire or if the check finds any. Wires are
+   extracted again and timing is reported.
 #. Repair. Rounds of design-rule, setup (5 ps margin, no cell moves) and hold
    repair (1 ps margin, at failing ends only). The first round always runs,
    because the longer wires can break the slew and capacitance limits of the
    outputs' port buffers while timing is still met. Further rounds, up to
    three in all, run only while setup or hold slack is negative. Every
    register and every cell on a clock net is held untouched, and only new or
-   resized cells are placed, with every other cell locked. The nets of moved
-   cells are routed again.
+   resized cells are placed, with every other cell locked. The nets of every
+   added, resized or moved cell lose their wires and are routed again as in
+   the reroute step, with every other net held.
 #. Fill. Fillers are placed again and the supplies connected.
 #. Count. Cells added, removed, resized and moved against the recorded ones,
    and nets rerouted. The script stops if cells added plus moved exceed 3,000
-   or if slack is still negative.
+   or if slack is still negative. The names of the rerouted nets are written
+   to ``build/flow/eco/rerouted_nets.txt``.
 
 ``make eco`` then writes the final report, DEF and GDS. The SRAMs are fixed
 and never touched. The clock cells and registers keep their masters and
 places, and every other pin keeps its place, since only the bus pins are
-moved. Clock nets are not protected from the router. It may reroute any net
-near the new bus wires, and in r10 it did so on two clock nets (see Clock
-tree).
+moved.
 
-In r10 the router ended with no violation. The repair round found no limit,
-setup or hold violation and changed no cell.
+The detailed router loads the wires already in the design and may move them to
+make way for new ones. Dont-touch does not stop it. Before the nets were held,
+r10's eco redrew the wires of 11 nets beside the new bus wires, two clock nets
+among them, and the global router moved none. With the nets held, the global
+route of the 577 freed nets ends with one gcell edge one track over its
+adjusted capacity, with free tracks left, and the detailed router closes its
+57 violations of the first iteration among the freed nets alone. In r11 the
+check of the whole layout found no violation. The repair round found no
+limit, setup or hold violation and changed no cell.
 
 Disturbance
 -----------
 
-.. list-table:: Disturbance, run r10
+.. list-table:: Disturbance, run r11
    :header-rows: 1
 
    * - Figure
@@ -157,13 +171,21 @@ Disturbance
      -
    * - nets rerouted
      - 577
-     - 588
+     - 577
      -
 
 No cell was added or moved, so there is no list of them. The eco stage counts
-the nets whose wires it removed. The sign-off command counts 588, 11 more,
-because the router also rerouted nets beside the new bus wires. Two of them
-are clock nets (see Clock tree).
+the nets that it routed, and the sign-off command counts the nets whose wires
+differ, so the two figures agree only when no other net is touched. In r10,
+before the nets were held, the command counted 588.
+
+``make eco-wires`` compares every net of the two final DEFs by its
+connections and its wiring, and the special nets as a whole. Each net that
+differs must be one of those that the eco wrote to
+``build/flow/eco/rerouted_nets.txt``. On r11 it finds 577 nets that differ,
+all of them freed, and passes. On r10's DEFs it names the 11 others. It is
+seen to fail on two written cases, one with a data net and one with a clock
+net rerouted beside a freed net.
 
 Clock tree
 ----------
@@ -174,7 +196,7 @@ compares the two revisions. A clock cell is compared by name, master and
 place, a clock net by its connections and its wires, and each sink by its
 leaf net.
 
-.. list-table:: Clock tree of both revisions, run r10
+.. list-table:: Clock tree of both revisions, run r11
    :header-rows: 1
 
    * - Item
@@ -196,7 +218,7 @@ leaf net.
    * - clock nets
      - 1,968
      - 1,968
-     - identical connections, 2 with other wires
+     - identical connections and wires
    * - sinks, register clock pins
      - 22,404
      - 22,404
@@ -207,45 +229,37 @@ leaf net.
      - same leaf net each
 
 The 12 SRAMs have 16 clock pins, since each context table has a read and a
-write clock. The cells, connections and leaves are identical, but the wires
-of two clock nets differ, both beside the new bus wires:
+write clock. On r11 the comparison passes. In r10 the wires of two clock nets
+beside the new bus wires differed (``clknet_0__024803_`` and
+``clknet_leaf_6__024804_``), because the router moved them to make way.
 
-- ``clknet_0__024803_``, which feeds nine leaf buffers. The vias down to the
-  input pin of ``clkbuf_leaf_5__024803_`` (x 286.0 um, y 4.2 um) lie 0.096 um
-  further north, with a short M3 piece back to the pin.
-- ``clknet_leaf_6__024804_``. The M7 riser at x 308.496 um takes an M6 jog at
-  y 21.392 um and runs its last 0.192 um one track east, at x 308.624 um.
-
-The comparison therefore fails on r10. This result replaces that of r06,
-where the wires of two other clock leaf nets differed.
-
-The sign-off command's ``frozen`` check of the r10 eco run passed 7 of 7
-items, with ``clock_tree`` at 0 changes and the 577 pin changes allowed by the
-``through_out_*`` exception, because it does not compare wires. The hand-off
-asks for identical clock nets, so the eco script must leave the wires of clock
-nets alone before the comparison can pass.
+The sign-off command's ``frozen`` check of the r11 eco passed 7 of 7 items,
+with ``clock_tree`` at 0 changes and the 577 pin changes allowed by the
+``through_out_*`` exception. It does not compare wires, which ``make
+eco-clocks`` and ``make eco-wires`` do.
 
 Timing at the eco budgets
 -------------------------
 
-The r10 sign-off of the eco times the eco database at the eco budgets, since
+The r11 sign-off of the eco times the eco database at the eco budgets, since
 each mode reads the SDC with ``PORT_BUDGETS`` set to the revision. Its worst
-slacks are setup +25.2 ps at SS (``func``, from ``rel_out_ready``) and hold
-+10.4 ps at FF, against +26.2 ps and +10.4 ps for the base at its own budgets.
-The r06 sign-off of the eco still read the SDC at the base budgets, a fault
-of the sign-off configuration that was corrected at commit 3c3a7a3, so its
-slacks for the eco were those of the base budgets.
+slacks are setup +26.2 ps at SS (``func``, engine 0's release path, the same
+as the base's) and hold +10.4 ps at FF. The worst port path is from
+``rel_out_ready`` at +26.7 ps. The r06 sign-off of the eco still read the SDC
+at the base budgets, a fault of the sign-off configuration that was corrected
+at commit 3c3a7a3, so its slacks for the eco were those of the base budgets.
 
 The sign-off command holds each revision's SDC only to the locked base
 budgets, and it would pass an eco SDC that kept the base values. This stands
-as the tool row ``eco_port_budgets`` in ``signoff/pending``. ``make
+as the tool row ``eco_port_budgets`` in ``signoff/pending``, and it was tried
+again with the command's version 1.6d with the same result. ``make
 eco-budgets`` therefore checks the eco stage's own timing at the eco budgets,
 on the layout tool's extraction, for the base layout before the change and
-for the eco layout after it. Both pass on r10. On the eco layout at the eco
-budgets, the eco stage's setup slack over all paths (+11.7 ps) lies 13.5 ps
-below the sign-off command's (+25.2 ps), which times its own extraction.
+for the eco layout after it. Both pass on r11. On the eco layout at the eco
+budgets, the eco stage's setup slack over all paths (+11.7 ps) lies 14.5 ps
+below the sign-off command's (+26.2 ps), which times its own extraction.
 
-.. list-table:: Eco stage timing at the eco budgets, run r10 (ps)
+.. list-table:: Eco stage timing at the eco budgets, run r11 (ps)
    :header-rows: 1
 
    * - Paths
@@ -271,20 +285,21 @@ below the sign-off command's (+25.2 ps), which times its own extraction.
    * - ``through_out``
      - +128.3
      - +54.7
-     - +88.9
+     - +84.5
      - +87.0
 
 The eco columns are those after the repair round, which equal those after the
 move. Setup TNS is 0 in both. Paths into and out of the SRAMs are timed on
 their typical-only views with a 10% derate, so the slacks over all paths are
-estimates. The through-bus outputs lost 39.4 ps of setup slack to the longer
-wires to the east, and kept 88.9 ps.
+estimates. The through-bus outputs lost 43.8 ps of setup slack to the longer
+wires to the east, and kept 84.5 ps. In r10, whose router could move other
+nets out of the way, they kept 88.9 ps.
 
 Equivalence
 -----------
 
 ``make eco-equivalence`` writes the eco netlist from the eco database and
-proves it equal to the frozen RTL. In r10 the proof passed, with all 3,882
+proves it equal to the frozen RTL. In r11 the proof passed, with all 3,882
 compare points compared and no difference.
 
 ``scan_en`` and ``test_mode`` are held at 0. The scan chains are inserted
@@ -330,9 +345,11 @@ Rerunning
      - the pin check on both final DEFs, and its failure on the cases in ``tests/cases``
    * - ``make eco-clocks``
      - the clock tree comparison on both final DEFs, and its failure on the cases in ``tests/cases``
+   * - ``make eco-wires``
+     - the nets whose wires differ between both final DEFs, each of which the eco must have routed, and the check's failure on the cases in ``tests/cases``
    * - ``make signoff``
      - both revisions to GDS and the sign-off command on each, ``-D variant=eco`` for the eco
 
-``make eco-pins`` and ``make eco-clocks`` build nothing and read the final
-DEFs where ``make signoff`` leaves them. Their bad cases are written by
+``make eco-pins``, ``make eco-clocks`` and ``make eco-wires`` build nothing
+and read the final DEFs where ``make signoff`` leaves them. Their bad cases are written by
 ``tests/make_eco_cases.py``.

@@ -1,7 +1,7 @@
 Hand-off notes
 ==============
 
-.. |run| replace:: r10
+.. |run| replace:: r11
 .. |flow| replace:: 6505a25
 .. |rtl| replace:: 9135ec7
 
@@ -9,11 +9,13 @@ Funchal-TRE is handed to chip integration as the hardened block
 ``funchal_tre`` in two revisions. The base revision is the layout built from
 the frozen RTL. The eco revision is the same layout with the 577 through-bus
 outputs moved 92.16 um east along the south edge and their nets rerouted. The
-eco adds, removes, resizes and moves no cell, so the revisions differ only in
-those pins and in wires beside them, which :doc:`eco` describes.
+eco adds, removes, resizes and moves no cell, and it routes only the nets of
+the moved pins, so the revisions differ only in those pins and in the wires of
+those 577 nets, which :doc:`eco` describes.
 
 Every figure on this page comes from run |run|, built by the flow at commit
-|flow| from the RTL at commit |rtl|. Where a figure comes from a stage of the
+|flow| from the RTL at commit |rtl|. Its base layout is the same as that of
+run r10, equal by checksum. Where a figure comes from a stage of the
 flow rather than from the sign-off command, the table says so. The placement
 of the block on the chip and the delivered views are described in
 :doc:`integration`.
@@ -193,7 +195,7 @@ port nets from timing repair.
      - the eco stage, after its change
    * - eco
      - eco
-     - +25.2 (``func``), +299.9 (``shift``)
+     - +26.2 (``func``), +299.9 (``shift``)
      - +10.4
      - the sign-off command
 
@@ -230,7 +232,7 @@ insertion delays, at each corner.
    * - ``clk`` insertion delay (ps)
      - SS / TT / FF
      - 398.7 / 285.7 / 222.1
-     - 398.8 / 285.8 / 222.2
+     - 399.0 / 285.9 / 222.3
    * - ``pclk`` insertion delay (ps)
      - SS / TT / FF
      - 74.2 / 52.0 / 39.6
@@ -238,7 +240,7 @@ insertion delays, at each corner.
    * - ``clk`` port register farthest from the mean (ps), 1,013 registers
      - SS / TT / FF
      - 21.7 / 21.3 / 20.0
-     - 21.6 / 21.2 / 19.9
+     - 21.4 / 21.1 / 19.8
    * - ``pclk`` port register farthest from the mean (ps), 79 registers
      - SS / TT / FF
      - 1.6 / 1.2 / 1.1
@@ -394,7 +396,7 @@ as the locked limits set.
      - Eco
    * - total power, estimate (mW)
      - 89.2
-     - 89.6
+     - 89.7
    * - of it in the 12 SRAMs, estimate (mW)
      - 73.4
      - 73.4
@@ -426,23 +428,24 @@ nothing but the supply pins and is not obstructed. The top therefore routes no
 signal over the block, reaches the signal pins at the edges on their own
 layers, and meets the block's power grid on the M9 straps. These blockages are
 those of the abstracts that ``make views`` wrote from the run |run| databases
-and that were committed at 569f429.
+and that were committed at 569f429 (base) and 768e66b (eco).
 
 Timing models
 -------------
 
 The Liberty models of each revision, at SS and at FF, were written by ``make
-views`` from the run |run| databases and committed at 569f429, each corner in
+views`` from the run |run| databases and committed at 569f429 (base) and
+768e66b (eco), each corner in
 a session of its own and from the functional SDC without its driving cells.
 Their setup and hold checks carry the SDC's 5% OCV derate. Their
 clock-to-output arcs and clock tree paths are nominal, and the top's own
 ``set_timing_derate -cell_delay`` applies to them. A top that times the models
 without that derate sees every output's late arrival 5% early and its early
 arrival 5% late. The abstracts and the models of run |run| pass the checks
-of ``make views-lef-check`` and ``make views-liberty-check``. Their comparison
-with flat timing (``make views-timing-check``) has not yet been run on them,
-so how closely these models give the block's flat timing back is not yet
-measured.
+of ``make views-lef-check`` and ``make views-liberty-check``. Compared with
+flat timing of the same layout, SPEF and constraints (``make
+views-timing-check``), every one of the 32 figures that the check reads at each
+corner lies within 5 ps, at SS and at FF, in both revisions.
 
 The clock tree paths give the range of nominal latency from the clock pin to
 every clock pin inside, the SRAMs' included. They are not the insertion delays

@@ -8,18 +8,19 @@ in sequence order within its context, delivered or dropped with a reason. A
 in ASAP7 at 830 MHz as the level `funchal_tre`, with 4 engines and 12 SRAMs,
 in two revisions (`base` and `eco`) from one frozen RTL.
 
-![Routed base layout, run r10](runs/r10-closure.png)
+![Routed base layout, run r10 (the same layout as r11)](runs/r10-closure.png)
 
-**Both revisions are signed off: SIGNOFF PASS.** Run r10 built the base
+**Both revisions are signed off: SIGNOFF PASS.** Run r11 built the base
 revision from an empty build folder on the frozen outline, from synthesis to
-GDS with the flow of commit 6505a25, the eco revision on its routed database
-and the hand-off views of both (committed at 569f429). The recording runs of
-the sign-off command at commit 569f429 gave `SIGNOFF PASS funchal_tre-base`
-(29 checks passed) and `SIGNOFF PASS funchal_tre-eco` (30 passed, the eco's
-constraints read at the eco budgets), and wrote `runs/signoff.csv`. Runs with `--release` on the
-same build passed on both revisions. Release 1.0 is the commit tagged `v1.0`,
-the one that adds `doc/release-1.0.rst`, which lists its contents, figures,
-views and what is still open.
+GDS with the flow of commit 6505a25 (the same layout as r10's, equal by
+checksum), the eco revision on its routed database with an eco script that
+routes only the nets it frees, and the hand-off views of both. The eco was
+signed off with `--record` (`SIGNOFF PASS funchal_tre-eco`, 30 checks passed,
+commit 768e66b), and the base's recorded figures did not move. Release 1.1 is
+the commit tagged `v1.1`: a fresh clone of commit d46ccf8 built both
+revisions and ran the whole sign-off with `--release` and every own check in
+one `make signoff`, which passed (`SIGNOFF PASS funchal_tre-base`, 30 checks, and `SIGNOFF PASS funchal_tre-eco`, 31 checks). `doc/release-1.1.rst`
+lists its contents, figures, views and what is still open.
 
 The RTL is frozen at commit 9135ec7. The frozen outline, derived in the
 specification's "Frozen outline" section, is a 439.074 x 175.770 um core
@@ -27,29 +28,29 @@ inside a 441.234 x 177.930 um die.
 
 ## Targets and results
 
-Figures of run r10 (flow 6505a25, sign-off at 569f429), both revisions unless
-marked.
+Figures of run r11 (flow 6505a25; eco recorded at 768e66b, release run at
+d46ccf8), both revisions unless marked.
 
 | Target | Required | Measured |
 |---|---|---|
-| core clock, setup at SS with 5% OCV | 830 MHz (1.204 ns) | WNS +26.2 ps base, +25.2 ps eco at the eco budgets, TNS 0 |
+| core clock, setup at SS with 5% OCV | 830 MHz (1.204 ns) | WNS +26.2 ps base, +26.2 ps eco at the eco budgets, TNS 0 |
 | scan shift, setup at SS | 100 MHz | WNS +299.9 ps (the clock-domain crossing bound; the worst scan hop has +9,377 ps) |
 | hold, every corner, both modes | 0 ps, and 6 ps of margin for timing at the chip top | WNS +10.4 ps (FF, an APB input); worst register-to-register hold +11.3 ps |
 | port budgets at the eco values | met by both layouts | base +11.6 ps setup, +10.6 ps hold; eco +11.7 ps, +10.6 ps (the eco stage's extraction, `make eco-budgets`) |
-| port register arrival | within 30 ps of the mean, every corner | 21.7 ps SS, 21.3 TT, 20.0 FF (eco 21.6, 21.2, 19.9) |
+| port register arrival | within 30 ps of the mean, every corner | 21.7 ps SS, 21.3 TT, 20.0 FF (eco 21.4, 21.1, 19.8) |
 | throughput, one in eight out of order | 1000 descriptors per 1000 cycles | 1000 |
 | insert latency | at most 26 cycles | worst constructed insert: 34 cycles to the release of the next descriptor of its context, against 26 + L = 36 (L = 10); bench `latency`, 4d635ad |
 | size | 12 SRAMs, synthesized cells at most 150,000 (1.5 times the 100,000 planned), buffers and ties aside | 12 SRAMs, 71,717 synthesized cells (71,827 with buffers and ties); 88,760 placed |
 | outline | about 2.5:1, 50% utilization | 439.074 x 175.770 um core (2.498:1), 49.3% |
 | static IR drop | at most 3% per rail | 2.17% (15.2 mV), an estimate resting on the SRAMs' stated power |
-| power at TT, workload | | 89.2 mW base, 89.6 mW eco, 73.4 of it in the macros (an estimate) |
+| power at TT, workload | | 89.2 mW base, 89.7 mW eco, 73.4 of it in the macros (an estimate) |
 | SLVT share | at most 28% of cells | 4.9% (4,347 of 88,760 cells, `make vt-share`) |
 | routing layers | signal M1 to M7, power M8 and M9 | as required |
 | global route overflow | none before detailed routing | 11 tracks on 11 edges (open) |
 | DRC | no markers beyond stock | 0 |
 | LVS | clean | passed (metal traced to cell pins; no LVS deck for the kit) |
-| eco disturbance | at most 3,000 cells added or moved | 0 (577 nets rerouted by the eco stage) |
-| clock cells and nets of both revisions | identical | cells, connections and leaves identical; wires of two clock nets redrawn (open) |
+| eco disturbance | at most 3,000 cells added or moved | 0 cells; 577 nets rerouted, all of them freed by the eco (`make eco-wires`) |
+| clock cells and nets of both revisions | identical | identical cells, connections, leaves and wires (`make eco-clocks`) |
 | coverage | 90% lines and branches | 99.2% lines, 98.6% branches |
 
 The synthesized netlist is about 1.4 times the first estimate of 50,000 cells.
@@ -58,7 +59,7 @@ The engines take 65% of its cells and the queue storage 26%, and 8,940 of its
 output). The sign-off command holds the synthesized cells to 1.5 times the
 100,000 that the locked limits plan, and r10 uses 48% of that. Placed cells,
 which add the clock tree and the cells of timing repair, have no limit; r10
-has 88,760, 11,141 fewer than r06, because ordering the scan chains by clock
+and r11 have 88,760, 11,141 fewer than r06, because ordering the scan chains by clock
 leaf cut the hold cells on scan hops from 13,390 to 2,508. The specification's
 "Size" section gives the breakdown by unit (`make synth-breakdown`) and the
 reasons for keeping 4 engines.
@@ -73,9 +74,14 @@ Closed:
 - protocol models (`make model`, outside CI): no error in either model
 - testbench: twelve runs, coverage 99.2% of lines and 98.6% of branches,
   mutants 93.3% of all and 95.0% of control caught
-- both revisions to GDS on the frozen outline and signed off whole (r10),
-  with the figures recorded in `runs/signoff.csv`
-- port register arrival within 30 ps at every corner (r10)
+- both revisions to GDS on the frozen outline and signed off whole (r10, and
+  again in r11 from a fresh clone with `--release`), with the figures
+  recorded in `runs/signoff.csv`
+- port register arrival within 30 ps at every corner (r10, r11)
+- the eco routes only the nets it frees: its final DEF differs from the
+  base's only in the 577 freed nets and the moved pins (`make eco-wires`), and
+  both revisions have the same clock cells, nets and wires (`make
+  eco-clocks`), from r11 on
 - scan chains checked by a gate-level shift simulation, and no unknown
   control output after reset at gate level, on both final netlists
 - equivalence of the placed and eco netlists with the RTL
@@ -84,16 +90,11 @@ Closed:
 - hand-off views of both revisions, with their checks (`make views-check`)
 
 Open (each stands in `signoff/pending`):
-- eco clock wires: the requirements ask for identical clock cells and nets in
-  both revisions. r10's eco keeps every clock cell, connection and leaf (the
-  sign-off command's frozen check finds no clock tree change), but its
-  detailed route redrew the wires of `clknet_0__024803_` and
-  `clknet_leaf_6__024804_` beside the moved bus (`make eco-clocks` fails).
-  The eco script does not yet hold clock wires.
 - eco port budgets (a `tool:` row): the sign-off command holds each
-  revision's constraints only to the locked base budgets. The eco's SDC is
-  read at 50% and 55%, so its slack is timed there, and `make eco-budgets`
-  times both layouts at the eco budgets.
+  revision's constraints only to the locked base budgets, and version 1.6d
+  still passes an eco SDC that keeps the base values. The eco's SDC is read
+  at 50% and 55%, so its slack is timed there, and `make eco-budgets` times
+  both layouts at the eco budgets.
 
 Not met and not in the pending list, since the sign-off command holds no
 figure for it:
@@ -112,6 +113,9 @@ Weaknesses found and not covered by a test:
   select.
 - The timing models' clock-to-output arcs and clock tree paths are nominal,
   so the top must apply the block's 5% derate (see the hand-off notes).
+- The mutant with `scan_en` stuck at 0 in the clock gates' test enable
+  survives. It is equivalent in every state that the interface specification
+  defines (see the testbench notes), so no test can catch it.
 
 ## Layout of the repository
 
@@ -124,7 +128,7 @@ Weaknesses found and not covered by a test:
 | `murphi/` | protocol models (`make model`, outside CI) |
 | `constraints/` | SDC by mode |
 | `flow/` | floorplan, macro and pin placement, power grid, scan and clock scripts |
-| `scripts/` | own checks: floorplan targets, gate-level scan shift and reset, SLVT share, both layouts at the eco budgets, the eco's pins and clock trees, hand-off views; synthesized cells by unit, worst paths, congestion map |
+| `scripts/` | own checks: floorplan targets, gate-level scan shift and reset, SLVT share, both layouts at the eco budgets, the eco's pins, clock trees and rerouted nets, hand-off views; synthesized cells by unit, worst paths, congestion map, GDS with fixed dates |
 | `views/` | the committed abstract, timing models and SDCs of each revision, written by `make views` |
 | `tools/` | how each tool is called, with versions (see `tools/README.rst`) |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
@@ -139,8 +143,9 @@ equivalence check, the early constraint check, the floorplan check, the
 gate-level scan shift and reset checks and the SLVT share check. `make
 signoff` builds both revisions to GDS from a clean checkout and runs the whole
 sign-off on each, the gate-level and SLVT checks on each final netlist and the
-checks of both layouts at the eco budgets, of the eco's pins and clock trees
-and of the views, outside CI. `make model` runs the protocol
+checks of both layouts at the eco budgets, of the eco's pins, clock trees and
+rerouted nets and of the views, outside CI. `make signoff
+SIGNOFF_FLAGS=--release` is the release run. `make model` runs the protocol
 models. `make views` writes each revision's hand-off views into `build/views`,
 `make views-check` checks them (abstract against the DEF, the models' arcs,
 the models against flat timing), `make views-commit` copies the abstract,
