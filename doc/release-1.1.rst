@@ -120,6 +120,10 @@ the SLVT share. The row of ``signoff/pending`` is under the project's own key,
 which the command does not judge, so it stands open in this file and the
 README only.
 
+The release commit itself was then cloned afresh and built by the same command
+(60 minutes, ``-j 12``). It ended with status 0 and the same two verdicts, and
+its DEF and GDS files of both revisions match the checksums below.
+
 Views
 -----
 

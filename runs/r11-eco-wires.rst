@@ -157,6 +157,13 @@ status 0:
 Its base and eco DEFs and GDS files equal those of the clean build of 768e66b
 by checksum.
 
+The tagged release commit feab1ac, which adds only documents and run records
+to d46ccf8, was cloned afresh and built the same way (``-j 12``, 60 minutes).
+It ended with status 0, ``SIGNOFF PASS funchal_tre-base`` (30 passed) and
+``SIGNOFF PASS funchal_tre-eco`` (31 passed), and every own check passed. Its
+DEFs and GDS files have the same checksums again. CI (``.ci/run``) passed on
+feab1ac in a fresh clone with an empty HOME, in 10 minutes.
+
 .. list-table::
    :header-rows: 1
 
