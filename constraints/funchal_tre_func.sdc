@@ -1,7 +1,12 @@
 set mode func
 
 # core clock
-create_clock -name clk -period 1204 [get_ports clk]
+# CLOCK_PERIOD_PS selects the speed grade: 1204 ps for 830 MHz, 1000 ps for the 1 GHz grade
+set clk_period_ps 1204
+if {[info exists ::env(CLOCK_PERIOD_PS)]} {
+  set clk_period_ps $::env(CLOCK_PERIOD_PS)
+}
+create_clock -name clk -period $clk_period_ps [get_ports clk]
 set_clock_uncertainty -setup 36 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 

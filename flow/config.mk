@@ -1,5 +1,10 @@
 export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+SPEED_GRADE ?= 830mhz
+ifeq ($(SPEED_GRADE),1ghz)
+FLOW_BUILD ?= $(PROJECT_DIR)/build/flow_1ghz
+else
 FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
+endif
 
 export DESIGN_NAME = funchal_tre
 export DESIGN_NICKNAME = funchal_tre
@@ -97,3 +102,8 @@ export PORT_ARRIVAL_WINDOW = 22
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_rc.tcl
 
 export SKIP_REPORT_METRICS = 1
+
+# speed grade
+ifeq ($(SPEED_GRADE),1ghz)
+include $(PROJECT_DIR)/flow/config_1ghz.mk
+endif

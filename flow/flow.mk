@@ -1,4 +1,16 @@
+# speed grade
+# SPEED_GRADE=1ghz builds the 1 GHz grade of the base revision in a folder of its own; the
+# flow settings that differ by grade follow the same variable in flow/config.mk
+SPEED_GRADE ?= 830mhz
+export SPEED_GRADE
+ifeq ($(SPEED_GRADE),1ghz)
+FLOW_DIR := build/flow_1ghz
+export CLOCK_PERIOD_PS := 1000
+else ifeq ($(SPEED_GRADE),830mhz)
 FLOW_DIR := build/flow
+else
+$(error SPEED_GRADE is 830mhz or 1ghz)
+endif
 DESIGN_JSON ?= design.json
 TOP := funchal_tre
 PYTHON_EXE ?= python3
@@ -50,12 +62,19 @@ $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/keys/floorplan
 	cp $(ORFS_RESULTS)/2_floorplan.odb $@
 
 # placement through detailed placement, with the scan chains stitched after global placement
-place: $(FLOW_DIR)/place.def $(FLOW_DIR)/place.png
+place: $(FLOW_DIR)/place.def $(FLOW_DIR)/place.png $(FLOW_DIR)/place_timing.txt
 
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/keys/place
 	$(LAYOUT_FLOW) do-place
 	cp $(ORFS_RESULTS)/3_place.odb $@
 	cp $(ORFS_REPORTS)/scan_chains.tsv $(FLOW_DIR)/scan_chains.tsv
+
+# placed timing at the slow corner with ideal clocks, to judge a change before the clock tree
+$(FLOW_DIR)/place_timing.txt: $(FLOW_DIR)/place.odb flow/report_timing.tcl $(CONSTRAINTS)
+	LAYOUT_DB=$< LAYOUT_SDC=constraints/funchal_tre_func.sdc $(LAYOUT) flow/report_timing.tcl \
+	  > $@.log 2>&1 || { tail $@.log; exit 1; }
+	grep -A12 "^worst slack max\|^tns\|^worst slack min\|^Endpoint" $@.log > $@
+	cat $@
 
 # clock tree, with timing repaired against the port budgets of the built tree
 $(FLOW_DIR)/keys/cts: $(FLOW_DIR)/place.odb FORCE
