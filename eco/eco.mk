@@ -83,7 +83,8 @@ eco-clocks:
 	  | tee $(ECO_CHECK_DIR)/clocks.txt; exit $${PIPESTATUS[0]}
 
 # nets whose wires differ between the two final DEFs, each of which must be one that the eco
-# freed and routed again; the bad cases run first
+# freed and routed again, and must reach a pin or cell that differs between the DEFs; the bad
+# cases run first
 eco-wires: $(ECO_DIR)/rerouted_nets.txt
 	mkdir -p $(ECO_CHECK_DIR)
 	python3 scripts/check_eco_wires.py tests/cases/eco_wires_base.def tests/cases/eco_wires_good.def \
@@ -92,6 +93,12 @@ eco-wires: $(ECO_DIR)/rerouted_nets.txt
 	  tests/cases/eco_wires_freed.txt > /dev/null
 	! python3 scripts/check_eco_wires.py tests/cases/eco_wires_base.def tests/cases/eco_wires_clock.def \
 	  tests/cases/eco_wires_freed.txt > /dev/null
+	! python3 scripts/check_eco_wires.py tests/cases/eco_wires_base.def tests/cases/eco_wires_uncaused.def \
+	  tests/cases/eco_wires_freed_uncaused.txt > $(ECO_CHECK_DIR)/wires_uncaused.txt
+	grep -q "net net1: wiring differs, no cause in the DEFs" $(ECO_CHECK_DIR)/wires_uncaused.txt
+	! python3 scripts/check_eco_wires.py tests/cases/eco_wires_base.def tests/cases/eco_wires_good.def \
+	  tests/cases/eco_wires_freed_uncaused.txt > $(ECO_CHECK_DIR)/wires_unchanged.txt
+	grep -q "net net1: freed with its wires unchanged, no cause in the DEFs" $(ECO_CHECK_DIR)/wires_unchanged.txt
 	@echo "eco wires: the check fails on each bad case, as it must"
 	python3 scripts/check_eco_wires.py $(FLOW_DIR)/final/$(TOP).def $(ECO_DIR)/$(TOP).def $< \
 	  | tee $(ECO_CHECK_DIR)/wires.txt; exit $${PIPESTATUS[0]}

@@ -1,10 +1,14 @@
 #!/usr/bin/env python3
-"""Nets whose wires differ between the base and eco final DEFs, each of which must be a freed net."""
+"""Nets rerouted between the base and eco final DEFs, against the eco's freed nets and the pins and cells it changed."""
 import argparse
 import hashlib
 import re
 import sys
 
+COMPONENT = re.compile(r"-\s+(\S+)\s+(\S+)(.*)$", re.S)
+PLACEMENT = re.compile(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)|\+\s+UNPLACED\b")
+PIN = re.compile(r"-\s+(\S+)\s+\+\s+NET\s+\S+(.*)$", re.S)
+PIN_SHAPE = {"PORT", "LAYER", "POLYGON", "VIA", "PLACED", "FIXED", "COVER"}
 NET = re.compile(r"-\s+(\S+)((?:\s*\(\s*\S+\s+\S+\s*\))*)\s*(\+.*)?$", re.S)
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
@@ -25,8 +29,8 @@ def section(text, keyword, path):
     return statements
 
 
-def read_nets(path):
-    """Each net's connections and a digest of its wiring, and a digest of the special nets."""
+def read_def(path):
+    """Pin shapes, cell places, net connections and wiring digests, and a digest of the special nets."""
     try:
         with open(path) as stream:
             text = stream.read()
@@ -34,18 +38,40 @@ def read_nets(path):
         raise DefError(f"{path}: {error.strerror}")
     text = re.sub(r"#[^\n]*", "", text)
 
+    # placement and port clauses only, so that a changed direction or use does not count as a move
+    pins = {}
+    for statement in section(text, "PINS", path):
+        match = PIN.match(statement)
+        if not match:
+            raise DefError(f"{path}: unparsed pin: {statement[:80]}")
+        clauses = (" " + " ".join(match.group(2).split())).split(" + ")
+        pins[match.group(1)] = tuple(clause for clause in clauses if clause.split(" ", 1)[0] in PIN_SHAPE)
+
+    cells = {}
+    for statement in section(text, "COMPONENTS", path):
+        match = COMPONENT.match(statement)
+        if not match:
+            raise DefError(f"{path}: unparsed component: {statement[:80]}")
+        name, master, rest = match.groups()
+        place = PLACEMENT.search(rest)
+        cells[name] = f"{master} {' '.join(place.group(0).split()[1:]) if place else 'UNPLACED'}"
+
+    special = hashlib.sha1(" ".join(section(text, "SPECIALNETS", path)).encode()).hexdigest()
+
+    # free the file text before the nets are parsed, since a full-size DEF peaks in memory there
+    statements = section(text, "NETS", path)
+    del text
     nets = {}
-    for statement in section(text, "NETS", path):
+    for statement in statements:
         match = NET.match(statement)
         if not match:
             raise DefError(f"{path}: unparsed net: {statement[:80]}")
         name, connections, rest = match.groups()
         rest = " ".join((rest or "").split())
         clock = "+ USE CLOCK" in rest
-        wiring = hashlib.sha1(rest.encode()).hexdigest()
+        wiring = hashlib.sha1(rest.encode()).digest()
         nets[name] = (tuple(sorted(CONNECTION.findall(connections))), wiring, clock)
-    special = hashlib.sha1(" ".join(section(text, "SPECIALNETS", path)).encode()).hexdigest()
-    return nets, special
+    return pins, cells, nets, special
 
 
 def read_freed(path):
@@ -59,6 +85,11 @@ def read_freed(path):
     return set(names)
 
 
+def differing(base, eco):
+    """Names present in only one of the two maps or mapped to different values."""
+    return {name for name in base.keys() | eco.keys() if base.get(name) != eco.get(name)}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("base_def")
@@ -67,33 +98,65 @@ def main():
     args = parser.parse_args()
 
     try:
-        base, base_special = read_nets(args.base_def)
-        eco, eco_special = read_nets(args.eco_def)
+        base_pins, base_cells, base, base_special = read_def(args.base_def)
+        eco_pins, eco_cells, eco, eco_special = read_def(args.eco_def)
         freed = read_freed(args.freed)
     except DefError as error:
         print(f"eco wires: FAIL: {error}")
         return 1
 
+    # causes, from the two DEFs alone
+    moved_pins = differing(base_pins, eco_pins)
+    changed_cells = differing(base_cells, eco_cells)
+    added = len(eco_cells.keys() - base_cells.keys())
+    removed = len(base_cells.keys() - eco_cells.keys())
+    caused = set()
+    for nets in (base, eco):
+        for name, (connections, _, _) in nets.items():
+            for instance, pin in connections:
+                if instance in changed_cells or (instance == "PIN" and pin in moved_pins):
+                    caused.add(name)
+                    break
+    print(f"eco wires: from the DEFs, {len(moved_pins)} moved pins, {len(changed_cells)} changed cells "
+          f"({added} added, {removed} removed), {len(caused)} nets reaching them")
+
+    # nets that differ
     problems = []
     if base_special != eco_special:
         problems.append("special nets differ")
-    for name in sorted(set(base) ^ set(eco)):
+    unlisted = []
+    uncaused = []
+    differ = sorted(set(base) ^ set(eco)) + [name for name in sorted(set(base) & set(eco))
+                                             if base[name][:2] != eco[name][:2]]
+    for name in differ:
+        kind = "clock net" if (base.get(name) or eco[name])[2] else "net"
+        if name not in eco:
+            what = "only in the base"
+        elif name not in base:
+            what = "only in the eco"
+        elif base[name][0] == eco[name][0]:
+            what = "wiring differs"
+        else:
+            what = "connections differ"
         if name not in freed:
-            problems.append(f"net {name} only in the {'base' if name in base else 'eco'}")
-    changed = [name for name in sorted(set(base) & set(eco)) if base[name][:2] != eco[name][:2]]
-    freed_changed = [name for name in changed if name in freed]
-    for name in changed:
-        if name in freed:
-            continue
-        what = "wiring" if base[name][0] == eco[name][0] else "connections"
-        kind = "clock net" if base[name][2] else "net"
-        problems.append(f"{kind} {name}: {what} {'differs' if what == 'wiring' else 'differ'}, and the eco did not free it")
-    missing = sorted(freed - set(base) - set(eco))
+            unlisted.append(name)
+            problems.append(f"{kind} {name}: {what}, not in the eco's list")
+        if name not in caused:
+            uncaused.append(name)
+            problems.append(f"{kind} {name}: {what}, no cause in the DEFs")
 
-    print(f"eco wires: {len(changed)} nets differ in wiring or connections, {len(freed_changed)} of them "
-          f"among the {len(freed)} freed nets; {len(problems)} other differences")
+    # a freed net needs a cause even when its wires came back identical
+    unchanged = sorted((freed & (set(base) | set(eco))) - caused - set(differ))
+    for name in unchanged:
+        problems.append(f"net {name}: freed with its wires unchanged, no cause in the DEFs")
+    missing = sorted(freed - set(base) - set(eco))
     if missing:
         problems.append(f"{len(missing)} freed nets in neither DEF, such as {missing[0]}")
+
+    print(f"eco wires: {len(differ)} nets differ in wiring or connections, "
+          f"{len(set(differ) & freed)} of them among the {len(freed)} freed nets; "
+          f"{len(unlisted)} not in the eco's list, {len(uncaused)} with no cause in the DEFs, "
+          f"{len(unchanged)} freed but unchanged with no cause in the DEFs")
     for problem in problems[:30]:
         print(f"eco wires: {problem}")
     if len(problems) > 30:
@@ -101,7 +164,7 @@ def main():
     if problems:
         print("eco wires: FAIL")
         return 1
-    print("eco wires: only freed nets differ")
+    print("eco wires: every net that differs was freed, and every freed net reaches a moved pin or changed cell")
     return 0
 
 
