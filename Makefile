@@ -3,7 +3,8 @@
 # make test      the checks that CI runs on every landing
 # make bench     the testbench on the RTL
 # make model     the protocol models (not in CI)
-# make signoff   every level from a clean checkout to GDS, then sign-off
+# make signoff   every level from a clean checkout to GDS, then sign-off (base, eco and the
+#                1 GHz grade; SPEED_GRADE=1ghz selects the grade for the other targets)
 # make views     hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)
 # make eco       the eco revision, a script on the routed base database
 
@@ -11,7 +12,9 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := test
 
 BUILD ?= build
-SIGNOFF_CONFIG := signoff/funchal_tre.toml
+BLOCK_CONFIG := signoff/funchal_tre.toml
+GRADE_CONFIG := signoff/funchal_tre_1ghz.toml
+SIGNOFF_CONFIG = $(if $(filter 1ghz,$(SPEED_GRADE)),$(GRADE_CONFIG),$(BLOCK_CONFIG))
 SIGNOFF_JOBS ?= 8
 # --release for a release run; --record needs a run of its own
 SIGNOFF_FLAGS ?=
@@ -29,39 +32,65 @@ SIGNOFF_FLAGS ?=
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
-test: ci-function ci-flow ci-early ci-floorplan-check gate-checks vt-share
+test: ci-function ci-flow ci-early ci-floorplan-check gate-checks vt-share ci-grade
 
 .PHONY: ci-function
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
 
-# both revisions from the frozen RTL to GDS, their views, the sign-off command on each and
-# the project's own checks on each final netlist and on the base layout at the eco budgets;
-# every step runs, and any failure fails
-FINAL_NETLIST = $(BUILD)/flow/final.v
-ECO_NETLIST = $(BUILD)/flow/eco/funchal_tre.v
+# the 1 GHz grade: its lock, design and bench checks, and its flow through placement with
+# equivalence, the early sign-off run, the floorplan check and the SLVT share
+.PHONY: ci-grade
+ci-grade:
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci-1ghz
+	$(MAKE) --no-print-directory SPEED_GRADE=1ghz ci-flow ci-early ci-floorplan-check vt-share
 
-$(FINAL_NETLIST): $(BUILD)/flow/final.odb flow/write_netlist.tcl
+# both revisions and the 1 GHz grade from the frozen RTL to GDS, their views, the sign-off
+# command on each, one run at a time, and the project's own checks on each final netlist and
+# layout and on the base layout at the eco budgets; every step runs, and any failure fails
+FINAL_NETLIST = $(FLOW_DIR)/final.v
+ECO_NETLIST = $(FLOW_DIR)/eco/funchal_tre.v
+
+$(FINAL_NETLIST): $(FLOW_DIR)/final.odb flow/write_netlist.tcl
 	LAYOUT_DB=$< LAYOUT_NETLIST=$@ $(LAYOUT) flow/write_netlist.tcl > $@.log 2>&1
 
-signoff: final eco eco-equivalence views $(FINAL_NETLIST) $(ECO_NETLIST) $(FLOW_DIR)/congestion.png
+signoff: final eco eco-equivalence views $(FINAL_NETLIST) $(ECO_NETLIST) $(FLOW_DIR)/congestion.png grade-build
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D variant=base $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/base || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D variant=eco $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco || status=1; \
+	signoff run $(BLOCK_CONFIG) -j $(SIGNOFF_JOBS) -D variant=base $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/base || status=1; \
+	signoff run $(BLOCK_CONFIG) -j $(SIGNOFF_JOBS) -D variant=eco $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco || status=1; \
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/1ghz || status=1; \
 	$(MAKE) --no-print-directory eco-budgets || status=1; \
 	$(MAKE) --no-print-directory eco-pins || status=1; \
 	$(MAKE) --no-print-directory eco-clocks || status=1; \
 	$(MAKE) --no-print-directory eco-wires || status=1; \
 	$(MAKE) --no-print-directory views-check || status=1; \
+	$(MAKE) --no-print-directory route-overflow || status=1; \
 	$(MAKE) --no-print-directory gate-checks vt-share GATE_NETLIST=$(FINAL_NETLIST) VT_NETLIST=$(FINAL_NETLIST) \
 	  GATE_DIR=$(BUILD)/gate/base || status=1; \
 	$(MAKE) --no-print-directory gate-checks vt-share GATE_NETLIST=$(ECO_NETLIST) VT_NETLIST=$(ECO_NETLIST) \
 	  GATE_DIR=$(BUILD)/gate/eco || status=1; \
+	$(MAKE) --no-print-directory SPEED_GRADE=1ghz grade-checks || status=1; \
+	exit $$status
+
+# the grade's layout, netlists and views, built ahead of the first sign-off run
+.PHONY: grade-build grade-checks
+grade-build:
+	$(MAKE) --no-print-directory SPEED_GRADE=1ghz final $(GRADE_FLOW_DIR)/final.v equivalence final-equivalence views \
+	  $(GRADE_FLOW_DIR)/congestion.png
+
+# the grade's own checks, run with SPEED_GRADE=1ghz
+grade-checks:
+	status=0; \
+	$(MAKE) --no-print-directory route-overflow || status=1; \
+	$(MAKE) --no-print-directory ci-floorplan-check || status=1; \
+	$(MAKE) --no-print-directory views-check || status=1; \
+	$(MAKE) --no-print-directory gate-checks vt-share GATE_NETLIST=$(FINAL_NETLIST) VT_NETLIST=$(FINAL_NETLIST) \
+	  GATE_DIR=$(BUILD)/gate/1ghz || status=1; \
 	exit $$status
 
 # gate-level checks of the layout's netlist: scan shift through every chain, and no
 # unknown control output after reset; each is also run on a damaged copy, which must fail
-GATE_NETLIST ?= $(BUILD)/flow/place.v
+GATE_NETLIST ?= $(FLOW_DIR)/place.v
 GATE_DIR ?= $(BUILD)/gate
 
 .PHONY: gate-checks scan-shift reset-x gate-selftest
@@ -101,7 +130,7 @@ bench-four-state:
 	done
 
 # cells of the synthesized netlist by unit
-SYNTH_NETLIST ?= $(BUILD)/flow/synth/funchal_tre.v
+SYNTH_NETLIST ?= $(FLOW_DIR)/synth/funchal_tre.v
 
 .PHONY: synth-breakdown
 synth-breakdown:
@@ -109,7 +138,7 @@ synth-breakdown:
 	! python3 scripts/synth_breakdown.py tests/cases/synth_breakdown_bad.v > /dev/null 2>&1
 
 # the SLVT share of the layout's cells, which sign-off does not measure
-VT_NETLIST ?= $(BUILD)/flow/place.v
+VT_NETLIST ?= $(FLOW_DIR)/place.v
 
 .PHONY: vt-share
 vt-share: $(VT_NETLIST)

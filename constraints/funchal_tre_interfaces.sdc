@@ -100,17 +100,19 @@ if {$mode eq "func" && $test_pins_free} {
 
 # resets
 # both resets assert asynchronously and are released through their two-flop synchronizers.
-# the raw inputs are bounded to one core period and have no hold requirement.
-set_max_delay 1200 -ignore_clock_latency -from [get_ports rst_n]
+# the raw inputs are bounded to one core period and have no hold requirement. The bound is
+# 1.2 ns at 830 MHz, the period rounded down, and the period itself at 1 GHz.
+set crossing_bound [expr {min(1200, $clk_period)}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay 1200 -ignore_clock_latency -from [get_ports presetn]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 
 # clk and pclk crossings
 # the APB request and acknowledge cross through synchronizers, and the data words they
 # qualify are held stable while the other side reads them. Each crossing is bounded to one
 # core period so the handshake stays in step, and has no hold requirement.
-set_max_delay 1200 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 1200 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -3,8 +3,10 @@
 # flow settings that differ by grade follow the same variable in flow/config.mk
 SPEED_GRADE ?= 830mhz
 export SPEED_GRADE
+GRADE_FLOW_DIR := build/flow_1ghz
 ifeq ($(SPEED_GRADE),1ghz)
-FLOW_DIR := build/flow_1ghz
+FLOW_DIR := $(GRADE_FLOW_DIR)
+GRADE_SETTINGS := flow/config_1ghz.mk
 export CLOCK_PERIOD_PS := 1000
 else ifeq ($(SPEED_GRADE),830mhz)
 FLOW_DIR := build/flow
@@ -29,18 +31,18 @@ LAYOUT_FLOW = $(FLOW) DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
 LAYOUT_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/scan_common.tcl flow/scan_swap.tcl flow/pins.tcl \
   flow/macros.tcl flow/pdn.tcl flow/pdn_seams.tcl
 
-.PHONY: synth floorplan place cts route final equivalence ci-flow ci-early ci-floorplan-check FORCE
+.PHONY: synth floorplan place cts route final equivalence final-equivalence route-overflow ci-flow ci-early ci-floorplan-check FORCE
 FORCE:
 
 # content keys
 $(FLOW_DIR)/keys/synth: FORCE
-	@scripts/content_key.sh $@ $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(CONSTRAINTS)
+	@KEY_WORDS="$(CLOCK_PERIOD_PS)" scripts/content_key.sh $@ $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(CONSTRAINTS)
 
 $(FLOW_DIR)/keys/floorplan: $(FLOW_DIR)/synth/$(TOP).v FORCE
-	@KEY_WORDS="$(LAYOUT_DONT_USE)" scripts/content_key.sh $@ $< $(LAYOUT_SCRIPTS) $(CONSTRAINTS) tools/tools.mk
+	@KEY_WORDS="$(LAYOUT_DONT_USE)" scripts/content_key.sh $@ $< $(LAYOUT_SCRIPTS) $(GRADE_SETTINGS) $(CONSTRAINTS) tools/tools.mk
 
 $(FLOW_DIR)/keys/place: $(FLOW_DIR)/floorplan.odb FORCE
-	@KEY_WORDS="PORT_BUDGETS=$(PORT_BUDGETS)" scripts/content_key.sh $@ $< flow/config.mk \
+	@KEY_WORDS="PORT_BUDGETS=$(PORT_BUDGETS)" scripts/content_key.sh $@ $< flow/config.mk $(GRADE_SETTINGS) \
 	  flow/scan_stitch.tcl flow/place_checks.tcl flow/place_density.tcl flow/post_global_place.tcl flow/port_buffers.tcl $(CONSTRAINTS)
 
 # synthesis
@@ -78,7 +80,7 @@ $(FLOW_DIR)/place_timing.txt: $(FLOW_DIR)/place.odb flow/report_timing.tcl $(CON
 
 # clock tree, with timing repaired against the port budgets of the built tree
 $(FLOW_DIR)/keys/cts: $(FLOW_DIR)/place.odb FORCE
-	@KEY_WORDS="PORT_CLOCK_WINDOW=$(PORT_CLOCK_WINDOW)" scripts/content_key.sh $@ $< flow/config.mk \
+	@KEY_WORDS="PORT_CLOCK_WINDOW=$(PORT_CLOCK_WINDOW)" scripts/content_key.sh $@ $< flow/config.mk $(GRADE_SETTINGS) \
 	  flow/pre_cts.tcl flow/post_cts.tcl flow/clock_tree.tcl flow/port_clock.tcl flow/scan_order.tcl flow/scan_common.tcl $(CONSTRAINTS) tools/tools.mk
 
 cts: $(FLOW_DIR)/cts.def $(FLOW_DIR)/cts_clock.txt
@@ -99,7 +101,7 @@ $(FLOW_DIR)/cts_clock.txt: $(FLOW_DIR)/cts.odb flow/report_clock.tcl flow/clock_
 
 # global and detailed routing
 $(FLOW_DIR)/keys/route: $(FLOW_DIR)/cts.odb FORCE
-	@scripts/content_key.sh $@ $< flow/config.mk tools/tools.mk tools/post_route.tcl flow/route_layers.tcl flow/port_arrival.tcl flow/clock_tree.tcl
+	@scripts/content_key.sh $@ $< flow/config.mk $(GRADE_SETTINGS) tools/tools.mk tools/post_route.tcl flow/route_layers.tcl flow/port_arrival.tcl flow/clock_tree.tcl
 
 route: $(FLOW_DIR)/route.def $(FLOW_DIR)/overflow.txt
 
@@ -121,7 +123,7 @@ $(FLOW_DIR)/congestion.png: $(FLOW_DIR)/overflow.txt $(FLOW_DIR)/final.def scrip
 # fill, final reports and GDS
 # The GDS is copied with its dates fixed, so that a rebuild matches it by checksum.
 $(FLOW_DIR)/keys/final: $(FLOW_DIR)/route.odb FORCE
-	@scripts/content_key.sh $@ $< flow/config.mk flow/final_rc.tcl
+	@scripts/content_key.sh $@ $< flow/config.mk $(GRADE_SETTINGS) flow/final_rc.tcl
 
 final: $(FLOW_DIR)/final.def $(FLOW_DIR)/final/$(TOP).def
 
@@ -151,6 +153,23 @@ $(FLOW_DIR)/place.v: $(FLOW_DIR)/place.odb flow/write_netlist.tcl
 $(FLOW_DIR)/equivalence/passed: $(FLOW_DIR)/place.v $(FLOW_DIR)/keys/synth
 	$(EQUIVALENCE_CHECK) $(DESIGN_JSON) $< $(@D)
 	touch $@
+
+# the same for the final netlist
+final-equivalence: $(FLOW_DIR)/equivalence_final/passed
+
+$(FLOW_DIR)/equivalence_final/passed: $(FLOW_DIR)/final.v $(FLOW_DIR)/keys/synth
+	$(EQUIVALENCE_CHECK) $(DESIGN_JSON) $< $(@D)
+	touch $@
+
+# global route overflow before detailed routing, which must be zero; a miss passes only as
+# a row of signoff/pending. Both written cases must fail.
+OVERFLOW_KEY = $(if $(filter 1ghz,$(SPEED_GRADE)),grade_route_overflow,base_route_overflow)
+
+route-overflow: $(FLOW_DIR)/overflow.txt
+	python3 scripts/check_overflow.py $< --key $(OVERFLOW_KEY) --pending signoff/pending
+	! python3 scripts/check_overflow.py tests/cases/overflow_over.txt --key $(OVERFLOW_KEY) > /dev/null
+	! python3 scripts/check_overflow.py tests/cases/overflow_unparsed.txt --key $(OVERFLOW_KEY) > /dev/null
+	@echo "route overflow: the check fails on both bad cases, as it must"
 
 # checks on every landing
 ci-flow: place equivalence

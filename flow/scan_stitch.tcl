@@ -38,6 +38,7 @@ lappend order [lsort -integer -index 1 [dict get $by_clock pclk]]
 # stitch
 # ASAP7 scan flops have only QN, so each chain inverts the data at every flop.
 set report [open $::env(REPORTS_DIR)/scan_chains.tsv w]
+set scan_output_buffers 0
 puts $report "chain\tposition\tinstance\tclock"
 for {set chain 0} {$chain < $chains} {incr chain} {
   set clock [expr {$chain == $chains - 1 ? "pclk" : "clk"}]
@@ -68,6 +69,26 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       odb::dbNet_destroy $tie_net
     }
   }
+
+  # scan output buffer
+  # Sign-off wants a buffer between every switching port and its logic. Where the chain's
+  # last flop also drives logic, SCAN_OUTPUT_BUFFER gives the port a buffer of its own,
+  # held from repair, in place of one that repair may or may not insert.
+  if {[info exists ::env(SCAN_OUTPUT_BUFFER)] && [llength [$previous getITerms]] > 1} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_OUTPUT_BUFFER)] "scan_out_buffer_$chain"]
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    set port_net [odb::dbNet_create $block "scan_out_buffer_${chain}_port"]
+    $port disconnect
+    $port connect $port_net
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    $port_net setDoNotTouch 1
+    incr scan_output_buffers
+  }
 }
 close $report
-puts "scan: [llength $clk_flops] clk flops in $clk_chains chains of up to $per_chain, [llength [dict get $by_clock pclk]] pclk flops in chain [expr {$chains - 1}]"
+if {$scan_output_buffers > 0} {
+  global_connect
+}
+puts "scan: [llength $clk_flops] clk flops in $clk_chains chains of up to $per_chain, [llength [dict get $by_clock pclk]] pclk flops in chain [expr {$chains - 1}], $scan_output_buffers scan output buffers"

@@ -15,7 +15,12 @@ VIEWS_SMALL = $(TOP).lef $(TOP)_slow.lib $(TOP)_fast.lib $(TOP)_func.sdc $(TOP)_
 VIEWS_FILES = $(TOP).odb $(TOP).def $(TOP).gds $(TOP).v $(TOP).spef $(VIEWS_SMALL)
 
 .PHONY: views views-commit views-manifest
-views: $(VIEWS_DIR)/base/done $(VIEWS_DIR)/eco/done
+ifeq ($(SPEED_GRADE),1ghz)
+VIEWS_REVISIONS = 1ghz
+else
+VIEWS_REVISIONS = base eco
+endif
+views: $(addsuffix /done,$(addprefix $(VIEWS_DIR)/,$(VIEWS_REVISIONS)))
 
 # the functional constraints without set_driving_cell, for the timing models
 $(NODRIVE_SDC): constraints/funchal_tre_func.sdc constraints/funchal_tre_interfaces.sdc
@@ -24,7 +29,8 @@ $(NODRIVE_SDC): constraints/funchal_tre_func.sdc constraints/funchal_tre_interfa
 	sed 's|constraints/funchal_tre_interfaces.sdc|$(abspath $(@D))/funchal_tre_interfaces.sdc|' $< > $@
 	! grep -q set_driving_cell $@ $(@D)/funchal_tre_interfaces.sdc
 
-# one session for each corner's model and for each mode's constraints
+# one session for each corner's model and for each mode's constraints. PORT_BUDGETS is the
+# revision's name, and every name but eco takes the base shares.
 views_step = $(VIEWS_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$(notdir $(@D))_$(1) \
   VIEWS_STEP=$(1) VIEWS_DB=$(abspath $<) VIEWS_OUT=$(abspath $(@D)) VIEWS_SDC=$(abspath $(2)) \
   PORT_BUDGETS=$(notdir $(@D)) > $(@D)/$(1).log 2>&1 || { tail $(@D)/$(1).log; exit 1; }
@@ -49,15 +55,21 @@ $(VIEWS_DIR)/base/done: $(VIEWS_BASE_DB) $(VIEWS_BASE_GDS) $(NODRIVE_SDC) flow/v
 $(VIEWS_DIR)/eco/done: $(VIEWS_ECO_DB) $(VIEWS_ECO_GDS) $(NODRIVE_SDC) flow/views.tcl
 	$(write_views)
 
+# the speed grade's views, timed at its period and at the base budgets
+ifeq ($(SPEED_GRADE),1ghz)
+$(VIEWS_DIR)/1ghz/done: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final/$(TOP).gds $(NODRIVE_SDC) flow/views.tcl
+	$(write_views)
+endif
+
 # the built small views into views/, to be committed after a closure run
 views-commit: views
-	for revision in base eco; do \
+	for revision in $(VIEWS_REVISIONS); do \
 	  mkdir -p views/$$revision && cp $(addprefix $(VIEWS_DIR)/$$revision/,$(VIEWS_SMALL)) views/$$revision/ || exit 1; \
 	done
 
 # size and sha256 of every built view, for the release notes
 views-manifest: views
-	cd $(VIEWS_DIR) && for revision in base eco; do \
+	cd $(VIEWS_DIR) && for revision in $(VIEWS_REVISIONS); do \
 	  for file in $(addprefix $$revision/,$(VIEWS_FILES)); do \
 	    test -f $$file || { echo "views: $$file is missing" >&2; exit 1; }; \
 	    printf '%s %11d %s\n' $$(sha256sum $$file | cut -d' ' -f1) $$(stat -c %s $$file) $$file; \
@@ -77,7 +89,7 @@ views-check: views-lef-check views-liberty-check views-timing-check
 # abstract against the layout: pins, edges and order, blockages
 views-lef-check: views
 	mkdir -p $(VIEWS_CHECK_DIR)
-	status=0; for revision in base eco; do \
+	status=0; for revision in $(VIEWS_REVISIONS); do \
 	  python3 scripts/check_views_lef.py $(VIEWS_DIR)/$$revision/$(TOP).lef $(VIEWS_DIR)/$$revision/$(TOP).def \
 	    $(VIEWS_TECH_LEF) > $(VIEWS_CHECK_DIR)/lef_$$revision.txt || status=1; \
 	  echo "$$revision: $$(tail -1 $(VIEWS_CHECK_DIR)/lef_$$revision.txt)"; \
@@ -94,7 +106,7 @@ views-lef-check: views
 # every port of each model has its arcs, every clock its insertion delay
 views-liberty-check: views
 	mkdir -p $(VIEWS_CHECK_DIR)
-	status=0; for revision in base eco; do for corner in slow fast; do \
+	status=0; for revision in $(VIEWS_REVISIONS); do for corner in slow fast; do \
 	  python3 scripts/check_views_liberty.py $(VIEWS_DIR)/$$revision/$(TOP)_$$corner.lib $(VIEWS_DIR)/$$revision/$(TOP)_func.sdc \
 	    > $(VIEWS_CHECK_DIR)/liberty_$${revision}_$$corner.txt || status=1; \
 	  echo "$$revision $$corner: $$(tail -1 $(VIEWS_CHECK_DIR)/liberty_$${revision}_$$corner.txt)"; \
@@ -121,7 +133,7 @@ views_timing = python3 scripts/check_views_timing.py wrapper $(4) $(5)/wrapper.v
 
 # the models against flat timing of the same layout, SPEF and constraints, at each corner
 views-timing-check: views
-	status=0; for revision in base eco; do for corner in slow fast; do \
+	status=0; for revision in $(VIEWS_REVISIONS); do for corner in slow fast; do \
 	  out=$(VIEWS_CHECK_DIR)/$$revision/$$corner; mkdir -p $$out; \
 	  model=$(VIEWS_DIR)/$$revision/$(TOP)_$$corner.lib; \
 	  $(call views_timing,flat,$$revision,$$corner,$$model,$$out); \
@@ -131,8 +143,8 @@ views-timing-check: views
 	  echo "$$revision $$corner: $$(tail -1 $$out/compare.txt)"; \
 	done; done; exit $$status
 	out=$(VIEWS_CHECK_DIR)/bad; mkdir -p $$out; \
-	$(call views_timing,model,base,slow,$(VIEWS_BAD)/timing.lib,$$out); \
-	! python3 scripts/check_views_timing.py compare $(VIEWS_CHECK_DIR)/base/slow/flat.txt $$out/model.txt \
+	$(call views_timing,model,$(firstword $(VIEWS_REVISIONS)),slow,$(VIEWS_BAD)/timing.lib,$$out); \
+	! python3 scripts/check_views_timing.py compare $(VIEWS_CHECK_DIR)/$(firstword $(VIEWS_REVISIONS))/slow/flat.txt $$out/model.txt \
 	  --ports $(VIEWS_PORT_WORDS) > $$out/compare.txt
 	grep -q "^desc_in_data\[0\] *setup .* off$$" $(VIEWS_CHECK_DIR)/bad/compare.txt
 	grep -q "^rel_out_valid *late .* off$$" $(VIEWS_CHECK_DIR)/bad/compare.txt
