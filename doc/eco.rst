@@ -182,10 +182,15 @@ before the nets were held, the command counted 588.
 ``make eco-wires`` compares every net of the two final DEFs by its
 connections and its wiring, and the special nets as a whole. Each net that
 differs must be one of those that the eco wrote to
-``build/flow/eco/rerouted_nets.txt``. On r11 it finds 577 nets that differ,
-all of them freed, and passes. On r10's DEFs it names the 11 others. It is
-seen to fail on two written cases, one with a data net and one with a clock
-net rerouted beside a freed net.
+``build/flow/eco/rerouted_nets.txt``, and must also have a cause in the two
+DEFs alone: a pin whose shape or place differs, or a cell that was added,
+removed, resized or moved. A freed net without such a cause fails even if its
+wires came back unchanged, so an eco that frees more than it must is caught
+although it lists what it freed. On r11 the check finds 577 moved pins, no
+changed cell and 577 nets that differ, all of them freed and each reaching a
+moved pin, and passes. On r10's DEFs it names the 11 others. It is seen to fail
+on three written cases: a data net and a clock net rerouted beside a freed
+net, and a net freed and rerouted with no moved pin or changed cell on it.
 
 Clock tree
 ----------
@@ -346,7 +351,7 @@ Rerunning
    * - ``make eco-clocks``
      - the clock tree comparison on both final DEFs, and its failure on the cases in ``tests/cases``
    * - ``make eco-wires``
-     - the nets whose wires differ between both final DEFs, each of which the eco must have routed, and the check's failure on the cases in ``tests/cases``
+     - the nets whose wires differ between both final DEFs, each of which the eco must have routed for a moved pin or a changed cell, and the check's failure on the cases in ``tests/cases``
    * - ``make signoff``
      - both revisions to GDS and the sign-off command on each, ``-D variant=eco`` for the eco
 
