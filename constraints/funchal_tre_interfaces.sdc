@@ -101,8 +101,11 @@ if {$mode eq "func" && $test_pins_free} {
 # resets
 # both resets assert asynchronously and are released through their two-flop synchronizers.
 # the raw inputs are bounded to one core period and have no hold requirement. The bound is
-# 1.2 ns at 830 MHz, the period rounded down, and the period itself at 1 GHz.
-set crossing_bound [expr {min(1200, $clk_period)}]
+# 1.2 ns at 830 MHz, the period rounded down, and the period itself at 1 GHz, in both modes.
+set crossing_bound 1200
+if {[info exists ::env(CLOCK_PERIOD_PS)]} {
+  set crossing_bound [expr {min(1200, $::env(CLOCK_PERIOD_PS))}]
+}
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports presetn]

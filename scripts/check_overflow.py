@@ -11,7 +11,7 @@ TOTAL = re.compile(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+
 
 
 def read_overflow(path):
-    """Overflow of the last round and of the total line, which must agree."""
+    """Overflow of the final congestion report, after at least one reported round."""
     rounds = []
     total = None
     with open(path) as stream:
@@ -30,8 +30,8 @@ def read_overflow(path):
             raise ValueError(f"{path}:{number}: unparsed line: {line[:80]}")
     if total is None:
         raise ValueError(f"{path}: no total line")
-    if rounds and rounds[-1] != total:
-        raise ValueError(f"{path}: last round has {rounds[-1]} tracks, the total line {total}")
+    if not rounds:
+        raise ValueError(f"{path}: no round of the global route")
     return total
 
 

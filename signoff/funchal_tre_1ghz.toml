@@ -23,3 +23,7 @@ built = "build/views/1ghz/*.lib"
 [[rebuilt]]
 committed = "views/1ghz/*.sdc"
 built = "build/views/1ghz/*.sdc"
+
+# the workload run at the grade's period
+[power]
+workload = "test=workload +period_ns=1.0"
