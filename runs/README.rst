@@ -153,3 +153,43 @@ check holds later runs to it.
      - \-
      - \-
      - \-
+   * - :doc:`r12-speed-grade` run 1 (1 GHz grade)
+     - 3feda2a
+     - GDS, sign-off slack and electrical (FAIL: a scan output without its buffer)
+     - +29.7 / \-
+     - 0
+     - +6.3
+     - 5
+     - 0
+     - \-
+     - \-
+   * - :doc:`r12-speed-grade` run 2 (1 GHz grade)
+     - 7c84112
+     - GDS, whole sign-off (FAIL: power, ir, sdc, views, record)
+     - +39.8 / +464.6
+     - 0
+     - +4.3
+     - 20
+     - 0
+     - \-
+     - 14,764
+   * - :doc:`r12-speed-grade` run 3 (1 GHz grade)
+     - 7c84112 with an unweighted global route
+     - GDS, sign-off slack and electrical (FAIL: a port without its buffer)
+     - +9.9 / \-
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - \-
+     - \-
+   * - :doc:`r12-speed-grade` run 4 (1 GHz grade)
+     - 215ca2c
+     - GDS, views, whole sign-off, then with ``--record``
+     - +38.6 / +259.9
+     - 0
+     - +8.4
+     - 3
+     - 0
+     - 92,382
+     - 14,756

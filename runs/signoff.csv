@@ -28,3 +28,17 @@ funchal_tre-eco,setup_slack_ns,0.026193
 funchal_tre-eco,synth_cells,71827
 funchal_tre-eco,timed_endpoints,95958
 funchal_tre-eco,wire_length_um,997020
+funchal_tre_1ghz,bench_descriptors_per_kcycle,1000
+funchal_tre_1ghz,cell_area_um2,14755.9
+funchal_tre_1ghz,core_area_um2,77176
+funchal_tre_1ghz,die_area_um2,78508.8
+funchal_tre_1ghz,excepted_endpoints,720
+funchal_tre_1ghz,exceptions,12
+funchal_tre_1ghz,hold_slack_ns,0.008447
+funchal_tre_1ghz,max_delays_ns,1
+funchal_tre_1ghz,period_ns,1
+funchal_tre_1ghz,power_mw,107.281
+funchal_tre_1ghz,setup_slack_ns,0.038647
+funchal_tre_1ghz,synth_cells,73325
+funchal_tre_1ghz,timed_endpoints,95958
+funchal_tre_1ghz,wire_length_um,944160
