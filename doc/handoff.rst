@@ -11,7 +11,8 @@ the frozen RTL. The eco revision is the same layout with the 577 through-bus
 outputs moved 92.16 um east along the south edge and their nets rerouted. The
 eco adds, removes, resizes and moves no cell, and it routes only the nets of
 the moved pins, so the revisions differ only in those pins and in the wires of
-those 577 nets, which :doc:`eco` describes.
+those 577 nets, which :doc:`eco` describes. A 1 GHz speed grade of the base
+revision is handed off as well (see "1 GHz speed grade").
 
 Every figure on this page comes from run |run|, built by the flow at commit
 |flow| from the RTL at commit |rtl|. Its base layout is the same as that of
@@ -464,6 +465,75 @@ of "Clocks", which are means over the registers with the derates applied.
      - 55.9 to 64.1
      - 32.0 to 35.8
 
+1 GHz speed grade
+-----------------
+
+The speed grade ``funchal_tre_1ghz`` is the base revision implemented again
+for ``clk`` at 1.000 ns (:doc:`speed_grade`). It has the base's outline, pins
+in the same places and order on the same layers, supply straps, layers and
+keep-outs, scan chains and clock gates, so the sections above hold for it
+except where the tables below differ. Its abstract is the base's, equal by
+checksum. Its cells, wires and timing differ from
+the base. Its views are committed under ``views/1ghz`` (commit 2feafa1) and built
+by ``make views SPEED_GRADE=1ghz``. Every figure below comes from run r12, the grade's
+fourth run, built by the flow at commit 215ca2c from the RTL at commit |rtl|.
+
+.. list-table:: Port budgets of the grade at 1.000 ns
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+   * - ``desc_in_valid``, ``desc_in_data``, ``desc_in_ready``
+     - 40% (400 ps)
+   * - ``rel_out_valid``, ``rel_out_data``, ``rel_out_ready``
+     - 45% (450 ps)
+   * - ``through_in_*``, ``through_out_*``
+     - 50% (500 ps)
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - 50% in both modes (500 ps in ``func``, 5.0 ns in ``shift``)
+   * - ``apb_*``, ``scan_in[15]``, ``scan_out[15]``
+     - 50% of ``pclk`` (5.0 ns), as base
+   * - ``rst_n``, ``presetn``
+     - asynchronous, the path to each synchronizer bounded to 1.0 ns
+
+.. list-table:: Figures of the grade (run r12, the sign-off command unless marked)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup WNS, ``func``, SS (ps)
+     - +38.6
+   * - setup WNS, ``shift``, SS (ps)
+     - +259.9 (the crossing bound)
+   * - hold WNS, FF (ps)
+     - +8.4 (an input port of the through bus)
+   * - ``clk`` insertion delay, SS / TT / FF (ps)
+     - 459.0 / 331.4 / 259.5
+   * - ``clk`` port register farthest from the mean, SS / TT / FF (ps), 1,012 registers
+     - 23.7 / 22.5 / 19.9
+   * - ``pclk`` port register farthest from the mean, SS / TT / FF (ps), 79 registers
+     - 0.8 / 1.0 / 1.2
+   * - ``clk`` skew over all registers, SS (ps)
+     - 56.7
+   * - worst clock pin slew, TT (ps)
+     - 43.1
+   * - total power at TT on the workload at 1 GHz, estimate (mW)
+     - 107.3, of it 88.1 in the 12 SRAMs with the stated power scaled to
+       1 GHz (4.82 mW a tower bank, 1.21 mW a context table)
+   * - leakage at TT (mW)
+     - 1.68
+   * - ``VDD`` / ``VSS`` drop, estimate
+     - 2.15% (15.0 mV) / 2.60% (18.2 mV)
+   * - placed cells, SLVT share (``make vt-share``)
+     - 92,382, 13.5%
+   * - global route overflow before detailed routing (the flow)
+     - 3 tracks on 3 edges (open)
+
+The grade's models at SS and FF were written each in a session of its own,
+like the base's, and pass ``make views-check SPEED_GRADE=1ghz``, every one of
+the 32 figures within 5 ps of flat timing at both corners. The top derates
+them as it derates the base's.
+
 Open items
 ----------
 
@@ -478,3 +548,9 @@ Open items
        the sign-off command, which holds it only to the locked base budgets)
      - the eco's SDC is read at 50% and 55%, and ``make eco-budgets`` passes
        on both layouts at the eco budgets
+   * - ``base_route_overflow``
+     - no global route overflow before detailed routing
+     - 11 tracks on 11 edges, one track each (base, runs r10 and r11)
+   * - ``grade_route_overflow``
+     - the same, for the 1 GHz grade
+     - 3 tracks on 3 edges, one track each (run r12)

@@ -16,7 +16,8 @@ budgets already, so the eco changes no internal timing.
 Clocks and resets
 -----------------
 
-``clk`` runs at 830 MHz and ``pclk`` at 100 MHz, asynchronous to each other.
+``clk`` runs at 830 MHz (1 GHz in the speed grade ``funchal_tre_1ghz``) and
+``pclk`` at 100 MHz, asynchronous to each other.
 In scan shift both run at 100 MHz. ``rst_n`` and ``presetn`` may be asserted
 at any time and independently, and are synchronized inside the block. The
 behaviour of each reset alone is given in :doc:`interface`.

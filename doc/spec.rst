@@ -12,7 +12,9 @@ passes through the block with one register stage.
 The block is the level ``funchal_tre``, implemented flat in ASAP7 at 830 MHz.
 It ships in two revisions from one frozen RTL: ``base``, and ``eco``, which
 moves the through bus's south exit to the eastern third of that edge and
-tightens the descriptor budgets.
+tightens the descriptor budgets. The base revision is also built as a 1 GHz
+speed grade, ``funchal_tre_1ghz``, whose budgets, gaps and flow settings are
+derived in :doc:`speed_grade`.
 
 What is seen at the ports, the registers and the reset behaviour are specified
 in :doc:`interface`. The engine's pipeline is described in :doc:`engine`, the
