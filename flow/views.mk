@@ -3,7 +3,7 @@ VIEWS_BASE_DB ?= $(FLOW_DIR)/final.odb
 VIEWS_BASE_GDS ?= $(FLOW_DIR)/final/$(TOP).gds
 VIEWS_ECO_DB ?= $(ECO_DIR)/$(TOP).odb
 VIEWS_ECO_GDS ?= $(ECO_DIR)/$(TOP).gds
-NODRIVE_SDC = $(VIEWS_DIR)/constraints/funchal_tre_func.sdc
+NODRIVE_SDC = $(VIEWS_DIR)/constraints_$(SPEED_GRADE)/funchal_tre_func.sdc
 
 # The views are timed in the functional mode as sign-off times it, with the test pins held
 # by case analysis, so the layout flow's TEST_PINS=free is cleared.
