@@ -26,7 +26,9 @@ CONSTRAINTS = $(wildcard constraints/*.sdc)
 # command line. With the delay cells, hold repair pads a path with one cell where it
 # took two or three buffers.
 LAYOUT_DONT_USE = *x1p*_ASAP7* [A-GI-Z]*xp*_ASAP7* HAxp5_ASAP7* SDF* ICG*
-LAYOUT_FLOW = $(FLOW) DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
+# the flow's stages run one at a time, also under make -j, since their targets do not
+# order themselves
+LAYOUT_FLOW = $(FLOW) -j1 DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
 
 LAYOUT_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/scan_common.tcl flow/scan_swap.tcl flow/pins.tcl \
   flow/macros.tcl flow/pdn.tcl flow/pdn_seams.tcl
