@@ -8,7 +8,7 @@ pins, layers, scan chains and clock gates, and its own cells, wires and
 timing (:doc:`speed_grade`). The base and eco revisions are those of release
 1.1, equal by checksum. The grade's figures come from run r12
 (``runs/r12-speed-grade.rst``), recorded at commit 40b4457. The release
-commit is the one tagged ``v1.2``.
+commit is ec9a83a, tagged ``v1.2``.
 
 Changes from 1.1
 ----------------
@@ -45,6 +45,10 @@ Figures
      - base (r11)
      - eco (r11)
      - 1 GHz grade (r12)
+   * - release run (``--release``, fresh clone of ec9a83a)
+     - SIGNOFF PASS, 30 checks passed
+     - SIGNOFF PASS, 31 checks passed
+     - SIGNOFF PASS, 30 checks passed
    * - recording run
      - r10's figures, unchanged
      - SIGNOFF PASS (commit 768e66b)
@@ -119,11 +123,31 @@ by all three. Open at release, each a row of ``signoff/pending``:
 Release run
 -----------
 
-The release commit is built from a fresh clone, with an empty build folder,
-by one ``make signoff SIGNOFF_FLAGS=--release``, which signs off all three
-with the release bars and runs every own check. The verdicts of that run are
-added to this section in the commit that follows the release commit, since
-they are known only after it.
+A fresh clone of the release commit ec9a83a, with an empty build folder, ran
+``make -j2 signoff SIGNOFF_FLAGS=--release`` as one command (109 minutes).
+It built both revisions and the grade with their views, ran the sign-off
+command with the release bars on each, one after the other, and every own
+check, and ended with status 0.
+
+::
+
+   SIGNOFF PASS funchal_tre-base: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS funchal_tre-eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS funchal_tre_1ghz: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The own checks all passed: both layouts at the eco budgets, the eco's pins,
+clock trees and rerouted nets (577, each reaching a moved pin), the views of
+all three, the gate-level scan shift (16 chains, 0 errors) and reset
+simulations and the SLVT share of each final netlist (4.9%, 4.9%, 13.5%), and
+the grade's equivalence and floorplan checks. The route overflow check
+reported both misses as rows of ``signoff/pending`` (11 and 3 tracks). The
+final DEF and GDS of the base and eco equal release 1.1's by checksum, and the
+grade's equal run r12's (listed below). The tag ``v1.2`` was set on ec9a83a
+after this run. This file's verdicts were added in the commit after it, which
+changes only documents.
+
+CI (``.ci/run``) passed on ec9a83a in a fresh clone with an empty HOME in 22
+minutes, at a lower priority beside the release run: ``1 passed, 0 failed``.
 
 Views
 -----

@@ -193,3 +193,13 @@ check holds later runs to it.
      - 0
      - 92,382
      - 14,756
+   * - :doc:`r12-speed-grade` release run (all three)
+     - ec9a83a
+     - fresh clone, all three to GDS with views, whole sign-off of each with ``--release``, every own check; SIGNOFF PASS on all three
+     - +26.2 / +299.9 (base), +38.6 / +259.9 (grade)
+     - 0
+     - +10.4 (base), +8.4 (grade)
+     - 11 (base), 3 (grade)
+     - 0
+     - 88,760 (base), 92,382 (grade)
+     - 14,529 (base), 14,756 (grade)

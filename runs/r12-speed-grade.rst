@@ -195,6 +195,23 @@ Against the 830 MHz base of release 1.1 the grade has 3,622 more placed cells
 13.5% against 4.9%. Power at TT rises from 89.2 to 107.3 mW, mostly in the
 SRAMs, whose stated power is scaled to 1 GHz.
 
+Release run
+-----------
+
+A fresh clone of ec9a83a ran ``make -j2 signoff SIGNOFF_FLAGS=--release`` as
+one command (109 minutes) and ended with status 0::
+
+   SIGNOFF PASS funchal_tre-base: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS funchal_tre-eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS funchal_tre_1ghz: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every own check passed, the two overflow misses reported as pending rows. The
+grade's final DEF and GDS equal run 4's, and the base's and eco's equal
+release 1.1's, by checksum. A first attempt with ``-j2`` had stopped at once,
+because the flow's stage targets, run under a parallel make, started the
+floorplan before synthesis had written its database; the flow's stages now run
+one at a time (ec9a83a).
+
 Open
 ----
 

@@ -16,9 +16,11 @@ r12 built the 1 GHz grade (`make SPEED_GRADE=1ghz`, flow of commit 215ca2c)
 on the frozen RTL, outline and pins, and signed it off with `--record`
 (`SIGNOFF PASS funchal_tre_1ghz`, 29 checks, commit 40b4457). The 830 MHz revisions are those of release
 1.1: rebuilt with the grade's changes in place, their final DEFs and GDS equal
-release 1.1's by checksum. Release 1.2 (`doc/release-1.2.rst`) is built from a fresh clone with one
-`make signoff SIGNOFF_FLAGS=--release` for all three, and tagged `v1.2` once
-that run has passed. Release 1.1 is tagged `v1.1`.
+release 1.1's by checksum. Release 1.2 (`doc/release-1.2.rst`) is commit ec9a83a, tagged `v1.2`: a
+fresh clone of it built all three and ran the whole sign-off with
+`--release` and every own check in one `make signoff`, which passed
+(`SIGNOFF PASS` for `funchal_tre-base`, 30 checks, `funchal_tre-eco`, 31, and
+`funchal_tre_1ghz`, 30). Release 1.1 is tagged `v1.1`.
 
 The RTL is frozen at commit 9135ec7. The frozen outline, derived in the
 specification's "Frozen outline" section, is a 439.074 x 175.770 um core
@@ -155,7 +157,7 @@ equivalence check, the early constraint check, the floorplan check, the
 gate-level scan shift and reset checks and the SLVT share check, and for the
 1 GHz grade its lock, design and bench checks and its flow through placement
 with equivalence, the early check, the floorplan check and the SLVT share.
-`make signoff` builds both revisions and the grade to GDS from a clean
+CI took 22 minutes on ec9a83a, beside a release run. `make signoff` builds both revisions and the grade to GDS from a clean
 checkout and runs the whole sign-off on each, one run at a time, then the
 gate-level and SLVT checks on each final netlist, the global route overflow
 check, the checks of both layouts at the eco budgets, of the eco's pins, clock
