@@ -53,7 +53,19 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export MACRO_ROWS_HALO_X = 2.7
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
-export POST_PDN_TCL = $(PROJECT_DIR)/flow/pdn_seams.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/post_pdn.tcl
+
+# spare cells
+# One module a point of a centred square lattice, moved off the macros into the nearest rows,
+# and more where a row lies farther than SPARE_REACH_UM from every module, so that every cell
+# lies within 30 um of one (the specification's "Spare cells" section derives the sizes).
+export SPARE_MODULE = INVx2:4 BUFx2:2 NAND2x1:4 NOR2x1:4 NAND3x1:2 NOR3x1:2 AND2x2:1 OR2x2:1 \
+  AO21x1:2 OA21x2:1 AOI21x1:1 OAI21x1:1 XOR2x1:1 SDFHx1:1
+export SPARE_TIE_PINS = 12
+export SPARE_RUN_UM = 3.0
+export SPARE_PITCH_UM = 44
+export SPARE_REACH_UM = 25
+export SPARE_SAMPLE_UM = 2
 
 # placement
 export PLACE_DENSITY = 0.62
@@ -63,6 +75,9 @@ export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/place_density.tcl
 export ECO_BAND_DENSITY = 30
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/post_global_place.tcl
 export SCAN_CHAINS = 16
+# Every chain's last flop also drives logic, so each scan output gets a buffer of its own,
+# held from repair, rather than one that repair may or may not insert.
+export SCAN_OUTPUT_BUFFER = BUFx4_ASAP7_75t_R
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_checks.tcl
 
 # clock tree
@@ -85,7 +100,11 @@ export HOLD_SLACK_MARGIN = 7
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_layers.tcl
-export M6_ADJUSTMENT = 0.10
+# No M6 reserve: the single-track overflows left at the end of global routing lay on M6 over
+# the context tables of engines 2 and 3, where the supply via stacks leave 3 to 8 tracks in
+# a gcell and no cell pin needs the reserve. Run r13 took the base from 9 tracks to 1 with
+# setup unchanged, as run r12 had taken the 1 GHz grade from 20 to 3.
+export M6_ADJUSTMENT = 0.0
 # signal and clock nets on M2 to M7, the supplies alone on M8 and M9
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

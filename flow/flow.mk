@@ -31,7 +31,7 @@ LAYOUT_DONT_USE = *x1p*_ASAP7* [A-GI-Z]*xp*_ASAP7* HAxp5_ASAP7* SDF* ICG*
 LAYOUT_FLOW = $(FLOW) -j1 DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
 
 LAYOUT_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/scan_common.tcl flow/scan_swap.tcl flow/pins.tcl \
-  flow/macros.tcl flow/pdn.tcl flow/pdn_seams.tcl
+  flow/macros.tcl flow/pdn.tcl flow/pdn_seams.tcl flow/post_pdn.tcl flow/spare_cells.tcl
 
 .PHONY: synth floorplan place cts route final equivalence final-equivalence route-overflow ci-flow ci-early ci-floorplan-check FORCE
 FORCE:
