@@ -1,0 +1,46 @@
+SPARES_DEF ?= $(FLOW_DIR)/final/$(TOP).def
+SPARES_NETLIST ?= $(FLOW_DIR)/final.v
+SPARES_CHAINS ?= $(FLOW_DIR)/scan_chains.tsv
+SPARES_REFERENCE ?= $(FLOW_DIR)/floorplan.def
+SPARES_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_256x256.lef fakeregfile_64x64.lef)
+SPARES_CHECK_DIR = $(BUILD)/spares-check
+SPARES_CHECK = python3 scripts/check_spares.py
+
+# the written cases use a module of three cells and a tie
+SPARES_CASE = $(SPARES_CHECK) --lef tests/cases/spares_cells.lef --recipe "INVx1:1 NAND2xp5:1 SDFHx1:1"
+
+# a bad case must fail with its own fault among the lines
+SPARES_BAD = $(SPARES_CASE) $(2) > $(SPARES_CHECK_DIR)/case_$(1).txt; test $$? = 1 \
+  && grep -qF "$(3)" $(SPARES_CHECK_DIR)/case_$(1).txt \
+  || { cat $(SPARES_CHECK_DIR)/case_$(1).txt; echo "spares: case $(1) did not fail as it must"; exit 1; }
+
+# the spare cells of the final layout against the recipe in the flow settings, its netlist,
+# its scan chains and the floorplan, after the good and bad cases. The target builds nothing.
+.PHONY: spares
+spares:
+	mkdir -p $(SPARES_CHECK_DIR)
+	$(SPARES_CASE) tests/cases/spares_good.def --netlist tests/cases/spares_good.v \
+	  --chains tests/cases/spares_chains.tsv --reference tests/cases/spares_good.def > $(SPARES_CHECK_DIR)/case_good.txt \
+	  || { cat $(SPARES_CHECK_DIR)/case_good.txt; exit 1; }
+	$(call SPARES_BAD,far,tests/cases/spares_far.def,fault: reach: TAP_1 is 40.47 um from the nearest module)
+	$(call SPARES_BAD,missing,tests/cases/spares_missing.def,fault: recipe: module 1 has 0 NAND2xp5)
+	$(call SPARES_BAD,open,tests/cases/spares_open.def,fault: ties: spare_0_nand2_0/B is open)
+	$(call SPARES_BAD,tied,tests/cases/spares_tied.def,fault: ties: spare_2_inv_0/A is tied to net n1)
+	$(call SPARES_BAD,load,tests/cases/spares_load.def,fault: loads: spare_1_inv_0/Y drives u_inv/A)
+	$(call SPARES_BAD,chain,tests/cases/spares_good.def --chains tests/cases/spares_chains_spare.tsv,fault: scan: spare_1_flop_0 is chain 0)
+	$(call SPARES_BAD,moved,tests/cases/spares_moved.def --reference tests/cases/spares_good.def,fault: reference: spare_1_flop_0 is at (49032 2970) FS)
+	$(call SPARES_BAD,area,tests/cases/spares_area.def,fault: area: spare cells take 4.91%)
+	$(call SPARES_BAD,lvt,tests/cases/spares_lvt.def,fault: cells: spare_2_inv_0 is INVx1_ASAP7_75t_L)
+	$(call SPARES_BAD,clock,tests/cases/spares_clock.def,fault: clocks: net clk of spare_0_flop_0 is a clock net)
+	$(call SPARES_BAD,netlist,tests/cases/spares_good.def --netlist tests/cases/spares_netlist.v,fault: netlist: spare_1_nand2_0/A is on n2)
+	$(call SPARES_BAD,name,tests/cases/spares_name.def,fault: spare name does not parse: spare_2_invert_0)
+	$(call SPARES_BAD,none,tests/cases/spares_none.def,fault: no module found)
+	$(SPARES_CHECK) tests/cases/spares_good.def --lef tests/cases/spares_cells.lef \
+	  --config tests/cases/spares_no_recipe.mk > $(SPARES_CHECK_DIR)/case_recipe.txt; test $$? = 1 \
+	  && grep -qF "SPARE_MODULE is not set" $(SPARES_CHECK_DIR)/case_recipe.txt \
+	  || { cat $(SPARES_CHECK_DIR)/case_recipe.txt; echo "spares: case recipe did not fail as it must"; exit 1; }
+	@echo "spares: the check passes the good case and fails each bad case, as it must"
+	$(SPARES_CHECK) $(SPARES_DEF) $(addprefix --lef ,$(SPARES_LEFS)) --netlist $(SPARES_NETLIST) \
+	  --chains $(SPARES_CHAINS) --reference $(SPARES_REFERENCE) $(addprefix --config ,flow/config.mk $(GRADE_SETTINGS)) \
+	  | tee $(SPARES_CHECK_DIR)/spares.txt; exit $${PIPESTATUS[0]}

@@ -1,0 +1,2 @@
+# placement
+export PLACE_DENSITY = 0.62
