@@ -23,6 +23,10 @@ SIGNOFF_FLAGS ?=
 -include tools/simulation.mk
 -include flow/flow.mk
 -include eco/eco.mk
+-include eco/metal/metal.mk
+-include eco/metal/layout.mk
+-include flow/spares.mk
+-include flow/pictures.mk
 -include flow/views.mk
 -include flow/reports.mk
 -include murphi/model.mk

@@ -371,7 +371,7 @@ with ``apb_pslverr`` high, reads 0 and changes nothing.
      - ``ID``
      - RO
      - pclk
-     - 0x5452_4501
+     - 0x5452_4501 (base, eco), 0x5452_4502 (metal)
      - block identifier and version
    * - 0x004
      - ``STATUS``
@@ -415,8 +415,10 @@ The counters count transfers on the released descriptor port, saturate at
 0xFFFF_FFFF, and are cleared by a write of any value. A count and a transfer
 in the same cycle as the clearing write leave the counter at 0.
 
-A ``PENDING_CAP`` value above 448 acts as 448. A value of 0 drops every
-out-of-order arrival with reason 4.
+A ``PENDING_CAP`` value above 448 acts as 448. In the base and eco revisions
+a value of 0 drops every out-of-order arrival with reason 4. In the metal
+revision a value of 0 acts as 448, as a value above 448 does. The register
+reads back bits [8:0] of the value written in every revision.
 
 Context commands
 ~~~~~~~~~~~~~~~~

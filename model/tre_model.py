@@ -8,7 +8,11 @@ block must produce, in the order in which each engine makes them:
     desc ctx=5 seq=1000 len=100 handle=0x10
     close ctx=5
     cap value=2
+    id
     # comment
+
+--revision selects the revision (eco by default), which sets the value that
+id prints and what a cap of 0 does.
 
 With --occupancy it runs the sustained workload through the same model and
 prints the share of cycles that each engine's front pipeline and slow unit
@@ -26,6 +30,10 @@ MASK40 = 0xFFFFFFFFFF
 
 DELIVERED, NO_PAYLOAD, NO_NODE, AT_CAP, HOPS, NOT_OPEN, NO_ENGINE, FLUSHED = 0, 1, 3, 4, 5, 6, 7, 8
 END_CLIPPED = 0x10
+
+# the metal revision changes the ID and takes a cap of 0 as the node count
+REVISIONS = ("base", "eco", "metal")
+ID_VALUES = {"base": 0x54524501, "eco": 0x54524501, "metal": 0x54524502}
 
 
 def before(a, b):
@@ -94,8 +102,10 @@ class Engine:
 
 
 class Block:
-    def __init__(self, engines=4):
+    def __init__(self, engines=4, revision="eco"):
         self.engines = [Engine() for _ in range(engines)]
+        self.revision = revision
+        self.id = ID_VALUES[revision]
         self.cap = NODES
         self.open_seq = 0
         self.releases = []
@@ -155,7 +165,7 @@ class Block:
                 engine.released_nodes += 1
             return
 
-        cap = min(self.cap, NODES)
+        cap = NODES if self.cap == 0 and self.revision == "metal" else min(self.cap, NODES)
         if length == 0 or len(entry.pending) >= cap or engine.used >= NODES:
             reason = NO_PAYLOAD if length == 0 else AT_CAP if len(entry.pending) >= cap else NO_NODE
             self.release(reason, *received)
@@ -203,8 +213,8 @@ def parse_fields(words):
     return fields
 
 
-def run_case(lines, engines):
-    block = Block(engines)
+def run_case(lines, engines, revision="eco"):
+    block = Block(engines, revision)
     for number, line in enumerate(lines, 1):
         words = line.split("#")[0].split()
         if not words:
@@ -220,6 +230,8 @@ def run_case(lines, engines):
                 print(f"refused close ctx={fields['ctx']}")
         elif action == "cap":
             block.cap = fields["value"] & 0x1FF
+        elif action == "id":
+            print(f"id 0x{block.id:08x}")
         elif action == "desc":
             block.descriptor(fields["ctx"], fields["seq"] & MASK32, fields["len"], fields.get("handle", 0))
         else:
@@ -285,6 +297,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("case", nargs="?", help="case file (default: standard input)")
     parser.add_argument("--engines", type=int, default=4, choices=(3, 4))
+    parser.add_argument("--revision", default="eco", choices=REVISIONS)
     parser.add_argument("--occupancy", action="store_true")
     parser.add_argument("--cycles", type=int, default=100000)
     parser.add_argument("--seed", type=int, default=1)
@@ -293,7 +306,7 @@ def main():
         occupancy(arguments.engines, 8 if arguments.engines == 4 else 10, arguments.cycles, arguments.seed)
         return
     with open(arguments.case) if arguments.case else sys.stdin as source:
-        run_case(source.readlines(), arguments.engines)
+        run_case(source.readlines(), arguments.engines, arguments.revision)
 
 
 if __name__ == "__main__":

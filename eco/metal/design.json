@@ -1,0 +1,54 @@
+{
+  "top": "funchal_tre",
+  "files": [
+    "rtl/tre_clock_gate.sv",
+    "rtl/tre_sync.sv",
+    "rtl/tre_reset_sync.sv",
+    "rtl/tre_queue.sv",
+    "rtl/tre_through_stage.sv",
+    "rtl/tre_tower_bank.sv",
+    "rtl/tre_context_ram.sv",
+    "rtl/tre_free_list.sv",
+    "rtl/tre_level_generator.sv",
+    "rtl/tre_slow_unit.sv",
+    "rtl/tre_engine.sv",
+    "rtl/tre_engine_queue.sv",
+    "rtl/tre_distributor.sv",
+    "rtl/tre_release_merge.sv",
+    "build/metal/rtl/tre_apb.sv",
+    "build/metal/rtl/tre_registers.sv",
+    "rtl/funchal_tre.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.204, "target_ns": 1.204},
+    {"port": "pclk", "period_ns": 10, "target_ns": 10}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "presetn", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "funchal_tre_tb",
+    "files": ["tb/tre_tb_pkg.sv", "tb/funchal_tre_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 10,
+    "plusargs": ["+test=workload +revision=metal", "+test=core_reset +revision=metal",
+                 "+test=apb_reset +revision=metal", "+test=backpressure +revision=metal",
+                 "+test=trims +revision=metal", "+test=wrap +revision=metal",
+                 "+test=capacity +revision=metal", "+test=hops +revision=metal",
+                 "+test=latency +revision=metal", "+test=apb +revision=metal",
+                 "+test=stress +seed=1 +revision=metal", "+test=stress +seed=2 +revision=metal",
+                 "+test=id +revision=metal", "+test=cap_zero +revision=metal",
+                 "+test=cap_readback +revision=metal", "+test=cap_changes +revision=metal",
+                 "+test=cap_limit +revision=metal"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/tre_model.py",
+  "macros": ["fakeram7_256x256", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/funchal_tre_func.sdc"]},
+  "goal": {"figure": "bench_descriptors_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
