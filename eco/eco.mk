@@ -9,7 +9,7 @@ ECO_FLOW = $(LAYOUT_FLOW) FLOW_VARIANT=eco PORT_BUDGETS=eco
 eco: $(ECO_DIR)/$(TOP).def $(ECO_DIR)/$(TOP).gds $(ECO_DIR)/disturbance.txt $(ECO_DIR)/rerouted_nets.txt
 
 # pins moved, nets rerouted and timing repaired on the routed base database, filled
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_BASE) eco/eco.tcl $(CONSTRAINTS)
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_BASE) eco/eco.tcl eco/route_changes.tcl $(CONSTRAINTS)
 	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_BASE=$(abspath $(ECO_BASE)) ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) > $(FLOW_DIR)/eco.log 2>&1 \
 	  || { grep -h "^eco\|ERROR\|^Error" $(FLOW_DIR)/eco.log | tail -20; exit 1; }

@@ -3,6 +3,10 @@ VIEWS_BASE_DB ?= $(FLOW_DIR)/final.odb
 VIEWS_BASE_GDS ?= $(FLOW_DIR)/final/$(TOP).gds
 VIEWS_ECO_DB ?= $(ECO_DIR)/$(TOP).odb
 VIEWS_ECO_GDS ?= $(ECO_DIR)/$(TOP).gds
+VIEWS_METAL_DB ?= $(METAL_DIR)/$(TOP).odb
+VIEWS_METAL_GDS ?= $(METAL_DIR)/$(TOP).gds
+# the metal revision keeps the eco's port budgets
+view_budgets = $(if $(filter eco metal,$(1)),eco,base)
 NODRIVE_SDC = $(VIEWS_DIR)/constraints_$(SPEED_GRADE)/funchal_tre_func.sdc
 
 # The views are timed in the functional mode as sign-off times it, with the test pins held
@@ -18,7 +22,7 @@ VIEWS_FILES = $(TOP).odb $(TOP).def $(TOP).gds $(TOP).v $(TOP).spef $(VIEWS_SMAL
 ifeq ($(SPEED_GRADE),1ghz)
 VIEWS_REVISIONS = 1ghz
 else
-VIEWS_REVISIONS = base eco
+VIEWS_REVISIONS = base eco metal
 endif
 views: $(addsuffix /done,$(addprefix $(VIEWS_DIR)/,$(VIEWS_REVISIONS)))
 
@@ -29,11 +33,10 @@ $(NODRIVE_SDC): constraints/funchal_tre_func.sdc constraints/funchal_tre_interfa
 	sed 's|constraints/funchal_tre_interfaces.sdc|$(abspath $(@D))/funchal_tre_interfaces.sdc|' $< > $@
 	! grep -q set_driving_cell $@ $(@D)/funchal_tre_interfaces.sdc
 
-# one session for each corner's model and for each mode's constraints. PORT_BUDGETS is the
-# revision's name, and every name but eco takes the base shares.
+# one session for each corner's model and for each mode's constraints, at the revision's budgets
 views_step = $(VIEWS_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$(notdir $(@D))_$(1) \
   VIEWS_STEP=$(1) VIEWS_DB=$(abspath $<) VIEWS_OUT=$(abspath $(@D)) VIEWS_SDC=$(abspath $(2)) \
-  PORT_BUDGETS=$(notdir $(@D)) > $(@D)/$(1).log 2>&1 || { tail $(@D)/$(1).log; exit 1; }
+  PORT_BUDGETS=$(call view_budgets,$(notdir $(@D))) > $(@D)/$(1).log 2>&1 || { tail $(@D)/$(1).log; exit 1; }
 
 define write_views
 rm -rf $(@D) && mkdir -p $(@D)
@@ -53,6 +56,9 @@ $(VIEWS_DIR)/base/done: $(VIEWS_BASE_DB) $(VIEWS_BASE_GDS) $(NODRIVE_SDC) flow/v
 	$(write_views)
 
 $(VIEWS_DIR)/eco/done: $(VIEWS_ECO_DB) $(VIEWS_ECO_GDS) $(NODRIVE_SDC) flow/views.tcl
+	$(write_views)
+
+$(VIEWS_DIR)/metal/done: $(VIEWS_METAL_DB) $(VIEWS_METAL_GDS) $(NODRIVE_SDC) flow/views.tcl
 	$(write_views)
 
 # the speed grade's views, timed at its period and at the base budgets
@@ -128,7 +134,7 @@ views_timing = python3 scripts/check_views_timing.py wrapper $(4) $(5)/wrapper.v
   RUN_LOG_NAME_STEM=timing_$(2)_$(3)_$(1) VIEWS_TIMING=$(1) VIEWS_CORNER=$$(echo $(3) | tr a-z A-Z) \
   VIEWS_DB=$(abspath $(VIEWS_DIR))/$(2)/$(TOP).odb VIEWS_SPEF=$(abspath $(VIEWS_DIR))/$(2)/$(TOP).spef \
   VIEWS_MODEL=$(CURDIR)/$(4) VIEWS_WRAPPER=$(CURDIR)/$(5)/wrapper.v VIEWS_SDC=$(abspath $(NODRIVE_SDC)) \
-  VIEWS_TABLE=$(CURDIR)/$(5)/$(1).txt VIEWS_TIMING_PORTS='$(VIEWS_TIMING_PORTS)' PORT_BUDGETS=$(2) \
+  VIEWS_TABLE=$(CURDIR)/$(5)/$(1).txt VIEWS_TIMING_PORTS='$(VIEWS_TIMING_PORTS)' PORT_BUDGETS=$(call view_budgets,$(2)) \
   > $(5)/$(1).log 2>&1 || { tail $(5)/$(1).log; exit 1; }
 
 # the models against flat timing of the same layout, SPEF and constraints, at each corner

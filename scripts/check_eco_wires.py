@@ -95,6 +95,9 @@ def main():
     parser.add_argument("base_def")
     parser.add_argument("eco_def")
     parser.add_argument("freed", help="file with one freed net name a line, as the eco wrote it")
+    parser.add_argument("--metal-only", action="store_true",
+                        help="a metal-only change: every cell and pin in place, and the nets whose wires "
+                             "differ exactly those whose connections differ")
     args = parser.parse_args()
 
     try:
@@ -104,6 +107,9 @@ def main():
     except DefError as error:
         print(f"eco wires: FAIL: {error}")
         return 1
+
+    if args.metal_only:
+        return metal_only(base_pins, base_cells, base, base_special, eco_pins, eco_cells, eco, eco_special, freed)
 
     # causes, from the two DEFs alone
     moved_pins = differing(base_pins, eco_pins)
@@ -165,6 +171,43 @@ def main():
         print("eco wires: FAIL")
         return 1
     print("eco wires: every net that differs was freed, and every freed net reaches a moved pin or changed cell")
+    return 0
+
+
+def metal_only(base_pins, base_cells, base, base_special, eco_pins, eco_cells, eco, eco_special, freed):
+    problems = []
+    for name in sorted(differing(base_cells, eco_cells)):
+        problems.append(f"cell {name} differs: {base_cells.get(name, 'absent')} against {eco_cells.get(name, 'absent')}")
+    for name in sorted(differing(base_pins, eco_pins)):
+        problems.append(f"pin {name} differs")
+    if base_special != eco_special:
+        problems.append("special nets differ")
+
+    rewired = set()
+    for name in sorted(base.keys() | eco.keys()):
+        before, after = base.get(name), eco.get(name)
+        connections = before is None or after is None or before[0] != after[0]
+        wiring = before is None or after is None or before[1] != after[1]
+        if connections:
+            rewired.add(name)
+        if wiring and not connections:
+            problems.append(f"net {name}: wiring differs, connections unchanged")
+        elif connections and not wiring:
+            problems.append(f"net {name}: connections differ, wiring unchanged")
+    for name in sorted(rewired - freed):
+        problems.append(f"net {name}: connections differ, not in the change's list")
+    for name in sorted(freed - rewired):
+        problems.append(f"net {name}: in the change's list, connections unchanged")
+
+    print(f"metal wires: {len(rewired)} nets with other connections, {len(freed)} listed by the change")
+    for problem in problems[:30]:
+        print(f"metal wires: {problem}")
+    if len(problems) > 30:
+        print(f"metal wires: {len(problems) - 30} more")
+    if problems:
+        print("metal wires: FAIL")
+        return 1
+    print("metal wires: every cell and pin in place, and exactly the nets with other connections have other wires")
     return 0
 
 

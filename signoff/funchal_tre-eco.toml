@@ -1,4 +1,6 @@
 # eco revision: the eco stage on the routed base database, with the same netlist source
+include = ["signoff/eco_budgets.toml"]
+
 [files]
 synth = "build/flow/synth/funchal_tre.v"
 def = "build/flow/eco/funchal_tre.def"
@@ -9,23 +11,6 @@ start = "build/flow/final/funchal_tre.def"
 keep = ["clock_tree", "outline", "ports", "pins", "pin_order", "logic"]
 except = ["through_out_*"]
 reason = "the top's next floorplan moves the through-bus outputs to the eastern third of the south edge, in the same order and on the same layers, so only their pin shapes change"
-
-# descriptor budgets of the eco, tighter than the base ones
-[[timing.port]]
-name = "desc_in_*"
-modes = ["func"]
-input_pct = [0, 50]
-output_pct = [0, 50]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-
-[[timing.port]]
-name = "rel_out_*"
-modes = ["func"]
-input_pct = [0, 55]
-output_pct = [0, 55]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
 
 # at most 3,000 standard cells added or moved
 [[goal]]
