@@ -3,10 +3,11 @@
 # make test      the checks that CI runs on every landing
 # make bench     the testbench on the RTL
 # make model     the protocol models (not in CI)
-# make signoff   every level from a clean checkout to GDS, then sign-off (base, eco and the
-#                1 GHz grade; SPEED_GRADE=1ghz selects the grade for the other targets)
+# make signoff   every level from a clean checkout to GDS, then sign-off (base, eco, the metal
+#                revision and the 1 GHz grade; SPEED_GRADE=1ghz selects the grade for the other targets)
 # make views     hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)
 # make eco       the eco revision, a script on the routed base database
+# make metal     the metal revision, a metal-only change on the routed eco database
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := test
@@ -14,6 +15,7 @@ SHELL := /bin/bash
 BUILD ?= build
 BLOCK_CONFIG := signoff/funchal_tre.toml
 GRADE_CONFIG := signoff/funchal_tre_1ghz.toml
+METAL_CONFIG := signoff/funchal_tre_metal.toml
 SIGNOFF_CONFIG = $(if $(filter 1ghz,$(SPEED_GRADE)),$(GRADE_CONFIG),$(BLOCK_CONFIG))
 SIGNOFF_JOBS ?= 8
 # --release for a release run; --record needs a run of its own
@@ -36,11 +38,20 @@ SIGNOFF_FLAGS ?=
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
-test: ci-function ci-flow ci-early ci-floorplan-check gate-checks vt-share ci-grade
+test: ci-function ci-flow ci-early ci-floorplan-check ci-spares gate-checks vt-share ci-metal ci-grade
 
 .PHONY: ci-function
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci-function
+
+# the metal revision's lock, design and bench checks, on its patched RTL
+.PHONY: ci-metal ci-spares
+ci-metal: metal-rtl
+	signoff run $(METAL_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci-metal
+
+# the spare cells of the placed layout
+ci-spares: $(FLOW_DIR)/place.def $(FLOW_DIR)/place.v $(FLOW_DIR)/floorplan.def
+	$(MAKE) --no-print-directory spares SPARES_DEF=$(FLOW_DIR)/place.def SPARES_NETLIST=$(FLOW_DIR)/place.v
 
 # the 1 GHz grade: its lock, design and bench checks, and its flow through placement with
 # equivalence, the early sign-off run, the floorplan check and the SLVT share
@@ -58,21 +69,32 @@ ECO_NETLIST = $(FLOW_DIR)/eco/funchal_tre.v
 $(FINAL_NETLIST): $(FLOW_DIR)/final.odb flow/write_netlist.tcl
 	LAYOUT_DB=$< LAYOUT_NETLIST=$@ $(LAYOUT) flow/write_netlist.tcl > $@.log 2>&1
 
-signoff: final eco eco-equivalence views $(FINAL_NETLIST) $(ECO_NETLIST) $(FLOW_DIR)/congestion.png grade-build
+signoff: final eco eco-equivalence metal metal-synth metal-equivalence views $(FINAL_NETLIST) $(ECO_NETLIST) \
+  $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/congestion.png grade-build
 	status=0; \
 	signoff run $(BLOCK_CONFIG) -j $(SIGNOFF_JOBS) -D variant=base $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/base || status=1; \
 	signoff run $(BLOCK_CONFIG) -j $(SIGNOFF_JOBS) -D variant=eco $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco || status=1; \
+	signoff run $(METAL_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/metal || status=1; \
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/1ghz || status=1; \
 	$(MAKE) --no-print-directory eco-budgets || status=1; \
 	$(MAKE) --no-print-directory eco-pins || status=1; \
 	$(MAKE) --no-print-directory eco-clocks || status=1; \
 	$(MAKE) --no-print-directory eco-wires || status=1; \
+	$(MAKE) --no-print-directory metal-wires || status=1; \
+	$(MAKE) --no-print-directory metal-cases || status=1; \
+	$(MAKE) --no-print-directory metal-cases METAL_CASES_NETLIST=$(METAL_DIR)/$(TOP).v METAL_CASES_GATE=pass || status=1; \
+	$(MAKE) --no-print-directory spares || status=1; \
+	$(MAKE) --no-print-directory spares SPARES_DEF=$(ECO_DIR)/$(TOP).def SPARES_NETLIST=$(ECO_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory spares SPARES_DEF=$(METAL_DIR)/$(TOP).def SPARES_NETLIST=$(METAL_DIR)/$(TOP).v \
+	  SPARES_USED=$(METAL_DIR)/changes.txt || status=1; \
 	$(MAKE) --no-print-directory views-check || status=1; \
 	$(MAKE) --no-print-directory route-overflow || status=1; \
 	$(MAKE) --no-print-directory gate-checks vt-share GATE_NETLIST=$(FINAL_NETLIST) VT_NETLIST=$(FINAL_NETLIST) \
 	  GATE_DIR=$(BUILD)/gate/base || status=1; \
 	$(MAKE) --no-print-directory gate-checks vt-share GATE_NETLIST=$(ECO_NETLIST) VT_NETLIST=$(ECO_NETLIST) \
 	  GATE_DIR=$(BUILD)/gate/eco || status=1; \
+	$(MAKE) --no-print-directory gate-checks vt-share GATE_NETLIST=$(METAL_DIR)/$(TOP).v VT_NETLIST=$(METAL_DIR)/$(TOP).v \
+	  GATE_DIR=$(BUILD)/gate/metal || status=1; \
 	$(MAKE) --no-print-directory SPEED_GRADE=1ghz grade-checks || status=1; \
 	exit $$status
 
@@ -80,7 +102,7 @@ signoff: final eco eco-equivalence views $(FINAL_NETLIST) $(ECO_NETLIST) $(FLOW_
 .PHONY: grade-build grade-checks
 grade-build:
 	$(MAKE) --no-print-directory SPEED_GRADE=1ghz final $(GRADE_FLOW_DIR)/final.v equivalence final-equivalence views \
-	  $(GRADE_FLOW_DIR)/congestion.png
+	  $(GRADE_FLOW_DIR)/floorplan.def $(GRADE_FLOW_DIR)/congestion.png
 
 # the grade's own checks, run with SPEED_GRADE=1ghz
 grade-checks:
@@ -88,6 +110,7 @@ grade-checks:
 	$(MAKE) --no-print-directory route-overflow || status=1; \
 	$(MAKE) --no-print-directory ci-floorplan-check || status=1; \
 	$(MAKE) --no-print-directory views-check || status=1; \
+	$(MAKE) --no-print-directory spares || status=1; \
 	$(MAKE) --no-print-directory gate-checks vt-share GATE_NETLIST=$(FINAL_NETLIST) VT_NETLIST=$(FINAL_NETLIST) \
 	  GATE_DIR=$(BUILD)/gate/1ghz || status=1; \
 	exit $$status

@@ -205,7 +205,7 @@ proc add_module {x y} {
       occupy $row_name $start [expr {$start + $width}]
       incr start $width
       if {$function eq "tie"} {
-        set net [odb::dbNet_create $block "spare_${module}_tie_${index}"]
+        set net [odb::dbNet_create $block "spare_${module}_low_${index}"]
         [$inst findITerm L] connect $net
         lappend tie_nets $net
       }

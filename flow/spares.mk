@@ -2,6 +2,9 @@ SPARES_DEF ?= $(FLOW_DIR)/final/$(TOP).def
 SPARES_NETLIST ?= $(FLOW_DIR)/final.v
 SPARES_CHAINS ?= $(FLOW_DIR)/scan_chains.tsv
 SPARES_REFERENCE ?= $(FLOW_DIR)/floorplan.def
+# the metal revision's report of the spares that it connected, which are exempt from the tie
+# and load rules
+SPARES_USED ?=
 SPARES_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_256x256.lef fakeregfile_64x64.lef)
 SPARES_CHECK_DIR = $(BUILD)/spares-check
@@ -36,6 +39,7 @@ spares:
 	$(call SPARES_BAD,netlist,tests/cases/spares_good.def --netlist tests/cases/spares_netlist.v,fault: netlist: spare_1_nand2_0/A is on n2)
 	$(call SPARES_BAD,name,tests/cases/spares_name.def,fault: spare name does not parse: spare_2_invert_0)
 	$(call SPARES_BAD,none,tests/cases/spares_none.def,fault: no module found)
+	$(call SPARES_BAD,used,tests/cases/spares_good.def --used tests/cases/spares_used.txt,fault: used: used spare spare_0_inv_0/A is still tied)
 	$(SPARES_CHECK) tests/cases/spares_good.def --lef tests/cases/spares_cells.lef \
 	  --config tests/cases/spares_no_recipe.mk > $(SPARES_CHECK_DIR)/case_recipe.txt; test $$? = 1 \
 	  && grep -qF "SPARE_MODULE is not set" $(SPARES_CHECK_DIR)/case_recipe.txt \
@@ -43,4 +47,5 @@ spares:
 	@echo "spares: the check passes the good case and fails each bad case, as it must"
 	$(SPARES_CHECK) $(SPARES_DEF) $(addprefix --lef ,$(SPARES_LEFS)) --netlist $(SPARES_NETLIST) \
 	  --chains $(SPARES_CHAINS) --reference $(SPARES_REFERENCE) $(addprefix --config ,flow/config.mk $(GRADE_SETTINGS)) \
+	  $(addprefix --used ,$(SPARES_USED)) \
 	  | tee $(SPARES_CHECK_DIR)/spares.txt; exit $${PIPESTATUS[0]}

@@ -532,7 +532,38 @@ def spare_pins(layout, masters, modules):
     return pins, spares
 
 
-def check_ties(layout, modules, pins, spares, report):
+def read_used(path):
+    """Spare cells that a metal change took into the function: one name a line, or its report's lines."""
+    used = set()
+    for line in read_text(path).splitlines():
+        words = line.split()
+        if words[:2] == ["metal", "spare"] and len(words) > 2:
+            used.add(words[2])
+        elif len(words) == 1 and words[0].startswith("spare_"):
+            used.add(words[0])
+    if not used:
+        raise CannotRun(f"{path}: no spare cell listed")
+    return used
+
+
+def check_used(layout, modules, pins, spares, used, report):
+    """A used spare has every input on a signal net, not a tie, and its output drives a load."""
+    nets = layout["nets"]
+    problems = [f"used spare {name} is not a spare cell of the layout" for name in sorted(used - set(spares))]
+    for name, index, pin, output, net in pins:
+        if name not in used:
+            continue
+        if net is None:
+            problems.append(f"used spare {name}/{pin} is open")
+        elif output and len(nets[net][0]) < 2:
+            problems.append(f"used spare {name}/{pin} drives nothing")
+        elif not output and any(i in spares and modules[spares[i]][i][0] == "tie" for i, _ in nets[net][0]):
+            problems.append(f"used spare {name}/{pin} is still tied, on net {net}")
+    report.faults_of("used", problems)
+    report.line(f"used: {len(used)} spare cells in the function, every other spare tied and open")
+
+
+def check_ties(layout, modules, pins, spares, report, used=frozenset()):
     nets = layout["nets"]
     problems = []
     fanout = Counter()
@@ -547,15 +578,18 @@ def check_ties(layout, modules, pins, spares, report):
         if modules[index][name][0] != "tie" or not output:
             continue
         ties.add(name)
-        if net != name:
-            problems.append(f"tie {name}/{pin} is on {'net ' + net if net else 'no net'}, not on net {name}")
+        # the net takes the tie's name with low for tie, since a netlist cannot give a cell
+        # and a net one name
+        expected = name.replace("_tie_", "_low_")
+        if net != expected:
+            problems.append(f"tie {name}/{pin} is on {'net ' + net if net else 'no net'}, not on net {expected}")
         if net is not None and outside(net, index):
             problems.append(f"tie net {net} reaches {', '.join(outside(net, index)[:3])}, outside module {index}")
 
     # inputs of the logic cells and flops
     tied = 0
     for name, index, pin, output, net in pins:
-        if output or modules[index][name][0] == "tie":
+        if output or modules[index][name][0] == "tie" or name in used:
             continue
         if net is None:
             problems.append(f"{name}/{pin} is open")
@@ -571,19 +605,22 @@ def check_ties(layout, modules, pins, spares, report):
             continue
         tied += 1
         fanout[drivers[0]] += 1
+    # a tie whose pins a metal change took ties nothing
+    taken = {spares[name] for name in used if name in spares}
     for name in sorted(ties - set(fanout)):
-        problems.append(f"tie {name} ties no pin")
+        if spares[name] not in taken:
+            problems.append(f"tie {name} ties no pin")
     report.faults_of("ties", problems)
     report.line(f"ties: {tied} input pins on tie nets of their own modules, {len(ties)} tie cells, "
                 f"up to {max(fanout.values(), default=0)} pins on one")
 
 
-def check_loads(layout, modules, pins, report):
+def check_loads(layout, modules, pins, report, used=frozenset()):
     nets = layout["nets"]
     problems = []
     open_pins = alone = 0
     for name, index, pin, output, net in pins:
-        if not output or modules[index][name][0] == "tie":
+        if not output or modules[index][name][0] == "tie" or name in used:
             continue
         if net is None:
             open_pins += 1
@@ -712,7 +749,7 @@ def summary(layout, cells, modules):
 
 
 def run(args, report):
-    named = [args.layout] + args.lef + [p for p in (args.netlist, args.chains, args.reference) if p]
+    named = [args.layout] + args.lef + [p for p in (args.netlist, args.chains, args.reference, args.used) if p]
     if not args.recipe:
         named += args.config
     missing = [path for path in named if not os.path.isfile(path)]
@@ -749,8 +786,11 @@ def run(args, report):
     check_area(layout, masters, cells, modules, args.area[0], args.area[1], report)
     check_kind(layout, masters, modules, report)
     pins, spares = spare_pins(layout, masters, modules)
-    check_ties(layout, modules, pins, spares, report)
-    check_loads(layout, modules, pins, report)
+    used = read_used(args.used) if args.used else frozenset()
+    if used:
+        check_used(layout, modules, pins, spares, used, report)
+    check_ties(layout, modules, pins, spares, report, used)
+    check_loads(layout, modules, pins, report, used)
     check_scan_and_clocks(layout, masters, pins, spares, chains, args.clock_ports.split(), report)
     check_netlist(layout, pins, spares, netlist, report)
     check_reference(layout, spares, reference, report)
@@ -770,6 +810,7 @@ def main():
     parser.add_argument("--area", type=float, nargs=2, default=(1.0, 3.0), metavar=("LOW", "HIGH"),
                         help="share of the standard-cell area in percent")
     parser.add_argument("--clock-ports", default="clk pclk")
+    parser.add_argument("--used", help="spare cells that a metal change connected, from its report")
     args = parser.parse_args()
     args.config = args.config or ["flow/config.mk"]
 

@@ -187,13 +187,13 @@ def main():
     # q_0 and whose output drives flop_2's data pin, every cell in place
     metal_cells = dict(wire_cells, spare_0_inv_0=("INVx2_ASAP7_75t_R", "FIXED", 108000, 71280),
                        spare_0_tie_0=("TIELOx1_ASAP7_75t_R", "FIXED", 108540, 71280))
-    metal_eco_nets = dict(wire_nets, spare_0_tie_0=[("spare_0_tie_0", "L"), ("spare_0_inv_0", "A")])
+    metal_eco_nets = dict(wire_nets, spare_0_low_0=[("spare_0_tie_0", "L"), ("spare_0_inv_0", "A")])
     write_clocks("metal_wires_eco.def", "eco wires with a spare inverter", metal_cells, special=True,
                  pins=moved_pins, data_nets=metal_eco_nets)
-    metal_nets = dict(wire_nets, spare_0_tie_0=[("spare_0_tie_0", "L")],
+    metal_nets = dict(wire_nets, spare_0_low_0=[("spare_0_tie_0", "L")],
                       q_0=wire_nets["q_0"] + [("spare_0_inv_0", "A")],
                       metal_data=[("spare_0_inv_0", "Y"), ("flop_2", "D")])
-    changed = {"spare_0_tie_0": "M1 ( 108600 71280 ) ( * 71400 )",
+    changed = {"spare_0_low_0": "M1 ( 108600 71280 ) ( * 71400 )",
                "q_0": "M2 ( 105840 70200 ) ( 108540 * ) NEW M3 ( 108000 70200 ) ( * 71280 )",
                "metal_data": "M3 ( 108000 71280 ) ( * 50760 ) NEW M2 ( 108000 50760 ) ( 106920 * )"}
     metal_cases = [

@@ -87,12 +87,12 @@ NETS 11 ;
     - out ( PIN out ) ( u_inv Y ) + USE SIGNAL ;
     - scan_enable ( PIN scan_enable ) ( u_reg SE ) + USE SIGNAL ;
     - scan_in ( PIN scan_in ) ( u_reg SI ) + USE SIGNAL ;
-    - spare_0_tie_0 ( spare_0_tie_0 L ) ( spare_0_inv_0 A ) ( spare_0_nand2_0 A ) ( spare_0_nand2_0 B )
+    - spare_0_low_0 ( spare_0_tie_0 L ) ( spare_0_inv_0 A ) ( spare_0_nand2_0 A ) ( spare_0_nand2_0 B )
       ( spare_0_flop_0 D ) ( spare_0_flop_0 SE ) ( spare_0_flop_0 SI ) + USE SIGNAL ;
     - spare_1_inv_0_y ( spare_1_inv_0 Y ) + USE SIGNAL ;
-    - spare_1_tie_0 ( spare_1_tie_0 L ) ( spare_1_inv_0 A ) ( spare_1_nand2_0 A ) ( spare_1_nand2_0 B )
+    - spare_1_low_0 ( spare_1_tie_0 L ) ( spare_1_inv_0 A ) ( spare_1_nand2_0 A ) ( spare_1_nand2_0 B )
       ( spare_1_flop_0 CLK ) ( spare_1_flop_0 D ) ( spare_1_flop_0 SE ) ( spare_1_flop_0 SI ) + USE SIGNAL ;
-    - spare_2_tie_0 ( spare_2_tie_0 L ) ( spare_2_inv_0 A ) ( spare_2_nand2_0 A ) ( spare_2_nand2_0 B )
+    - spare_2_low_0 ( spare_2_tie_0 L ) ( spare_2_inv_0 A ) ( spare_2_nand2_0 A ) ( spare_2_nand2_0 B )
       ( spare_2_flop_0 CLK ) ( spare_2_flop_0 D ) ( spare_2_flop_0 SE ) ( spare_2_flop_0 SI ) + USE SIGNAL ;
 END NETS
 END DESIGN

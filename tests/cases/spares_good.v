@@ -11,36 +11,36 @@ module spares_case (clk,
 
  wire n1;
  wire n2;
- wire spare_0_tie_0;
+ wire spare_0_low_0;
  wire spare_1_inv_0_y;
- wire spare_1_tie_0;
- wire spare_2_tie_0;
+ wire spare_1_low_0;
+ wire spare_2_low_0;
 
- SDFHx1_ASAP7_75t_R spare_0_flop_0 (.CLK(spare_0_tie_0),
-    .D(spare_0_tie_0),
-    .SE(spare_0_tie_0),
-    .SI(spare_0_tie_0));
- INVx1_ASAP7_75t_R spare_0_inv_0 (.A(spare_0_tie_0));
- NAND2xp5_ASAP7_75t_R spare_0_nand2_0 (.A(spare_0_tie_0),
-    .B(spare_0_tie_0));
- TIELOx1_ASAP7_75t_R spare_0_tie_0 (.L(spare_0_tie_0));
- SDFHx1_ASAP7_75t_R spare_1_flop_0 (.CLK(spare_1_tie_0),
-    .D(spare_1_tie_0),
-    .SE(spare_1_tie_0),
-    .SI(spare_1_tie_0));
- INVx1_ASAP7_75t_R spare_1_inv_0 (.A(spare_1_tie_0),
+ SDFHx1_ASAP7_75t_R spare_0_flop_0 (.CLK(spare_0_low_0),
+    .D(spare_0_low_0),
+    .SE(spare_0_low_0),
+    .SI(spare_0_low_0));
+ INVx1_ASAP7_75t_R spare_0_inv_0 (.A(spare_0_low_0));
+ NAND2xp5_ASAP7_75t_R spare_0_nand2_0 (.A(spare_0_low_0),
+    .B(spare_0_low_0));
+ TIELOx1_ASAP7_75t_R spare_0_tie_0 (.L(spare_0_low_0));
+ SDFHx1_ASAP7_75t_R spare_1_flop_0 (.CLK(spare_1_low_0),
+    .D(spare_1_low_0),
+    .SE(spare_1_low_0),
+    .SI(spare_1_low_0));
+ INVx1_ASAP7_75t_R spare_1_inv_0 (.A(spare_1_low_0),
     .Y(spare_1_inv_0_y));
- NAND2xp5_ASAP7_75t_R spare_1_nand2_0 (.A(spare_1_tie_0),
-    .B(spare_1_tie_0));
- TIELOx1_ASAP7_75t_R spare_1_tie_0 (.L(spare_1_tie_0));
- SDFHx1_ASAP7_75t_R spare_2_flop_0 (.CLK(spare_2_tie_0),
-    .D(spare_2_tie_0),
-    .SE(spare_2_tie_0),
-    .SI(spare_2_tie_0));
- INVx1_ASAP7_75t_R spare_2_inv_0 (.A(spare_2_tie_0));
- NAND2xp5_ASAP7_75t_R spare_2_nand2_0 (.A(spare_2_tie_0),
-    .B(spare_2_tie_0));
- TIELOx1_ASAP7_75t_R spare_2_tie_0 (.L(spare_2_tie_0));
+ NAND2xp5_ASAP7_75t_R spare_1_nand2_0 (.A(spare_1_low_0),
+    .B(spare_1_low_0));
+ TIELOx1_ASAP7_75t_R spare_1_tie_0 (.L(spare_1_low_0));
+ SDFHx1_ASAP7_75t_R spare_2_flop_0 (.CLK(spare_2_low_0),
+    .D(spare_2_low_0),
+    .SE(spare_2_low_0),
+    .SI(spare_2_low_0));
+ INVx1_ASAP7_75t_R spare_2_inv_0 (.A(spare_2_low_0));
+ NAND2xp5_ASAP7_75t_R spare_2_nand2_0 (.A(spare_2_low_0),
+    .B(spare_2_low_0));
+ TIELOx1_ASAP7_75t_R spare_2_tie_0 (.L(spare_2_low_0));
  BUFx2_ASAP7_75t_R u_buf (.A(in),
     .Y(n1));
  INVx1_ASAP7_75t_R u_inv (.A(n2),
