@@ -190,3 +190,88 @@ Second review
      - An in-order arrival is clipped to the first pending start, with status
        bit 4 set, and E moves to the clipped end.
      - bench run ``trims``, case inorder_clip; message model in ``murphi/``
+
+Spare cells and the metal revision
+----------------------------------
+
+The sections "Spare cells" and "Revision metal" of :doc:`metal` were reviewed
+in the same way, for faults at limits, errors and mode changes. The review
+found four serious faults and three minor ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The gates of the change assume that each register's data pin carries
+       the RTL's next state and QN its complement. Were ``apb_prdata[1:0]``
+       stored complemented, an ID read would still return 0x5452_4501, and
+       were ``cap_q`` stored complemented, ``cap_zero`` would rise only for a
+       cap of 511.
+     - serious
+     - Synthesis is set to keep the polarity of every register, and the
+       stage's result is proved equal to the patched RTL before sign-off. A register stored complemented would fail that
+       proof and stop the release, not reach the chip.
+     - ``make metal-equivalence``; sign-off ``equiv`` and ``rtl`` of
+       ``funchal_tre-metal``; ``make metal-cases`` on the metal netlist
+   * - M2
+     - A later change that needs a register cannot use a spare flip-flop
+       without joining its clock pin to a ``clk`` leaf net, which the metal
+       revision's frozen clock tree forbids, and the flip-flop is on no scan
+       chain.
+     - serious
+     - No change of the cells. The plan keeps the spare flip-flops' clocks
+       tied, so that they never load the tree. A change that takes one joins
+       its clock pin to the nearest leaf net in metal and lists that net in its
+       sign-off configuration's ``except`` with the reason, and leaves it off
+       the chains, which lowers scan coverage by one flip-flop. The
+       specification states this.
+     - the specification's "Spare cells" section; no change of this release
+       takes a flip-flop
+   * - M3
+     - Only ``eco`` gets the change. If the chip is built with ``base``, its
+       ID reads 0x5452_4501 and a cap of 0 drops every out-of-order arrival.
+     - serious
+     - None in this release. The plan names ``eco`` as the revision that the
+       chip takes. The stage finds everything by query and can run on the
+       routed base database unchanged, should ``base`` need the change.
+     - not covered; the integration notes state which revision carries it
+   * - M4
+     - The metal GDS ships with the eco's netlist, SPEF and models, so LVS at
+       the top and the APB input loads no longer match.
+     - serious
+     - The metal revision has its own hand-off views, built and checked as
+       those of ``base`` and ``eco`` are.
+     - ``[[rebuilt]]`` views of ``funchal_tre-metal``; ``make views-check``
+   * - M5
+     - ``make spares`` fails on the metal layout, whose used spares are no
+       longer tied, and the metal netlist had no scan shift or reset
+       simulation.
+     - minor
+     - ``make spares`` reads the stage's list of used spares and holds them to
+       a rule of their own. The gate-level scan shift and reset simulations
+       run on the metal netlist.
+     - ``make spares`` and ``make gate-checks`` on the metal layout, in
+       ``make signoff``
+   * - M6
+     - Every spare input is tied low, so a NAND3 cannot serve as a NAND2
+       without a tie-high cell, and each module has one OR2, so this change
+       takes the OR2 of four modules.
+     - minor
+     - None. The change fits the modules beside the west edge, its farthest
+       gate lies 39 um from its logic, and an OR2 can also be built from a NOR2
+       and an inverter, of which each module has four.
+     - the stage's report of spares and distances (run r13)
+   * - M7
+     - Four figures of the specification were wrong: the margin to the
+       30 um bound, the count of tied pins, the gates on the cap path and the
+       time left on the ID paths.
+     - minor
+     - Corrected: 5 um of margin, 5,428 tied pins, three gates, and 4.7 ns
+       after the 5 ns input budget and 300 ps of uncertainty.
+     - ``make spares`` (reach and tie figures); the stage's slack report

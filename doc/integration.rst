@@ -5,6 +5,18 @@ Funchal-TRE is placed four times on the chip, once per 400GbE port. Each
 instance is the same hardened block, with its own clocks and resets from the
 top.
 
+Revisions
+---------
+
+Three revisions share one outline and clock tree structure:
+``base``, ``eco``, which moves the through bus's south exit and tightens the
+descriptor budgets, and ``metal``, which is ``eco`` with two register changes
+made in M1 to M7 alone (:doc:`metal`). Software tells ``metal`` from the others
+by its ``ID``, 0x5452_4502 against 0x5452_4501. The chip takes ``metal`` where
+it would have taken ``eco``. Its cells, fill, clock tree, pins and M8 and M9
+supply are those of ``eco``, so only its netlist, SPEF, timing models and GDS
+differ.
+
 Port budgets
 ------------
 

@@ -14,7 +14,9 @@ It ships in two revisions from one frozen RTL: ``base``, and ``eco``, which
 moves the through bus's south exit to the eastern third of that edge and
 tightens the descriptor budgets. The base revision is also built as a 1 GHz
 speed grade, ``funchal_tre_1ghz``, whose budgets, gaps and flow settings are
-derived in :doc:`speed_grade`.
+derived in :doc:`speed_grade`. Every layout carries spare cells, and a third
+revision, ``metal``, changes two registers in the wiring layers alone on the
+routed ``eco`` database, as :doc:`metal` describes.
 
 What is seen at the ports, the registers and the reset behaviour are specified
 in :doc:`interface`. The engine's pipeline is described in :doc:`engine`, the
