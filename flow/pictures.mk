@@ -21,3 +21,10 @@ $(eval $(call placement_picture,$(FLOW_DIR)/placement.png,$(FLOW_DIR)/final.def)
 $(eval $(call placement_picture,$(FLOW_DIR)/eco/placement.png,$(FLOW_DIR)/eco/$(TOP).def))
 $(eval $(call placement_picture,$(FLOW_DIR)/eco/rerouted_nets.png,$(FLOW_DIR)/eco/$(TOP).def,\
   --nets $(FLOW_DIR)/eco/rerouted_nets.txt --title "$(TOP) eco rerouted nets"))
+
+# the metal revision's placement, and its changed nets over the west edge where they lie
+pictures: $(FLOW_DIR)/metal/placement.png $(FLOW_DIR)/metal/changed_nets.png
+
+$(eval $(call placement_picture,$(FLOW_DIR)/metal/placement.png,$(FLOW_DIR)/metal/$(TOP).def))
+$(eval $(call placement_picture,$(FLOW_DIR)/metal/changed_nets.png,$(FLOW_DIR)/metal/$(TOP).def,\
+  --nets $(FLOW_DIR)/metal/changed_nets.txt --area 0 40 60 110 --width 1200 --title "$(TOP) metal changed nets"))
