@@ -60,7 +60,8 @@ foreach bterm [$block getBTerms] {
 set inserted 0
 foreach bterm $unbuffered {
   set net [$bterm getNet]
-  set name [$bterm getName]
+  # no brackets in the names, which the parasitics could not match
+  set name [string map {[ _ ] _} [$bterm getName]]
   set buffer [odb::dbInst_create $block $buffer_master "port_buffer_$name"]
   set inside [odb::dbNet_create $block "port_buffer_${name}_out"]
   foreach iterm [$net getITerms] {
