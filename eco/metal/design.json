@@ -38,11 +38,8 @@
                  "+test=apb_reset +revision=metal", "+test=backpressure +revision=metal",
                  "+test=trims +revision=metal", "+test=wrap +revision=metal",
                  "+test=capacity +revision=metal", "+test=hops +revision=metal",
-                 "+test=latency +revision=metal", "+test=apb +revision=metal",
-                 "+test=stress +seed=1 +revision=metal", "+test=stress +seed=2 +revision=metal",
-                 "+test=id +revision=metal", "+test=cap_zero +revision=metal",
-                 "+test=cap_readback +revision=metal", "+test=cap_changes +revision=metal",
-                 "+test=cap_limit +revision=metal"]
+                 "+test=latency +revision=metal", "+test=apb +revision=metal +revision_cases",
+                 "+test=stress +seed=1 +revision=metal", "+test=stress +seed=2 +revision=metal"]
   },
   "spec": "doc/interface.rst",
   "model": "model/tre_model.py",

@@ -30,13 +30,11 @@ metal_file_list = python3 -c 'import json, os, sys; d = json.load(open(sys.argv[
   print("\n".join(["-v " + cells] + files + ["sim/fakeram7_256x256.sv", "sim/fakeregfile_64x64.sv"] + d["bench"]["files"]))' \
   $(1) $(METAL_RTL_DIR) > $(2)
 
-# runs of the metal design file, and the cases among them that design.json does not have
+# runs of the metal design file, and the revision's own cases, which its apb run also runs
+# in sequence (+revision_cases), since a design file takes at most 12 runs
 METAL_RUNS = $(shell python3 -c 'import json; \
   print(" ".join(p.replace(" ", ",") for p in json.load(open("$(METAL_DESIGN)"))["bench"]["plusargs"]))')
-METAL_CASES = $(shell python3 -c 'import json; \
-  frozen = json.load(open("design.json"))["bench"]["plusargs"]; \
-  metal = json.load(open("$(METAL_DESIGN)"))["bench"]["plusargs"]; \
-  print(" ".join(p.replace(" ", ",") for p in metal if p.replace(" +revision=metal", "") not in frozen))')
+METAL_CASES = $(foreach name,id cap_zero cap_readback cap_changes cap_limit,+test=$(name),+revision=metal)
 
 # every run of the metal design file on the patched copy
 metal-bench: $(METAL_RTL_DIR)/patched
