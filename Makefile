@@ -46,7 +46,7 @@ ci-function:
 
 # the metal revision's lock, design and bench checks, on its patched RTL
 .PHONY: ci-metal ci-spares
-ci-metal: metal-rtl
+ci-metal: metal-rtl metal-diff
 	signoff run $(METAL_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci-metal
 
 # the spare cells of the placed layout
@@ -80,6 +80,7 @@ signoff: final eco eco-equivalence metal metal-synth metal-equivalence views $(F
 	$(MAKE) --no-print-directory eco-pins || status=1; \
 	$(MAKE) --no-print-directory eco-clocks || status=1; \
 	$(MAKE) --no-print-directory eco-wires || status=1; \
+	$(MAKE) --no-print-directory metal-diff || status=1; \
 	$(MAKE) --no-print-directory metal-wires || status=1; \
 	$(MAKE) --no-print-directory metal-cases || status=1; \
 	$(MAKE) --no-print-directory metal-cases METAL_CASES_NETLIST=$(METAL_DIR)/$(TOP).v METAL_CASES_GATE=pass || status=1; \

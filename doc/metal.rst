@@ -136,10 +136,14 @@ so ``base``, ``eco`` and ``funchal_tre_1ghz`` keep their RTL and netlists.
 Finding the change
 ~~~~~~~~~~~~~~~~~~
 
-The patched RTL is synthesized as the frozen RTL is, and the eco's final
-netlist is compared with it. The two differ only in the next-state functions
-of five registers: ``apb_prdata[0]`` and ``apb_prdata[1]`` in ``tre_apb``, and
-``pending_cap[6]`` to ``pending_cap[8]`` in ``tre_registers``. Each new
+``make metal-diff`` compares each patched module with its frozen copy, signal
+by signal and register by register, and requires exactly the signals of
+``eco/metal/differences.txt`` to differ. They are the next-state functions of
+five registers: ``apb_prdata[0]`` and ``apb_prdata[1]`` in ``tre_apb`` (through
+the two low bits of its local read data), and ``pending_cap[6]`` to
+``pending_cap[8]`` in ``tre_registers``. The patched RTL is also synthesized
+as the frozen RTL is, for sign-off, and the eco's final netlist compared with
+it fails at ``apb_prdata[0]``, where the equivalence checker stops. Each new
 function is written as the old data input of its register combined with one
 new term, so that the old logic stays in use and no cell leaves the function:
 

@@ -147,3 +147,16 @@ metal-cases: $(METAL_RTL_DIR)/patched
 	  fi; \
 	done; \
 	exit $$status
+
+# the signals whose function the patch changes, module by module against the frozen RTL, and
+# the comparison's failure on a list short of one and on a list with one too many
+METAL_DIFF = python3 scripts/metal_diff.py --helper rtl/tre_sync.sv \
+  --module tre_apb rtl/tre_apb.sv $(METAL_RTL_DIR)/tre_apb.sv \
+  --module tre_registers rtl/tre_registers.sv $(METAL_RTL_DIR)/tre_registers.sv
+
+.PHONY: metal-diff
+metal-diff: $(METAL_RTL_DIR)/patched
+	$(METAL_DIFF) --expect eco/metal/differences.txt
+	! $(METAL_DIFF) --expect tests/cases/metal_diff_short.txt > /dev/null
+	! $(METAL_DIFF) --expect tests/cases/metal_diff_long.txt > /dev/null
+	@echo "metal diff: the comparison fails on both bad lists, as it must"
