@@ -115,7 +115,12 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/keys/route
 $(FLOW_DIR)/overflow.txt: $(FLOW_DIR)/route.odb
 	grep -h "GRT-9038\|^M[0-9] \|^Total" $(ORFS_LOGS)/5_1_grt.log > $@
 	grep -q "^Total" $@
-	cp $(ORFS_REPORTS)/congestion.rpt $(FLOW_DIR)/congestion.rpt
+	# the router writes no congestion report when its last round ends without overflow
+	if [ -e $(ORFS_REPORTS)/congestion.rpt ]; then \
+	  cp $(ORFS_REPORTS)/congestion.rpt $(FLOW_DIR)/congestion.rpt; \
+	else \
+	  grep -q "^Total.* 0 / *0 / *0 *$$" $@ && : > $(FLOW_DIR)/congestion.rpt; \
+	fi
 
 $(FLOW_DIR)/congestion.png: $(FLOW_DIR)/overflow.txt $(FLOW_DIR)/final.def scripts/congestion_map.py
 	$(PYTHON_EXE) scripts/congestion_map.py $(FLOW_DIR)/final.def \
