@@ -18,9 +18,9 @@ start = "build/flow/eco/funchal_tre.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
 
-# the workload run of the revision's own testbench
+# the workload run of the revision's own testbench, by its run name (the runs carry +revision=metal)
 [power]
-workload = "test=workload +revision=metal"
+workload = "test=workload,revision=metal"
 
 # hand-off views: make views must rebuild the committed copies (make views-commit renews them)
 [[rebuilt]]
