@@ -203,3 +203,53 @@ check holds later runs to it.
      - 0
      - 88,760 (base), 92,382 (grade)
      - 14,529 (base), 14,756 (grade)
+   * - :doc:`r13-spares-metal` run A (base)
+     - f5d30e1 with a 10% M6 reserve and without the port buffer change
+     - GDS, sign-off slack and electrical (FAIL: ``rel_out_ready`` without its buffer)
+     - +43.7 / \-
+     - 0
+     - +11.3
+     - 9
+     - 0
+     - \-
+     - \-
+   * - :doc:`r13-spares-metal` run B (base)
+     - as run A, no M6 reserve
+     - GDS, sign-off slack and electrical (the same failure)
+     - +43.6 / \-
+     - 0
+     - +11.4
+     - 1
+     - 0
+     - \-
+     - \-
+   * - :doc:`r13-spares-metal` first grade run
+     - as run B, 1 GHz grade
+     - GDS, sign-off slack and electrical (the same failure)
+     - +34.1 / \-
+     - 0
+     - +10.3
+     - 1
+     - 0
+     - \-
+     - \-
+   * - :doc:`r13-spares-metal` runs C and D (all four)
+     - f5d30e1, f604d85
+     - GDS, whole sign-off (FAIL: gate-level simulation on tie names, then parasitics on bracketed buffer names)
+     - \-
+     - \-
+     - \-
+     - 0 (base), 4 (grade)
+     - \-
+     - \-
+     - \-
+   * - :doc:`r13-spares-metal` run E (all four)
+     - flow e4e49f9, recorded at 29ccc16 (base at d0bc541)
+     - GDS, views, every own check, whole sign-off of each with ``--record``; SIGNOFF PASS on base, eco and grade; metal 28 checks passed, power and IR stopped on the workload's name and passed alone after the fix (f30e971)
+     - +39.9 / +329.5 (base), +39.9 / +329.5 (eco), +39.9 / +329.8 (metal), +43.7 / +173.7 (grade)
+     - 0
+     - +9.4 (base), +9.4 (eco), +9.4 (metal), +9.9 (grade)
+     - 0 (base), 4 (grade)
+     - 0
+     - 91,019 (base), 93,263 (grade)
+     - 14,755 (base), 14,757 (eco and metal), 14,927 (grade)

@@ -1,44 +1,58 @@
 name,figure,value
 funchal_tre-base,bench_descriptors_per_kcycle,1000
-funchal_tre-base,cell_area_um2,14529.1
+funchal_tre-base,cell_area_um2,14755.1
 funchal_tre-base,core_area_um2,77176
 funchal_tre-base,die_area_um2,78508.8
 funchal_tre-base,excepted_endpoints,720
 funchal_tre-base,exceptions,12
-funchal_tre-base,hold_slack_ns,0.010363
+funchal_tre-base,hold_slack_ns,0.009429
 funchal_tre-base,max_delays_ns,1.2
 funchal_tre-base,period_ns,1.204
-funchal_tre-base,power_mw,89.1664
-funchal_tre-base,setup_slack_ns,0.026193
+funchal_tre-base,power_mw,89.0366
+funchal_tre-base,setup_slack_ns,0.039916
 funchal_tre-base,synth_cells,71827
 funchal_tre-base,timed_endpoints,95958
-funchal_tre-base,wire_length_um,942305
+funchal_tre-base,wire_length_um,933781
 funchal_tre-eco,bench_descriptors_per_kcycle,1000
-funchal_tre-eco,cell_area_um2,14529.1
+funchal_tre-eco,cell_area_um2,14756.7
 funchal_tre-eco,core_area_um2,77176
 funchal_tre-eco,die_area_um2,78508.8
 funchal_tre-eco,eco_cells_disturbed,0
 funchal_tre-eco,excepted_endpoints,720
 funchal_tre-eco,exceptions,12
-funchal_tre-eco,hold_slack_ns,0.010363
+funchal_tre-eco,hold_slack_ns,0.009429
 funchal_tre-eco,max_delays_ns,1.2
 funchal_tre-eco,period_ns,1.204
-funchal_tre-eco,power_mw,89.6696
-funchal_tre-eco,setup_slack_ns,0.026193
+funchal_tre-eco,power_mw,89.5754
+funchal_tre-eco,setup_slack_ns,0.039916
 funchal_tre-eco,synth_cells,71827
 funchal_tre-eco,timed_endpoints,95958
-funchal_tre-eco,wire_length_um,997020
+funchal_tre-eco,wire_length_um,988665
+funchal_tre-metal,bench_descriptors_per_kcycle,1000
+funchal_tre-metal,cell_area_um2,14756.7
+funchal_tre-metal,core_area_um2,77176
+funchal_tre-metal,die_area_um2,78508.8
+funchal_tre-metal,excepted_endpoints,720
+funchal_tre-metal,exceptions,12
+funchal_tre-metal,hold_slack_ns,0.009436
+funchal_tre-metal,max_delays_ns,1.2
+funchal_tre-metal,period_ns,1.204
+funchal_tre-metal,power_mw,89.5757
+funchal_tre-metal,setup_slack_ns,0.039916
+funchal_tre-metal,synth_cells,71945
+funchal_tre-metal,timed_endpoints,95958
+funchal_tre-metal,wire_length_um,989428
 funchal_tre_1ghz,bench_descriptors_per_kcycle,1000
-funchal_tre_1ghz,cell_area_um2,14755.9
+funchal_tre_1ghz,cell_area_um2,14927.2
 funchal_tre_1ghz,core_area_um2,77176
 funchal_tre_1ghz,die_area_um2,78508.8
 funchal_tre_1ghz,excepted_endpoints,720
 funchal_tre_1ghz,exceptions,12
-funchal_tre_1ghz,hold_slack_ns,0.008447
+funchal_tre_1ghz,hold_slack_ns,0.009917
 funchal_tre_1ghz,max_delays_ns,1
 funchal_tre_1ghz,period_ns,1
-funchal_tre_1ghz,power_mw,107.281
-funchal_tre_1ghz,setup_slack_ns,0.038647
+funchal_tre_1ghz,power_mw,106.894
+funchal_tre_1ghz,setup_slack_ns,0.04371
 funchal_tre_1ghz,synth_cells,73325
 funchal_tre_1ghz,timed_endpoints,95958
-funchal_tre_1ghz,wire_length_um,944160
+funchal_tre_1ghz,wire_length_um,940111
