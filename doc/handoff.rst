@@ -1,30 +1,35 @@
 Hand-off notes
 ==============
 
-.. |run| replace:: r11
-.. |flow| replace:: 6505a25
+.. |run| replace:: r13
+.. |flow| replace:: e4e49f9
 .. |rtl| replace:: 9135ec7
 
 Funchal-TRE is handed to chip integration as the hardened block
-``funchal_tre`` in two revisions. The base revision is the layout built from
+``funchal_tre`` in three revisions. The base revision is the layout built from
 the frozen RTL. The eco revision is the same layout with the 577 through-bus
 outputs moved 92.16 um east along the south edge and their nets rerouted. The
-eco adds, removes, resizes and moves no cell, and it routes only the nets of
-the moved pins, so the revisions differ only in those pins and in the wires of
-those 577 nets, which :doc:`eco` describes. A 1 GHz speed grade of the base
+eco adds, removes and moves no cell. Its repair round resizes 107 output
+buffers of the through bus, and it routes only the nets of the moved pins and
+of the resized buffers, 684 in all, so the two revisions differ only in those
+pins, buffers and wires, which :doc:`eco` describes. The metal revision is the
+eco layout with 17 spare gates wired into the APB slave and the register file
+in M1 to M7 alone (see "Metal revision"). A 1 GHz speed grade of the base
 revision is handed off as well (see "1 GHz speed grade").
 
 Every figure on this page comes from run |run|, built by the flow at commit
-|flow| from the RTL at commit |rtl|. Its base layout is the same as that of
-run r10, equal by checksum. Where a figure comes from a stage of the
-flow rather than from the sign-off command, the table says so. The placement
-of the block on the chip and the delivered views are described in
-:doc:`integration`.
+|flow| from the RTL at commit |rtl|, unless it names another run. Run |run|
+rebuilt every layout with spare cells (:doc:`metal`), gave the 830 MHz scan
+outputs buffers of their own and dropped the M6 routing reserve of the 830 MHz
+flow, so its figures replace those of earlier runs. Where a figure comes from
+a stage of the flow or from a check of the project rather than from the
+sign-off command, the table says so. The placement of the block on the chip
+and the delivered views are described in :doc:`integration`.
 
 Outline and pins
 ----------------
 
-.. list-table:: Outline, both revisions (run |run|)
+.. list-table:: Outline, every revision (run |run|)
    :header-rows: 1
 
    * - Item
@@ -45,7 +50,7 @@ layer carries its own row, with the bit number rising from west to east. M5
 carries the valid bit and the odd data bits at a pitch of 0.096 um, and M7 the
 even data bits at 0.128 um. Both rows are centred on the die.
 
-.. list-table:: Pin groups, from the final DEFs (run |run|)
+.. list-table:: Pin groups, from the abstracts (run |run|)
    :header-rows: 1
 
    * - Pins, in order
@@ -115,7 +120,9 @@ even data bits at 0.128 um. Both rows are centred on the die.
 
 The M4 and M6 pin shapes are 0.084 x 0.024 um and 0.070 x 0.032 um, and the
 M5 and M7 shapes 0.024 x 0.084 um and 0.032 x 0.070 um, each reaching in from
-the edge.
+the edge. The metal revision has the eco's pins. In run |run| ``make eco-pins``
+finds the eco's through-bus outputs at the places above and its 902 other pins
+at the base's.
 
 Port timing
 -----------
@@ -181,23 +188,23 @@ port nets from timing repair.
      - Timed by
    * - base
      - base
-     - +26.2 (``func``), +299.9 (``shift``)
-     - +10.4
+     - +39.9 (``func``), +329.5 (``shift``)
+     - +9.4
      - the sign-off command
    * - base
      - eco
-     - +11.6
-     - +10.6
+     - +30.4
+     - +10.0
      - the eco stage, before its change
    * - eco
      - eco
-     - +11.7
-     - +10.6
+     - +30.4
+     - +10.0
      - the eco stage, after its change
    * - eco
      - eco
-     - +26.2 (``func``), +299.9 (``shift``)
-     - +10.4
+     - +39.9 (``func``), +329.5 (``shift``)
+     - +9.4
      - the sign-off command
 
 The eco stage times the routed database on the layout tool's extraction, at
@@ -232,36 +239,37 @@ insertion delays, at each corner.
      - Eco
    * - ``clk`` insertion delay (ps)
      - SS / TT / FF
-     - 398.7 / 285.7 / 222.1
-     - 399.0 / 285.9 / 222.3
+     - 416.4 / 298.9 / 232.7
+     - 416.7 / 299.1 / 232.8
    * - ``pclk`` insertion delay (ps)
      - SS / TT / FF
-     - 74.2 / 52.0 / 39.6
-     - 74.2 / 52.0 / 39.6
-   * - ``clk`` port register farthest from the mean (ps), 1,013 registers
+     - 83.2 / 59.5 / 46.4
+     - 83.2 / 59.5 / 46.4
+   * - ``clk`` port register farthest from the mean (ps), 1,012 registers
      - SS / TT / FF
-     - 21.7 / 21.3 / 20.0
-     - 21.4 / 21.1 / 19.8
+     - 14.1 / 12.4 / 11.2
+     - 14.3 / 12.6 / 11.3
    * - ``pclk`` port register farthest from the mean (ps), 79 registers
      - SS / TT / FF
-     - 1.6 / 1.2 / 1.1
-     - 1.6 / 1.2 / 1.1
+     - 0.8 / 1.1 / 1.3
+     - 0.8 / 1.1 / 1.3
    * - ``clk`` skew over all registers (ps)
      - SS
-     - 49.5
-     - 49.6
+     - 36.1
+     - 36.1
    * - worst clock pin slew (ps)
      - TT
-     - 43.3
-     - 43.3
+     - 45.6
+     - 45.6
 
 The specification holds port registers within 30 ps of the mean at every
-corner, which both revisions meet, the farthest being release registers at the
-east edge. After routing, a stage of the flow hangs
-late port-register branches one buffer higher in the tree, and undoes the
-move if the farthest port register ends farther from the mean. In run |run| it
-moved no cell, with the port registers between -19.7 and +20.9 ps of the mean
-at SS on the layout tool's extraction.
+corner, which both revisions meet. At SS the farthest in the eco is
+``u_distributor.main_data_q[12]$_DFFE_PP_``. After routing, a stage of the
+flow hangs late port-register branches one buffer higher in the tree, and
+undoes the move if the farthest port register ends farther from the mean. In
+run r11 it moved no cell, with the port registers between -19.7 and +20.9 ps
+of the mean at SS on the layout tool's extraction. Run |run| has no record of
+that stage's figures.
 
 Resets and the APB crossing
 ---------------------------
@@ -305,7 +313,7 @@ The block is full scan with 16 chains. Chains never mix clocks.
      - 100 MHz
      - 100 MHz
 
-.. list-table:: Scan chains, traced through both final netlists (run |run|)
+.. list-table:: Scan chains, traced through the final netlists of run r11
    :header-rows: 1
 
    * - Chains
@@ -327,26 +335,31 @@ The block is full scan with 16 chains. Chains never mix clocks.
 
 Of the 22,404 registers, 22,397 are on the chains. The four flops of the reset
 synchronizers and the first stages of the three level synchronizers (request,
-acknowledge and core ready) are not.
+acknowledge and core ready) are not. In run |run| the chains of every revision
+still number 16, the longest of 1,488 flops, with 22,397 positions in all. Each
+``scan_out`` has a buffer of its own, placed at the stitching, because the last
+flop of a chain also drives logic.
 
 The chains are stitched at placement and ordered again by clock leaf after the
 clock tree. Each chain keeps its flops, and its ends lie on the leaves nearest
-the mean clock arrival. In run |run| 2,131 of the 22,381 hops change leaf. The
+the mean clock arrival. In run r11, 2,131 of the 22,381 hops changed leaf. The
 order of the flops along a chain is therefore that of the final netlist, not
 that of placement.
 
 In shift, ``scan_en`` and ``test_mode`` are held at 1 and both clocks run at
 100 MHz. A full load takes 1,488 cycles. The gate-level shift check drives
 both clocks in phase, changes ``scan_in`` at the falling edge and compares
-``scan_out`` before the next rising edge. It has not yet been run on the
-netlists of run |run|.
+``scan_out`` before the next rising edge. In run |run| it passes on the final
+netlists of base, eco, metal and the grade, with 5,507 bits checked and no
+error. The gate-level reset check of the same netlists finds no unknown value
+in 757 samples of the control outputs.
 
 ASAP7 scan flip-flops have only an inverted output, so every flop passes its
 bit on complemented. Timing repair has also put inverters into some chains.
 The polarity of the bit held in each flop is therefore set by its place in the
 chain and by the inverters ahead of it, and the pattern generation must take
-both from the final netlist of the revision. Setup in shift has +299.9 ps of
-slack at SS in both revisions.
+both from the final netlist of the revision. Setup in shift has +329.5 ps of
+slack at SS in the base and +329.5 ps in the eco.
 
 While ``test_mode`` is 1 and ``scan_en`` is 0, every clock gate is open. That
 capture state is not a mode of the SDC and has not been timed.
@@ -358,7 +371,7 @@ The block has one voltage domain with the supplies ``VDD`` and ``VSS``. Its
 supply pins are its M9 straps, 61 of each supply, which run over the core's
 height from y = 1.04 to 176.89 um.
 
-.. list-table:: Power grid, both revisions (run |run|)
+.. list-table:: Power grid, every revision (run |run|)
    :header-rows: 1
 
    * - Layer
@@ -396,14 +409,17 @@ as the locked limits set.
      - Base
      - Eco
    * - total power, estimate (mW)
-     - 89.2
-     - 89.7
+     - 89.0
+     - 89.6
    * - of it in the 12 SRAMs, estimate (mW)
      - 73.4
      - 73.4
    * - of it in standard cells: clock, sequential, combinational (mW)
-     - 3.7, 7.7, 4.4
-     - 3.7, 7.7, 4.9
+     - 3.6, 7.7, 4.3
+     - 3.6, 7.7, 4.9
+   * - leakage (mW)
+     - 1.60
+     - 1.60
    * - ``VDD`` drop, estimate
      - 1.79% (12.5 mV), at engine 0's context table
      - 1.79% (12.5 mV)
@@ -429,14 +445,15 @@ nothing but the supply pins and is not obstructed. The top therefore routes no
 signal over the block, reaches the signal pins at the edges on their own
 layers, and meets the block's power grid on the M9 straps. These blockages are
 those of the abstracts that ``make views`` wrote from the run |run| databases
-and that were committed at 569f429 (base) and 768e66b (eco).
+and that stand committed under ``views/`` (commit 6e90f6c). The spare cells
+lie under the M1 to M7 obstruction, so the base's and the eco's abstracts did
+not change in run |run|.
 
 Timing models
 -------------
 
 The Liberty models of each revision, at SS and at FF, were written by ``make
-views`` from the run |run| databases and committed at 569f429 (base) and
-768e66b (eco), each corner in
+views`` from the run |run| databases and committed at 6e90f6c, each corner in
 a session of its own and from the functional SDC without its driving cells.
 Their setup and hold checks carry the SDC's 5% OCV derate. Their
 clock-to-output arcs and clock tree paths are nominal, and the top's own
@@ -446,24 +463,105 @@ arrival 5% late. The abstracts and the models of run |run| pass the checks
 of ``make views-lef-check`` and ``make views-liberty-check``. Compared with
 flat timing of the same layout, SPEF and constraints (``make
 views-timing-check``), every one of the 32 figures that the check reads at each
-corner lies within 5 ps, at SS and at FF, in both revisions.
+corner lies within 5 ps, at SS and at FF, in base, eco and metal.
 
 The clock tree paths give the range of nominal latency from the clock pin to
 every clock pin inside, the SRAMs' included. They are not the insertion delays
 of "Clocks", which are means over the registers with the derates applied.
 
-.. list-table:: Clock tree paths of the models, rising edge at 0 ps slew (run |run|, both revisions)
+.. list-table:: Clock tree paths of the models, rising edge at 0 ps slew (run |run|, base, eco and metal)
    :header-rows: 1
 
    * - Clock
      - SS (ps)
      - FF (ps)
    * - ``clk``
-     - 204.2 to 387.8
-     - 134.4 to 230.4
+     - 254.6 to 396.2
+     - 153.9 to 231.6
    * - ``pclk``
-     - 55.9 to 64.1
-     - 32.0 to 35.8
+     - 64.4 to 70.9
+     - 37.1 to 42.0
+
+Metal revision
+--------------
+
+The metal revision is the routed eco layout with two register changes made in
+M1 to M7 alone, as :doc:`metal` describes. The chip takes it where it would
+take the eco. It is signed off as ``funchal_tre-metal``, at the eco's port
+budgets. Software tells it from the others by ``ID``.
+
+.. list-table:: Registers that differ from the eco (:doc:`interface`)
+   :header-rows: 1
+
+   * - Register
+     - Base and eco
+     - Metal
+   * - ``ID`` (0x000)
+     - 0x5452_4501
+     - 0x5452_4502
+   * - ``PENDING_CAP`` (0x010) written 0
+     - every out-of-order arrival is dropped (reason 4)
+     - acts as 448
+
+Its outline, pins, pin order, layers, M8 and M9 supply, cells, fill and clock
+tree are those of the eco, so every table above that gives the eco holds for
+it unless the table below differs. The change uses 17 of the spare cells that
+every layout carries and moves no cell. Its abstract therefore equals the
+eco's by checksum, and so do its SDC files. Its other views differ from the
+eco's:
+
+- The netlist has the 17 spare gates (5 NOR3, 5 NAND3, 4 OR2, an inverter, an
+  AND2 and an AO21) wired into ``tre_apb`` and ``tre_registers``, in front of
+  the data pins of ``apb_prdata[1:0]`` and ``pending_cap[8:6]``.
+- The SPEF and the GDS carry the new wires of 56 rewired nets: the 17 gate
+  outputs, 23 signals that gained a load, 5 old data nets and 11 tie nets that
+  lost pins. These nets hold 968.2 um of wire against 205.4 um in the eco, and
+  every other net keeps the eco's wires (``make metal-wires``).
+- The Liberty models are written from the metal database. The APB inputs that
+  now also drive the new gates see more load inside the block, so their setup
+  checks are longer than the eco's.
+
+Its views are committed under ``views/metal`` (commit 6e90f6c), and ``make
+views`` builds them with those of base and eco. The checks of the views pass
+for it as for the eco (see "Timing models").
+
+The metal stage times each changed path on the layout tool's extraction. The
+worst of them keep +391.2 ps of setup at SS (the cap term of
+``pending_cap[8]``, whose OR2 lies 39.3 um from its logic) and +64.1 ps of hold
+at FF. The project's checks of run |run| pass on the metal layout: the netlist
+is proved equal to the patched RTL (``make metal-equivalence``), the five
+revision runs pass on it and fail their own checks on the eco netlist (``make
+metal-cases``), the gate-level shift and reset checks pass, ``make spares``
+finds the 17 used spares connected and every other spare tied and open, and
+its SLVT share is 3.9%.
+
+Run |run| signed the metal revision off with ``--record``, at the eco
+budgets. Its power and IR checks first stopped on the sign-off configuration,
+which named the workload run wrongly, and passed when run again after the fix
+(``runs/r13-spares-metal.rst``). Its whole sign-off in one run is left to the
+release run (:doc:`release-1.3`).
+
+.. list-table:: Figures of the metal revision (run |run|, the sign-off command)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup WNS, SS (ps)
+     - +39.9 (``func``), +329.8 (``shift``)
+   * - hold WNS, FF (ps)
+     - +9.4
+   * - ``clk`` insertion delay, SS / TT / FF (ps)
+     - 416.7 / 299.1 / 232.8
+   * - ``clk`` port register farthest from the mean, SS / TT / FF (ps), 1,012 registers
+     - 14.4 / 12.6 / 11.4
+   * - total power at TT on the workload, estimate (mW)
+     - 89.6, of it 73.4 in the 12 SRAMs
+   * - ``VDD`` / ``VSS`` drop, estimate
+     - 1.79% (12.5 mV) / 2.17% (15.2 mV)
+
+Its ``frozen`` check, started from the eco's final DEF, found 0 changes in
+each of its 11 items: base layers, placement, clock tree, ports, pins, pin
+order, outline, and the layers V7, M8, V8 and M9.
 
 1 GHz speed grade
 -----------------
@@ -474,9 +572,10 @@ in the same places and order on the same layers, supply straps, layers and
 keep-outs, scan chains and clock gates, so the sections above hold for it
 except where the tables below differ. Its abstract is the base's, equal by
 checksum. Its cells, wires and timing differ from
-the base. Its views are committed under ``views/1ghz`` (commit 2feafa1) and built
-by ``make views SPEED_GRADE=1ghz``. Every figure below comes from run r12, the grade's
-fourth run, built by the flow at commit 215ca2c from the RTL at commit |rtl|.
+the base. Its views are committed under ``views/1ghz`` (commit 6e90f6c) and built
+by ``make views SPEED_GRADE=1ghz``. Every figure below comes from run |run|,
+built by the flow at commit |flow| from the RTL at commit |rtl|, with the
+spare cells of every layout.
 
 .. list-table:: Port budgets of the grade at 1.000 ns
    :header-rows: 1
@@ -496,38 +595,38 @@ fourth run, built by the flow at commit 215ca2c from the RTL at commit |rtl|.
    * - ``rst_n``, ``presetn``
      - asynchronous, the path to each synchronizer bounded to 1.0 ns
 
-.. list-table:: Figures of the grade (run r12, the sign-off command unless marked)
+.. list-table:: Figures of the grade (run |run|, the sign-off command unless marked)
    :header-rows: 1
 
    * - Figure
      - Value
    * - setup WNS, ``func``, SS (ps)
-     - +38.6
+     - +43.7
    * - setup WNS, ``shift``, SS (ps)
-     - +259.9 (the crossing bound)
+     - +173.7 (the crossing bound)
    * - hold WNS, FF (ps)
-     - +8.4 (an input port of the through bus)
+     - +9.9
    * - ``clk`` insertion delay, SS / TT / FF (ps)
-     - 459.0 / 331.4 / 259.5
-   * - ``clk`` port register farthest from the mean, SS / TT / FF (ps), 1,012 registers
-     - 23.7 / 22.5 / 19.9
+     - 388.8 / 278.7 / 217.2
+   * - ``clk`` port register farthest from the mean, SS / TT / FF (ps), 1,014 registers
+     - 12.8 / 7.3 / 7.7
    * - ``pclk`` port register farthest from the mean, SS / TT / FF (ps), 79 registers
-     - 0.8 / 1.0 / 1.2
+     - 0.7 / 0.9 / 0.9
    * - ``clk`` skew over all registers, SS (ps)
-     - 56.7
+     - 41.2
    * - worst clock pin slew, TT (ps)
-     - 43.1
+     - 46.4
    * - total power at TT on the workload at 1 GHz, estimate (mW)
-     - 107.3, of it 88.1 in the 12 SRAMs with the stated power scaled to
+     - 106.9, of it 88.1 in the 12 SRAMs with the stated power scaled to
        1 GHz (4.82 mW a tower bank, 1.21 mW a context table)
    * - leakage at TT (mW)
      - 1.68
    * - ``VDD`` / ``VSS`` drop, estimate
      - 2.15% (15.0 mV) / 2.60% (18.2 mV)
    * - placed cells, SLVT share (``make vt-share``)
-     - 92,382, 13.5%
+     - 93,263, 13.0%
    * - global route overflow before detailed routing (the flow)
-     - 3 tracks on 3 edges (open)
+     - 4 tracks on 4 gcell edges of M3 (open)
 
 The grade's models at SS and FF were written each in a session of its own,
 like the base's, and pass ``make views-check SPEED_GRADE=1ghz``, every one of
@@ -548,9 +647,10 @@ Open items
        the sign-off command, which holds it only to the locked base budgets)
      - the eco's SDC is read at 50% and 55%, and ``make eco-budgets`` passes
        on both layouts at the eco budgets
-   * - ``base_route_overflow``
-     - no global route overflow before detailed routing
-     - 11 tracks on 11 edges, one track each (base, runs r10 and r11)
    * - ``grade_route_overflow``
-     - the same, for the 1 GHz grade
-     - 3 tracks on 3 edges, one track each (run r12)
+     - no global route overflow before detailed routing, for the 1 GHz grade
+     - 4 tracks on 4 gcell edges of M3, one track each (run r13)
+
+The base's own row, ``base_route_overflow``, is closed. Its global route had
+11 tracks of overflow in runs r10 and r11, and with no M6 reserve it ends with
+none in run |run| (``make route-overflow``).

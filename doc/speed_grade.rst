@@ -118,9 +118,9 @@ Threshold voltage
   the engine cones on LVT and SLVT, while flip-flops and clock gates stay off
   SLVT. The SLVT share is measured on the final netlist by ``make vt-share``
   against the 28% limit, and sign-off reports leakage with the power.
-  In run r12 the grade's final netlist has 12,478 SLVT cells of 92,382
-  (13.5%) and 10,989 LVT, against 4.9% SLVT at 830 MHz, and leakage at TT is
-  1.68 mW of the 107.3 mW on the workload.
+  In run r13, with spare cells, the grade's final netlist has 13.0% SLVT of
+  93,263 cells, against 3.9% at 830 MHz, and leakage at TT is 1.68 mW of the
+  106.9 mW on the workload. Run r12, without spares, had 13.5% of 92,382.
 
 Placement
   The outline, macro placement and pins are those of the base. No path at
@@ -129,7 +129,8 @@ Placement
   SPEED_GRADE=1ghz`` writes ``place_timing.txt``), within 5% of the period.
   Every scan output gets a buffer of its own at the stitching
   (``SCAN_OUTPUT_BUFFER``), because each chain's last flop also drives logic
-  and sign-off wants a buffer between a port and its logic.
+  and sign-off wants a buffer between a port and its logic. The 830 MHz flow
+  does the same since run r13.
 
 Clock tree
   The tree, the SRAM clock taps and their 35 ps lead at FF are unchanged.
@@ -149,10 +150,11 @@ Hold
   for flat timing at the top.
 
 Routing
-  M6 keeps no reserve for the detailed router in the grade
-  (``M6_ADJUSTMENT = 0.0``, 10% at 830 MHz). Half of the grade's overflowed
-  gcell edges lay on M6 over the context tables, where the supply via stacks
-  leave 3 to 8 tracks in a gcell and no cell pin needs a reserve. Nets keep
+  M6 keeps no reserve for the detailed router (``M6_ADJUSTMENT = 0.0``).
+  Half of the grade's overflowed gcell edges in its first run lay on M6 over
+  the context tables, where the supply via stacks leave 3 to 8 tracks in a
+  gcell and no cell pin needs a reserve. The 830 MHz flow has had the same
+  setting since run r13. Nets keep
   their timing weights in the global route. Without them the route had no
   overflow, but sign-off setup fell by 30 ps (run r12).
 
@@ -168,7 +170,9 @@ grade needs no new design review.
 Result
 ------
 
-Run r12 signed the grade off (``SIGNOFF PASS funchal_tre_1ghz``), with setup
-+38.6 ps at SS and hold +8.4 ps at FF. Its figures stand in the hand-off notes
-and in ``runs/signoff.csv``. The global route overflow before detailed
-routing is 3 tracks, not zero, and stays open.
+Run r13 rebuilt the grade with spare cells and signed it off with
+``--record`` (``SIGNOFF PASS funchal_tre_1ghz``), with setup +43.7 ps at SS and
+hold +9.9 ps at FF. Run r12, without spares, had +38.6 ps and +8.4 ps. The
+figures stand in the hand-off notes and in ``runs/signoff.csv``. The global
+route overflow before detailed routing is 4 tracks on M3, not zero, and stays
+open.

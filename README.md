@@ -6,111 +6,115 @@ per-context skip lists held in SRAM, and releases every descriptor exactly once,
 in sequence order within its context, delivered or dropped with a reason. A
 576-bit bus passes through it with one register stage. It is implemented flat
 in ASAP7 at 830 MHz as the level `funchal_tre`, with 4 engines and 12 SRAMs,
-in two revisions (`base` and `eco`) from one frozen RTL, and the base
-revision again as a 1 GHz speed grade (`funchal_tre_1ghz`).
+in two revisions (`base` and `eco`) from one frozen RTL, a metal-only change
+of the eco (`metal`), and the base revision again as a 1 GHz speed grade
+(`funchal_tre_1ghz`). Every layout carries spare cells for late changes in
+metal.
 
-![Routed base layout, run r10 (the same layout as r11)](runs/r10-closure.png)
+![Base placement by unit, run r13: engines, distributor, release merge, through stage and registers in colour, SRAMs and pins outlined, the 92 spare modules in magenta](runs/r13-base-placement.png)
 
-**Both revisions and the 1 GHz grade are signed off: SIGNOFF PASS.** Run
-r12 built the 1 GHz grade (`make SPEED_GRADE=1ghz`, flow of commit 215ca2c)
-on the frozen RTL, outline and pins, and signed it off with `--record`
-(`SIGNOFF PASS funchal_tre_1ghz`, 29 checks, commit 40b4457). The 830 MHz revisions are those of release
-1.1: rebuilt with the grade's changes in place, their final DEFs and GDS equal
-release 1.1's by checksum. Release 1.2 (`doc/release-1.2.rst`) is commit ec9a83a, tagged `v1.2`: a
-fresh clone of it built all three and ran the whole sign-off with
-`--release` and every own check in one `make signoff`, which passed
-(`SIGNOFF PASS` for `funchal_tre-base`, 30 checks, `funchal_tre-eco`, 31, and
-`funchal_tre_1ghz`, 30). Release 1.1 is tagged `v1.1`.
+**Base, eco and the 1 GHz grade are signed off: SIGNOFF PASS.** Run r13
+rebuilt `base`, `eco` and the 1 GHz grade with spare cells from the frozen RTL
+and made the metal revision on the routed eco database. Each of the three was
+signed off whole with `--record` (`funchal_tre-base`, `funchal_tre-eco`,
+`funchal_tre_1ghz`), with every own check passing. The metal revision's
+recording run passed 28 checks and stopped in power and IR drop on its
+configuration, which named the workload run wrongly; after the fix those two
+passed alone with `--record`, and every own check of the metal revision
+passes. Its whole sign-off in one run is the release run's. Release 1.3
+(`doc/release-1.3.rst`) is the commit tagged `v1.3`, which a fresh clone
+builds and signs off with `--release` in one `make signoff`. Release 1.2 is tagged `v1.2`.
 
-The RTL is frozen at commit 9135ec7. The frozen outline, derived in the
+The RTL is frozen at commit 9135ec7, and the metal revision's RTL is that RTL
+with the patch in `eco/metal/`. The frozen outline, derived in the
 specification's "Frozen outline" section, is a 439.074 x 175.770 um core
 inside a 441.234 x 177.930 um die.
 
 ## Targets and results
 
-Base and eco: figures of run r11 (flow 6505a25; eco recorded at 768e66b,
-release run at d46ccf8), both revisions unless marked. 1 GHz grade: run r12
-(flow 215ca2c, recorded at 40b4457). The grade's port budgets are the
-base shares of 1.000 ns.
+Every figure is from run r13, built by the flow at commit e4e49f9 and
+signed off with `--record` at commit 29ccc16 on a rebuild from an empty build
+folder; the base's sign-off figures are from the build of commit d0bc541,
+whose recorded and own check figures the rebuild matched to the last digit. The eco and the metal revision
+are timed at the eco budgets, the base and the grade at the base budgets. The
+grade's port budgets are the base shares of 1.000 ns.
 
-| Target | Required | Base and eco at 830 MHz | 1 GHz grade |
-|---|---|---|---|
-| core clock, setup at SS with 5% OCV | 830 MHz (1.204 ns); the grade 1 GHz (1.000 ns) | WNS +26.2 ps base, +26.2 ps eco at the eco budgets, TNS 0 | WNS +38.6 ps, TNS 0 |
-| scan shift, setup at SS | 100 MHz | WNS +299.9 ps (the clock-domain crossing bound; the worst scan hop has +9,377 ps) | WNS +259.9 ps (the crossing bound, 1.0 ns) |
-| hold, every corner, both modes | 0 ps, and 6 ps of margin for timing at the chip top | WNS +10.4 ps (FF, an APB input); worst register-to-register hold +11.3 ps | WNS +8.4 ps (FF, a through-bus input) |
-| port budgets at the eco values | met by both layouts | base +11.6 ps setup, +10.6 ps hold; eco +11.7 ps, +10.6 ps (the eco stage's extraction, `make eco-budgets`) | not required (the grade is signed off at the base budgets, and its flow repairs against the eco ones) |
-| port register arrival | within 30 ps of the mean, every corner | 21.7 ps SS, 21.3 TT, 20.0 FF (eco 21.4, 21.1, 19.8) | 23.7 ps SS, 22.5 TT, 19.9 FF |
-| throughput, one in eight out of order | 1000 descriptors per 1000 cycles | 1000 | 1000 (the same RTL and bench) |
-| insert latency | at most 26 cycles | worst constructed insert: 34 cycles to the release of the next descriptor of its context, against 26 + L = 36 (L = 10); bench `latency`, 4d635ad | the same RTL |
-| size | 12 SRAMs, synthesized cells at most 150,000 (1.5 times the 100,000 planned), buffers and ties aside | 12 SRAMs, 71,717 synthesized cells (71,827 with buffers and ties); 88,760 placed | 12 SRAMs, 73,112 synthesized cells (73,325 with buffers and ties); 92,382 placed |
-| outline | about 2.5:1, 50% utilization | 439.074 x 175.770 um core (2.498:1), 49.3% | the same outline |
-| static IR drop | at most 3% per rail | 2.17% (15.2 mV), an estimate resting on the SRAMs' stated power | 2.60% (18.2 mV), with the stated power scaled to 1 GHz (an estimate) |
-| power at TT, workload | | 89.2 mW base, 89.7 mW eco, 73.4 of it in the macros (an estimate) | 107.3 mW, 88.1 of it in the macros, 1.68 leakage (an estimate) |
-| SLVT share | at most 28% of cells | 4.9% (4,347 of 88,760 cells, `make vt-share`) | 13.5% (12,478 of 92,382 cells) |
-| routing layers | signal M1 to M7, power M8 and M9 | as required | as required |
-| global route overflow | none before detailed routing | 11 tracks on 11 edges (open) | 3 tracks on 3 edges (open) |
-| DRC | no markers beyond stock | 0 | 0 |
-| LVS | clean | passed (metal traced to cell pins; no LVS deck for the kit) | passed (the same trace) |
-| eco disturbance | at most 3,000 cells added or moved | 0 cells; 577 nets rerouted, all of them freed by the eco and each reaching a moved pin (`make eco-wires`) | no eco |
-| clock cells and nets of both revisions | identical | identical cells, connections, leaves and wires (`make eco-clocks`) | no eco |
-| coverage | 90% lines and branches | 99.2% lines, 98.6% branches | the same bench |
+| Target | Required | Base | Eco | Metal | 1 GHz grade |
+|---|---|---|---|---|---|
+| core clock, setup at SS with 5% OCV | 830 MHz (1.204 ns); the grade 1 GHz (1.000 ns) | WNS +39.9 ps, TNS 0 | +39.9 ps, TNS 0 | +39.9 ps, TNS 0 | +43.7 ps, TNS 0 |
+| scan shift, setup at SS | 100 MHz | WNS +329.5 ps (the clock-domain crossing bound) | +329.5 ps | +329.8 ps | +173.7 ps (the crossing bound, 1.0 ns) |
+| hold, every corner, both modes | 0 ps, and 6 ps of margin for timing at the chip top | WNS +9.4 ps (FF) | +9.4 ps | +9.4 ps | +9.9 ps |
+| port budgets at the eco values | met by base and eco | +30.4 ps setup, +10.0 ps hold (`make eco-budgets`, the eco stage's extraction) | +30.4 ps, +10.0 ps (the same check) | signed off at them | not required |
+| port register arrival | within 30 ps of the mean, every corner | 14.1 / 12.4 / 11.2 ps at SS / TT / FF | 14.3 / 12.6 / 11.3 | 14.4 / 12.6 / 11.4 | 12.8 / 7.3 / 7.7 |
+| throughput, one in eight out of order | 1000 descriptors per 1000 cycles | 1000 | 1000 | 1000 | 1000 |
+| insert latency | at most 26 cycles | worst constructed insert: 34 cycles to the release of the next descriptor of its context, against 26 + L = 36 (L = 10); bench `latency` | the same RTL | the same, with the metal RTL | the same RTL |
+| size | 12 SRAMs, synthesized cells at most 150,000 (1.5 times the 100,000 planned), buffers and ties aside | 71,827 synthesized with buffers and ties; 91,019 placed | the base's netlist; 91,019 placed | 71,945 synthesized; 91,019 placed | 73,325 synthesized; 93,263 placed |
+| outline | about 2.5:1, 50% utilization | 439.074 x 175.770 um core (2.498:1), 49.6% | 49.6% | 49.6% | 49.8% |
+| spare cells | every cell within 30 um of a module, 1 to 3% of the cell area, tied, on no chain or clock (`make spares`) | 92 modules, 2,944 cells, 1.97%, worst reach 25.95 um | the same modules | 17 used, the rest tied and open | the same modules, 1.95% |
+| static IR drop | at most 3% per rail | 2.17% (15.2 mV), an estimate resting on the SRAMs' stated power | 2.17% (15.2 mV) | 2.17% (15.2 mV) | 2.60% (18.2 mV) (stated power scaled to 1 GHz) |
+| power at TT, workload, an estimate | | 89.0 mW, 73.4 in the macros | 89.6 mW | 89.6 mW | 106.9 mW, 88.1 in the macros |
+| SLVT share | at most 28% of cells | 3.9% (`make vt-share`) | 3.9% | 3.9% | 13.0% |
+| routing layers | signal M1 to M7, power M8 and M9 | as required | as required | as required | as required |
+| global route overflow | none before detailed routing | 0 tracks | not checked (the eco routes its freed nets alone) | not checked (the changed nets alone) | 4 tracks on 4 edges of M3 (open) |
+| DRC | no markers beyond stock | 0 beyond stock | 0 beyond stock | 0 beyond stock | 0 beyond stock |
+| LVS | clean | passed (metal traced to cell pins; no LVS deck for the kit) | passed | passed | passed |
+| eco disturbance | at most 3,000 cells added or moved | no eco | 0 added or moved, 107 resized; 684 nets rerouted, each reaching a moved pin or a resized buffer (`make eco-wires`) | no cell added, removed, moved or changed (the frozen check); 56 nets rewired, exactly those with other connections (`make metal-wires`) | no eco |
+| clock cells and nets | identical to the base's | | identical cells, connections, leaves and wires (`make eco-clocks`) | the eco's, held by the frozen check | |
+| coverage | 90% lines and branches | 99.2% lines, 98.6% branches | the same bench | the same bench with the revision's runs | the same bench |
 
 The synthesized netlist is about 1.4 times the first estimate of 50,000 cells.
 The engines take 65% of its cells and the queue storage 26%, and 8,940 of its
 22,404 flip-flops drive an inverter (ASAP7 flip-flops drive only an inverted
 output). The sign-off command holds the synthesized cells to 1.5 times the
-100,000 that the locked limits plan, and r10 uses 48% of that. Placed cells,
-which add the clock tree and the cells of timing repair, have no limit; r10
-and r11 have 88,760, 11,141 fewer than r06, because ordering the scan chains by clock
-leaf cut the hold cells on scan hops from 13,390 to 2,508. The specification's
-"Size" section gives the breakdown by unit (`make synth-breakdown`) and the
-reasons for keeping 4 engines.
+100,000 that the locked limits plan, and the base uses 48% of that. Placed
+cells, which add the clock tree, timing repair and the 2,944 spare cells, have
+no limit. The specification's "Size" section gives the breakdown by unit
+(`make synth-breakdown`) and the reasons for keeping 4 engines.
 
 ## Closed and open
 
 Closed:
 - specification (`doc/spec.rst`, `doc/interface.rst`), design review table,
-  integration notes, eco description (`doc/eco.rst`) and hand-off notes per
-  revision (`doc/handoff.rst`); RTL freeze at 9135ec7 and the frozen outline
-- RTL at full size, passing every bench run in two simulators
+  integration notes, eco description (`doc/eco.rst`), spare cells and metal
+  revision (`doc/metal.rst`) and hand-off notes per revision
+  (`doc/handoff.rst`); RTL freeze at 9135ec7 and the frozen outline
+- RTL at full size, passing every bench run in two simulators, and the metal
+  revision's patch with its five revision runs, which fail on the eco RTL and
+  on the eco's final netlist
 - protocol models (`make model`, outside CI): no error in either model
 - testbench: twelve runs, coverage 99.2% of lines and 98.6% of branches,
   mutants 93.3% of all and 95.0% of control caught
-- both revisions to GDS on the frozen outline and signed off whole (r10, and
-  again in r11 from a fresh clone with `--release`), with the figures
-  recorded in `runs/signoff.csv`
-- port register arrival within 30 ps at every corner (r10, r11)
-- the eco routes only the nets it frees: its final DEF differs from the
-  base's only in the 577 freed nets and the moved pins (`make eco-wires`), and
-  both revisions have the same clock cells, nets and wires (`make
-  eco-clocks`), from r11 on
+- all four layouts to GDS on the frozen outline; base, eco and the grade
+  signed off whole in run r13, and every check of the metal revision passed
+  over two runs of r13, with the figures recorded in `runs/signoff.csv`
+- spare cells in every layout within the distance, area and tie targets
+  (`make spares`)
+- the base's global route overflow: none before detailed routing from run r13
+- port register arrival within 30 ps at every corner
+- the eco routes only the nets it frees (`make eco-wires`), and base and eco
+  have the same clock cells, nets and wires (`make eco-clocks`)
+- the metal revision differs from the eco in metal alone: no cell added,
+  removed, moved or changed, and exactly the nets whose connections changed
+  have other wires (`make metal-wires`); exactly the five listed signals
+  differ between the frozen and patched RTL (`make metal-diff`)
 - scan chains checked by a gate-level shift simulation, and no unknown
-  control output after reset at gate level, on both final netlists
-- equivalence of the placed and eco netlists with the RTL
-- both layouts meet the eco port budgets (`make eco-budgets`), the eco's pins
-  lie in the eastern third in the base order and layers (`make eco-pins`)
-- hand-off views of both revisions, with their checks (`make views-check`)
-- the 1 GHz grade: specification section (`doc/speed_grade.rst`), layout on
-  the frozen outline, signed off whole with `--record` (r12), its views with
-  their checks, equivalence of its placed and final netlists with the RTL,
-  gate-level scan shift and reset checks and the SLVT share on its final
-  netlist; the 830 MHz revisions unchanged by checksum
+  control output after reset at gate level, on every final netlist
+- equivalence of the placed, final, eco and metal netlists with their RTL
+- both 830 MHz layouts meet the eco port budgets (`make eco-budgets`), the
+  eco's pins lie in the eastern third in the base order and layers (`make
+  eco-pins`)
+- hand-off views of all four, with their checks (`make views-check`)
 
 Open (each stands in `signoff/pending`):
 - eco port budgets (a `tool:` row): the sign-off command holds each
   revision's constraints only to the locked base budgets, and version 1.6d
-  still passes an eco SDC that keeps the base values. The eco's SDC is read
-  at 50% and 55%, so its slack is timed there, and `make eco-budgets` times
-  both layouts at the eco budgets.
-- global route overflow of the base (`base_route_overflow`, `make
-  route-overflow`): 11 tracks on 11 edges, one track each, over the context
-  tables of engines 2 and 3 and in engine 3's channel, against zero before
-  detailed routing. Three changes brought it from 371 and 213 tracks to 8 and
-  then 11 (r09, r10). The detailed router's first pass cleared them.
-- global route overflow of the 1 GHz grade (`grade_route_overflow`): 3 tracks
-  on 3 vertical edges at macro corners. More congestion rounds changed
-  nothing, a route without timing weights reached zero but lost 30 ps of
-  setup, and no M6 reserve took it from 20 to 3 (r12).
+  still passes an eco SDC that keeps the base values. The eco's and the metal
+  revision's SDC are read at 50% and 55%, so their slack is timed there, and
+  `make eco-budgets` times both 830 MHz layouts at the eco budgets.
+- global route overflow of the 1 GHz grade (`grade_route_overflow`): 4 tracks
+  on 4 gcell edges of M3, one track each, after three changes in r12 (more
+  congestion rounds, a route without timing weights, no M6 reserve). The
+  detailed router ends with no violation.
 
 Weaknesses found and not covered by a test:
 - The bench cannot choose node numbers, so a free-list pop that does not wait
@@ -122,14 +126,20 @@ Weaknesses found and not covered by a test:
   select.
 - The timing models' clock-to-output arcs and clock tree paths are nominal,
   so the top must apply the block's 5% derate (see the hand-off notes).
-- The 830 MHz flow connects each scan output to its last flop's output net,
-  which also drives logic, and relies on timing repair to put a buffer
-  between port and logic, which it did in r10 and r11. The 1 GHz grade
-  inserts that buffer itself; the 830 MHz flow keeps its settings so that its
-  layout stays that of release 1.1.
 - The mutant with `scan_en` stuck at 0 in the clock gates' test enable
   survives. It is equivalent in every state that the interface specification
   defines (see the testbench notes), so no test can catch it.
+- Two mutants of the draw survive for reasons given in the testbench notes:
+  the bank that takes a new node, which shows at the ports only in an insert
+  time that stays under the bound either way, and the carry of `DROP_COUNT`
+  2, whose upper half no run can reach because reason 2 is never produced.
+- The metal revision's farthest gate lies 39.3 um from its logic, past the
+  30 um reach, because the modules on the west edge hold one OR2 each. Its
+  path keeps +391.2 ps of setup.
+- Three rows of the design review of the spare cells and the metal revision
+  (M2, M3 and M6 in `doc/design_review.rst`) have no change of the design: a
+  spare flip-flop needs a clock leaf joined in metal, only `eco` carries the
+  metal change, and every spare input is tied low. No test covers M3.
 
 ## Layout of the repository
 
@@ -141,34 +151,43 @@ Weaknesses found and not covered by a test:
 | `model/` | the reference model and occupancy estimate |
 | `murphi/` | protocol models (`make model`, outside CI) |
 | `constraints/` | SDC by mode |
-| `flow/` | floorplan, macro and pin placement, power grid, scan and clock scripts |
-| `scripts/` | own checks: floorplan targets, gate-level scan shift and reset, SLVT share, global route overflow, both layouts at the eco budgets, the eco's pins, clock trees and rerouted nets, hand-off views; synthesized cells by unit, worst paths, congestion map, GDS with fixed dates |
+| `flow/` | floorplan, macro and pin placement, power grid, spare cells, scan and clock scripts |
+| `eco/` | the eco stage, and the metal revision's RTL patch and stage in `eco/metal/` |
+| `scripts/` | own checks: floorplan targets, gate-level scan shift and reset, SLVT share, global route overflow, spare cells, both layouts at the eco budgets, the eco's pins, clock trees and rerouted nets, the metal revision's wires and RTL difference, hand-off views; synthesized cells by unit, worst paths, congestion map, placement pictures, GDS with fixed dates |
 | `views/` | the committed abstract, timing models and SDCs of each revision and of the 1 GHz grade, written by `make views` |
 | `tools/` | how each tool is called, with versions (see `tools/README.rst`) |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `doc/` | specification, interface, design review, integration notes, hand-off notes per revision |
+| `doc/` | specification, interface, design review, integration notes, hand-off notes per revision, release notes |
 | `runs/` | run table and run records |
 
 ## Use
 
 `make test` runs what CI runs: the sign-off command on the RTL and testbench
 (coverage and mutants included), the flow through global placement, the
-equivalence check, the early constraint check, the floorplan check, the
-gate-level scan shift and reset checks and the SLVT share check, and for the
-1 GHz grade its lock, design and bench checks and its flow through placement
-with equivalence, the early check, the floorplan check and the SLVT share.
-CI took 22 minutes on ec9a83a, beside a release run. `make signoff` builds both revisions and the grade to GDS from a clean
-checkout and runs the whole sign-off on each, one run at a time, then the
-gate-level and SLVT checks on each final netlist, the global route overflow
-check, the checks of both layouts at the eco budgets, of the eco's pins, clock
-trees and rerouted nets and of the views, outside CI. `make signoff
-SIGNOFF_FLAGS=--release` is the release run. `SPEED_GRADE=1ghz` selects the
-grade for the flow, views and check targets (`make final SPEED_GRADE=1ghz`
-builds it in `build/flow_1ghz`). `make model` runs the protocol models. `make
-views` writes each revision's hand-off views into `build/views`, `make
-views-check` checks them (abstract against the DEF, the models' arcs, the
-models against flat timing), `make views-commit` copies the abstract, models
-and SDCs into `views/`, and `make views-manifest` lists every view's size and
-sha256. The tools and the step each runs are named in `tools/README.rst`. The
-sign-off command `signoff` is a tool that the project needs, installed on the
-build machine.
+equivalence check, the early constraint check, the floorplan check, the spare
+cells of the placed base, the gate-level scan shift and reset checks and the
+SLVT share check; for the metal revision its lock, design and bench checks
+and `make metal-diff`; and for the 1 GHz grade its lock, design and bench
+checks and its flow through placement with equivalence, the early check, the
+floorplan check and the SLVT share. CI (`.ci/run`, with an empty HOME) took 21 minutes on commit 29ccc16 in a fresh clone, beside a sign-off run. CI leaves out the routed
+layouts, the eco and the metal stage, and everything that needs them: the
+whole sign-off, the own checks of final layouts and views, and the metal
+cases at gate level.
+
+`make signoff` builds all four to GDS from a clean checkout and runs the
+whole sign-off on each, one run at a time, then every own check: the
+gate-level and SLVT checks on each final netlist, the spare cells of each
+final layout, the global route overflow, both layouts at the eco budgets, the
+eco's pins, clock trees and rerouted nets, the metal revision's wires, RTL
+difference and cases, and the views. `make signoff SIGNOFF_FLAGS=--release`
+is the release run. `SPEED_GRADE=1ghz` selects the grade for the flow, views
+and check targets (`make final SPEED_GRADE=1ghz` builds it in
+`build/flow_1ghz`). `make metal` builds the metal revision in
+`build/flow/metal`. `make model` runs the protocol models. `make views`
+writes each revision's hand-off views into `build/views`, `make views-check`
+checks them (abstract against the DEF, the models' arcs, the models against
+flat timing), `make views-commit` copies the abstract, models and SDCs into
+`views/`, and `make views-manifest` lists every view's size and sha256. The
+tools and the step each runs are named in `tools/README.rst`. The sign-off
+command `signoff` is a tool that the project needs, installed on the build
+machine.
