@@ -538,8 +538,9 @@ its SLVT share is 3.9%.
 Run |run| signed the metal revision off with ``--record``, at the eco
 budgets. Its power and IR checks first stopped on the sign-off configuration,
 which named the workload run wrongly, and passed when run again after the fix
-(``runs/r13-spares-metal.rst``). Its whole sign-off in one run is left to the
-release run (:doc:`release-1.3`).
+(``runs/r13-spares-metal.rst``). The release run signed it off whole with the
+release bars (``SIGNOFF PASS funchal_tre-metal``, 31 checks passed,
+:doc:`release-1.3`).
 
 .. list-table:: Figures of the metal revision (run |run|, the sign-off command)
    :header-rows: 1

@@ -13,7 +13,7 @@ around all of that. The metal revision changes two registers (``ID`` reads
 17 spare gates. The figures come from run r13 (``runs/r13-spares-metal.rst``),
 built by the flow at commit e4e49f9 and recorded at commit 29ccc16 on a
 rebuild from an empty build folder, the base's at commit d0bc541 on a build
-with the same figures. The release commit is tagged ``v1.3``.
+with the same figures. The release commit is a60d6cf, tagged ``v1.3``.
 
 Changes from 1.2
 ----------------
@@ -154,10 +154,33 @@ by all four, and every own check passes. Open at release, each a row of
 Release run
 -----------
 
-The release run is a fresh clone of the tagged commit, with an empty build
-folder, built with one ``make -j2 signoff SIGNOFF_FLAGS=--release``. Its
-verdicts are added to this section in the commit after the release commit,
-which changes only documents.
+A fresh clone of the release commit a60d6cf, beside the repository so that
+the sign-off command compared the locked files, with an empty build folder,
+ran ``make -j2 signoff SIGNOFF_FLAGS=--release`` as one command (188
+minutes). It built base, eco, metal and the grade with their views, ran the
+sign-off command with the release bars on each, one after the other, and every
+own check, and ended with status 0.
+
+::
+
+   SIGNOFF PASS funchal_tre-base: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS funchal_tre-eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS funchal_tre-metal: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS funchal_tre_1ghz: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The own checks all passed: both 830 MHz layouts at the eco budgets, the eco's
+pins, clock trees and rerouted nets, the metal revision's RTL difference, wires
+and cases (failing on the eco netlist, passing on the metal one), the spare
+cells of base, eco and metal, the views of all four, the route overflow check
+(0 tracks on the base, the grade's 4 tracks as a row of ``signoff/pending``),
+the gate-level scan shift and reset simulations and the SLVT share of each
+final netlist, and the grade's own checks. The 40 built views of the four,
+the final DEF and GDS among them, equal the checksums listed below from the
+build of run r13. The tag ``v1.3`` was set on a60d6cf after this run. This section was added in the commit after
+it, which changes only documents.
+
+CI (``.ci/run``) passed on a60d6cf in a fresh clone with an empty HOME in 22
+minutes, at a lower priority beside the release run: ``1 passed, 0 failed``.
 
 Views
 -----

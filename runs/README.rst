@@ -253,3 +253,13 @@ check holds later runs to it.
      - 0
      - 91,019 (base), 93,263 (grade)
      - 14,755 (base), 14,757 (eco and metal), 14,927 (grade)
+   * - :doc:`r13-spares-metal` release run (all four)
+     - a60d6cf
+     - fresh clone, all four to GDS with views, whole sign-off of each with ``--release``, every own check; SIGNOFF PASS on all four
+     - as run E
+     - 0
+     - as run E
+     - 0 (base), 4 (grade)
+     - 0
+     - as run E
+     - as run E

@@ -162,8 +162,14 @@ f30e971), and the two checks were run again with ``--record``::
    N/A   record       1 figures were written to runs/signoff.csv, not compared
    SIGNOFF PARTIAL funchal_tre-metal (not signed off): 2 passed; not applicable: record; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults
 
-The metal revision's whole run with the fixed configuration is left to the
-release run.
+The release run, a fresh clone of a60d6cf built and signed off with one
+``make signoff SIGNOFF_FLAGS=--release``, passed all four with every own
+check::
+
+   SIGNOFF PASS funchal_tre-base: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS funchal_tre-eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS funchal_tre-metal: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS funchal_tre_1ghz: 30 passed; not applicable: frozen, antenna, levels, faults
 
 .. list-table:: Sign-off figures of run E
    :header-rows: 1

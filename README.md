@@ -13,17 +13,14 @@ metal.
 
 ![Base placement by unit, run r13: engines, distributor, release merge, through stage and registers in colour, SRAMs and pins outlined, the 92 spare modules in magenta](runs/r13-base-placement.png)
 
-**Base, eco and the 1 GHz grade are signed off: SIGNOFF PASS.** Run r13
-rebuilt `base`, `eco` and the 1 GHz grade with spare cells from the frozen RTL
-and made the metal revision on the routed eco database. Each of the three was
-signed off whole with `--record` (`funchal_tre-base`, `funchal_tre-eco`,
-`funchal_tre_1ghz`), with every own check passing. The metal revision's
-recording run passed 28 checks and stopped in power and IR drop on its
-configuration, which named the workload run wrongly; after the fix those two
-passed alone with `--record`, and every own check of the metal revision
-passes. Its whole sign-off in one run is the release run's. Release 1.3
-(`doc/release-1.3.rst`) is the commit tagged `v1.3`, which a fresh clone
-builds and signs off with `--release` in one `make signoff`. Release 1.2 is tagged `v1.2`.
+**All four are signed off: SIGNOFF PASS.** Run r13 rebuilt `base`, `eco`
+and the 1 GHz grade with spare cells from the frozen RTL and made the metal
+revision on the routed eco database, and recorded their figures with
+`--record`. Release 1.3 (`doc/release-1.3.rst`) is commit a60d6cf, tagged
+`v1.3`: a fresh clone of it built all four and ran the whole sign-off with
+`--release` and every own check in one `make signoff`, which passed
+(`SIGNOFF PASS` for `funchal_tre-base`, 30 checks, `funchal_tre-eco`, 31,
+`funchal_tre-metal`, 31, and `funchal_tre_1ghz`, 30). Release 1.2 is tagged `v1.2`.
 
 The RTL is frozen at commit 9135ec7, and the metal revision's RTL is that RTL
 with the patch in `eco/metal/`. The frozen outline, derived in the
@@ -84,9 +81,9 @@ Closed:
 - protocol models (`make model`, outside CI): no error in either model
 - testbench: twelve runs, coverage 99.2% of lines and 98.6% of branches,
   mutants 93.3% of all and 95.0% of control caught
-- all four layouts to GDS on the frozen outline; base, eco and the grade
-  signed off whole in run r13, and every check of the metal revision passed
-  over two runs of r13, with the figures recorded in `runs/signoff.csv`
+- all four layouts to GDS on the frozen outline and signed off whole with
+  `--release` from a fresh clone of a60d6cf, with the figures of run r13
+  recorded in `runs/signoff.csv`
 - spare cells in every layout within the distance, area and tie targets
   (`make spares`)
 - the base's global route overflow: none before detailed routing from run r13
@@ -169,7 +166,7 @@ cells of the placed base, the gate-level scan shift and reset checks and the
 SLVT share check; for the metal revision its lock, design and bench checks
 and `make metal-diff`; and for the 1 GHz grade its lock, design and bench
 checks and its flow through placement with equivalence, the early check, the
-floorplan check and the SLVT share. CI (`.ci/run`, with an empty HOME) took 21 minutes on commit 29ccc16 in a fresh clone, beside a sign-off run. CI leaves out the routed
+floorplan check and the SLVT share. CI (`.ci/run`, with an empty HOME) took 22 minutes on a60d6cf in a fresh clone, beside the release run. CI leaves out the routed
 layouts, the eco and the metal stage, and everything that needs them: the
 whole sign-off, the own checks of final layouts and views, and the metal
 cases at gate level.
