@@ -16,7 +16,8 @@ BUILD ?= build
 BLOCK_CONFIG := signoff/funchal_tre.toml
 GRADE_CONFIG := signoff/funchal_tre_1ghz.toml
 METAL_CONFIG := signoff/funchal_tre_metal.toml
-SIGNOFF_CONFIG = $(if $(filter 1ghz,$(SPEED_GRADE)),$(GRADE_CONFIG),$(BLOCK_CONFIG))
+E3_CONFIG := signoff/funchal_tre_e3.toml
+SIGNOFF_CONFIG = $(if $(filter funchal_tre_e3,$(LEVEL)),$(E3_CONFIG),$(if $(filter 1ghz,$(SPEED_GRADE)),$(GRADE_CONFIG),$(BLOCK_CONFIG)))
 SIGNOFF_JOBS ?= 8
 # --release for a release run; --record needs a run of its own
 SIGNOFF_FLAGS ?=
@@ -27,6 +28,7 @@ SIGNOFF_FLAGS ?=
 -include eco/eco.mk
 -include eco/metal/metal.mk
 -include eco/metal/layout.mk
+-include e3/e3.mk
 -include flow/spares.mk
 -include flow/pictures.mk
 -include flow/views.mk
@@ -125,19 +127,19 @@ GATE_DIR ?= $(BUILD)/gate
 gate-checks: scan-shift reset-x gate-selftest
 
 scan-shift: $(GATE_NETLIST)
-	python3 scripts/gate_bench.py --mode shift --netlist $(GATE_NETLIST) --out $(GATE_DIR)/shift
+	python3 scripts/gate_bench.py --top $(TOP) --mode shift --netlist $(GATE_NETLIST) --out $(GATE_DIR)/shift
 	$(call GATE_SIMULATION,$(GATE_DIR)/shift/files.f,scan_shift_tb) > $(GATE_DIR)/shift/run.log 2>&1 || { tail -20 $(GATE_DIR)/shift/run.log; exit 1; }
 	@grep "scan shift:" $(GATE_DIR)/shift/run.log
 
 reset-x: $(GATE_NETLIST)
-	python3 scripts/gate_bench.py --mode reset --netlist $(GATE_NETLIST) --out $(GATE_DIR)/reset
+	python3 scripts/gate_bench.py --top $(TOP) --mode reset --netlist $(GATE_NETLIST) --out $(GATE_DIR)/reset
 	$(call GATE_SIMULATION,$(GATE_DIR)/reset/files.f,reset_x_tb) > $(GATE_DIR)/reset/run.log 2>&1 || { tail -20 $(GATE_DIR)/reset/run.log; exit 1; }
 	@grep "reset:" $(GATE_DIR)/reset/run.log
 
 gate-selftest: $(GATE_NETLIST)
-	python3 scripts/gate_bench.py --mode shift --netlist $(GATE_NETLIST) --out $(GATE_DIR)/shift-damaged --damage tests/cases/scan_flop_in_capture.damage
+	python3 scripts/gate_bench.py --top $(TOP) --mode shift --netlist $(GATE_NETLIST) --out $(GATE_DIR)/shift-damaged --damage tests/cases/scan_flop_in_capture.damage
 	! $(call GATE_SIMULATION,$(GATE_DIR)/shift-damaged/files.f,scan_shift_tb) > $(GATE_DIR)/shift-damaged/run.log 2>&1
-	python3 scripts/gate_bench.py --mode reset --netlist $(GATE_NETLIST) --out $(GATE_DIR)/reset-damaged --damage tests/cases/reset_never_asserted.damage
+	python3 scripts/gate_bench.py --top $(TOP) --mode reset --netlist $(GATE_NETLIST) --out $(GATE_DIR)/reset-damaged --damage tests/cases/reset_never_asserted.damage
 	! $(call GATE_SIMULATION,$(GATE_DIR)/reset-damaged/files.f,reset_x_tb) > $(GATE_DIR)/reset-damaged/run.log 2>&1
 	@echo "gate checks fail on both damaged netlists, as they must"
 

@@ -15,6 +15,27 @@ $(error SPEED_GRADE is 830mhz or 1ghz)
 endif
 DESIGN_JSON ?= design.json
 TOP := funchal_tre
+
+# level
+# LEVEL=funchal_tre_e3 builds the three-engine derivative in a folder of its own, from its own
+# top and design file, with the settings that differ from the block's in flow/config_e3.mk
+LEVEL ?= funchal_tre
+export LEVEL
+LEVEL_FLOW_ARGS =
+LEVEL_RTL =
+ifeq ($(LEVEL),funchal_tre_e3)
+ifneq ($(SPEED_GRADE),830mhz)
+$(error the derivative has no speed grade)
+endif
+FLOW_DIR := build/flow_e3
+GRADE_SETTINGS := flow/config_e3.mk
+DESIGN_JSON := e3/design.json
+TOP := funchal_tre_e3
+LEVEL_FLOW_ARGS = DESIGN_CONFIG=$(CURDIR)/flow/config_e3.mk
+LEVEL_RTL = build/metal/rtl/funchal_tre_e3.sv
+else ifneq ($(LEVEL),funchal_tre)
+$(error LEVEL is funchal_tre or funchal_tre_e3)
+endif
 PYTHON_EXE ?= python3
 ORFS_RESULTS = $(FLOW_DIR)/orfs/results/asap7/$(TOP)/base
 ORFS_REPORTS = $(FLOW_DIR)/orfs/reports/asap7/$(TOP)/base
@@ -28,7 +49,7 @@ CONSTRAINTS = $(wildcard constraints/*.sdc)
 LAYOUT_DONT_USE = *x1p*_ASAP7* [A-GI-Z]*xp*_ASAP7* HAxp5_ASAP7* SDF* ICG*
 # the flow's stages run one at a time, also under make -j, since their targets do not
 # order themselves
-LAYOUT_FLOW = $(FLOW) -j1 DONT_USE_CELLS='$(LAYOUT_DONT_USE)'
+LAYOUT_FLOW = $(FLOW) -j1 DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(LEVEL_FLOW_ARGS)
 
 LAYOUT_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/scan_common.tcl flow/scan_swap.tcl flow/pins.tcl \
   flow/macros.tcl flow/pdn.tcl flow/pdn_seams.tcl flow/post_pdn.tcl flow/spare_cells.tcl
@@ -37,7 +58,7 @@ LAYOUT_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/scan_common.tcl flow/sca
 FORCE:
 
 # content keys
-$(FLOW_DIR)/keys/synth: FORCE
+$(FLOW_DIR)/keys/synth: $(LEVEL_RTL) FORCE
 	@KEY_WORDS="$(CLOCK_PERIOD_PS)" scripts/content_key.sh $@ $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/tools.mk $(CONSTRAINTS)
 
 $(FLOW_DIR)/keys/floorplan: $(FLOW_DIR)/synth/$(TOP).v FORCE
@@ -188,8 +209,13 @@ FLOORPLAN_CHECK = tclsh scripts/check_floorplan.tcl
 FLOORPLAN_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_256x256.lef fakeregfile_64x64.lef)
 
+# the block's settings, with the derivative's over them
+comma := ,
+FLOORPLAN_SETTINGS = flow/config.mk$(if $(LEVEL_RTL),$(comma)$(GRADE_SETTINGS))
+FLOORPLAN_BAD = $(if $(LEVEL_RTL),tests/cases/floorplan_bad_e3,tests/cases/floorplan_bad)
+
 # the check must pass on the placed layout and fail on the bad case
 ci-floorplan-check: $(FLOW_DIR)/place.def
-	$(FLOORPLAN_CHECK) $< $(FLOW_DIR)/scan_chains.tsv flow/config.mk $(FLOORPLAN_LEFS)
-	! $(FLOORPLAN_CHECK) tests/cases/floorplan_bad/place.def tests/cases/floorplan_bad/scan_chains.tsv \
-	  flow/config.mk $(FLOORPLAN_LEFS)
+	$(FLOORPLAN_CHECK) $< $(FLOW_DIR)/scan_chains.tsv $(FLOORPLAN_SETTINGS) $(FLOORPLAN_LEFS)
+	! $(FLOORPLAN_CHECK) $(FLOORPLAN_BAD)/place.def $(FLOORPLAN_BAD)/scan_chains.tsv \
+	  $(FLOORPLAN_SETTINGS) $(FLOORPLAN_LEFS)

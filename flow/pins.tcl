@@ -82,7 +82,20 @@ set west [concat \
   pclk presetn apb_psel apb_penable apb_pwrite [bus apb_paddr 12] [bus apb_pwdata 32] \
   [bus apb_prdata 32] apb_pready apb_pslverr \
   [bus scan_out 16]]
-place_row $block [lreverse $west] west [expr {$die_height / 2}] {M4 M6} {8 6}
+set west_centre [expr {$die_height / 2}]
+# the pins are placed ahead of the macros, so the band's bottom is taken from the core's top
+# and the tallest macro
+if {[info exists ::env(WEST_PINS_BELOW_BAND)] && $::env(WEST_PINS_BELOW_BAND)} {
+  set band_height 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set band_height [expr {max($band_height, double([[$inst getMaster] getHeight]) / $dbu)}]
+    }
+  }
+  set band_bottom [expr {double([[$block getCoreArea] yMax]) / $dbu - $band_height}]
+  set west_centre [expr {$band_bottom / 2}]
+}
+place_row $block [lreverse $west] west $west_centre {M4 M6} {8 6}
 
 # east edge: release merge at the middle
 set east [concat rel_out_valid [bus rel_out_data 104] rel_out_ready]

@@ -28,6 +28,16 @@ set site [[lindex [$block getRows] 0] getSite]
 set root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_ROOT_BUFFER)] clock_root_buffer]
 set x [expr {[$core xMin] + round(([$die xCenter] - [$core xMin]) / double([$site getWidth])) * [$site getWidth]}]
 set y [expr {[$core yMin] + round(([$die yCenter] - [$core yMin]) / double([$site getHeight])) * [$site getHeight]}]
+
+# a shorter die puts its centre inside the tower band, so the root then goes to the first
+# row below the macro over the centre
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] && [$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
+    set below [expr {[$box yMin] - round($::env(MACRO_ROWS_HALO_Y) * [$block getDbUnitsPerMicron]) - [$site getHeight]}]
+    set y [expr {[$core yMin] + int(($below - [$core yMin]) / [$site getHeight]) * [$site getHeight]}]
+  }
+}
 $root setLocation $x $y
 $root setPlacementStatus PLACED
 set root_net [odb::dbNet_create $block clk_root]

@@ -1,5 +1,5 @@
 #!/usr/bin/env tclsh
-# usage: check_floorplan.tcl PLACED.def SCAN_CHAINS.tsv FLOW_CONFIG.mk LEF...
+# usage: check_floorplan.tcl PLACED.def SCAN_CHAINS.tsv FLOW_CONFIG.mk[,MORE.mk] LEF...
 # Holds a placed layout and the flow's settings to the floorplan and scan targets, and exits
 # with 1 on any miss.
 
@@ -26,14 +26,17 @@ foreach lef $lef_files {
 }
 
 # flow settings
-set settings [dict create]
-set channel [open $config_file]
-while {[gets $channel line] >= 0} {
-  if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+# a derivative's settings file comes after the block's and overrides it
+set settings [dict create FLOORPLAN_ENGINES 4 WEST_PINS_BELOW_BAND 0]
+foreach file [split $config_file ,] {
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
   }
+  close $channel
 }
-close $channel
 
 # layout
 set channel [open $def_file]
@@ -178,6 +181,11 @@ dict for {engine pair} $banks {
     miss "engine $engine context table is not south of its channel"
   }
 }
+set engines [dict get $settings FLOORPLAN_ENGINES]
+set macro_count [expr {[dict size $banks] == 0 ? 0 : [llength [concat {*}[dict values $banks]]] / 2 + [dict size $contexts]}]
+if {[dict size $banks] != $engines || [dict size $contexts] != $engines || $macro_count != 3 * $engines} {
+  miss "[dict size $banks] engines with banks, [dict size $contexts] context tables and $macro_count macros, not $engines engines and [expr {3 * $engines}] macros"
+}
 if {[dict size $banks] > 2} {
   set back [expr {[lindex [dict get $banks 1 1] 0] + [lindex [dict get $banks 1 1] 3]}]
   if {abs($back - $centre) > 1.0 || abs([lindex [dict get $banks 2 0] 0] - $centre) > 1.0} {
@@ -236,6 +244,18 @@ dict for {name pin} $pins {
     miss "pin $name is on [dict get $pin layer], above the signal layers"
   }
 }
+
+# west pins below the band, where the band leaves too little room beside it
+if {[dict get $settings WEST_PINS_BELOW_BAND] && [dict size $banks] > 0} {
+  set band_bottom [tcl::mathfunc::min {*}[lmap pair [dict values $banks] {lindex [dict get $pair 0] 1}]]
+  dict for {name pin} $pins {
+    if {[regexp {^(desc_in_|apb_|pclk$|presetn$|rst_n$|test_mode$|scan_)} $name] && [dict exists $pin location]
+        && [lindex [dict get $pin location] 1] >= $band_bottom} {
+      miss "west pin $name is not below the band"
+    }
+  }
+}
+
 if {[info exists bus_pins]} {
   dict for {pattern entries} $bus_pins {
     set xs [lmap entry $entries {lindex $entry 0}]

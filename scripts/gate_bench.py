@@ -187,7 +187,7 @@ def ports_block():
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
-  funchal_tre dut (.*);
+  DESIGN_TOP dut (.*);
 """
 
 
@@ -324,6 +324,7 @@ def main():
     parser.add_argument("--models", nargs="*", default=["sim/fakeram7_256x256.sv", "sim/fakeregfile_64x64.sv"])
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--damage")
+    parser.add_argument("--top", default="funchal_tre")
     arguments = parser.parse_args()
 
     os.makedirs(arguments.out, exist_ok=True)
@@ -345,7 +346,7 @@ def main():
         bench = os.path.join(arguments.out, "reset_x_tb.sv")
 
     with open(bench, "w") as handle:
-        handle.write(text)
+        handle.write(text.replace("DESIGN_TOP dut", f"{arguments.top} dut"))
     file_list(arguments.out, os.path.abspath(netlist), os.path.abspath(bench), models)
 
 
