@@ -160,7 +160,7 @@ bench-four-state:
 	done
 
 # cells of the synthesized netlist by unit
-SYNTH_NETLIST ?= $(FLOW_DIR)/synth/funchal_tre.v
+SYNTH_NETLIST ?= $(FLOW_DIR)/synth/$(TOP).v
 
 .PHONY: synth-breakdown
 synth-breakdown:

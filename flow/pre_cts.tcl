@@ -34,8 +34,14 @@ set y [expr {[$core yMin] + round(([$die yCenter] - [$core yMin]) / double([$sit
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {[[$inst getMaster] isBlock] && [$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
-    set below [expr {[$box yMin] - round($::env(MACRO_ROWS_HALO_Y) * [$block getDbUnitsPerMicron]) - [$site getHeight]}]
-    set y [expr {[$core yMin] + int(($below - [$core yMin]) / [$site getHeight]) * [$site getHeight]}]
+    set below [$core yMin]
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box xMin] <= $x && $x < [$row_box xMax] && [$row_box yMax] <= [$box yMin]} {
+        set below [expr {max($below, [$row_box yMin])}]
+      }
+    }
+    set y $below
   }
 }
 $root setLocation $x $y
