@@ -40,7 +40,7 @@ SIGNOFF_FLAGS ?=
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
-test: ci-function ci-flow ci-early ci-floorplan-check ci-spares gate-checks vt-share ci-metal ci-grade
+test: ci-function ci-flow ci-early ci-floorplan-check ci-spares gate-checks vt-share ci-metal ci-grade ci-e3
 
 .PHONY: ci-function
 ci-function:
@@ -62,6 +62,12 @@ ci-grade:
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci-1ghz
 	$(MAKE) --no-print-directory SPEED_GRADE=1ghz ci-flow ci-early ci-floorplan-check vt-share
 
+# the derivative's lock, design and bench checks on its patched top; its flow is left to make
+# signoff, because CI would take about ten minutes more
+.PHONY: ci-e3
+ci-e3: e3-rtl
+	signoff run $(E3_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci-e3
+
 # both revisions and the 1 GHz grade from the frozen RTL to GDS, their views, the sign-off
 # command on each, one run at a time, and the project's own checks on each final netlist and
 # layout and on the base layout at the eco budgets; every step runs, and any failure fails
@@ -72,12 +78,13 @@ $(FINAL_NETLIST): $(FLOW_DIR)/final.odb flow/write_netlist.tcl
 	LAYOUT_DB=$< LAYOUT_NETLIST=$@ $(LAYOUT) flow/write_netlist.tcl > $@.log 2>&1
 
 signoff: final eco eco-equivalence metal metal-synth metal-equivalence views $(FINAL_NETLIST) $(ECO_NETLIST) \
-  $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/congestion.png grade-build
+  $(FLOW_DIR)/floorplan.def $(FLOW_DIR)/congestion.png grade-build e3-build
 	status=0; \
 	signoff run $(BLOCK_CONFIG) -j $(SIGNOFF_JOBS) -D variant=base $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/base || status=1; \
 	signoff run $(BLOCK_CONFIG) -j $(SIGNOFF_JOBS) -D variant=eco $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco || status=1; \
 	signoff run $(METAL_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/metal || status=1; \
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/1ghz || status=1; \
+	signoff run $(E3_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/e3 || status=1; \
 	$(MAKE) --no-print-directory eco-budgets || status=1; \
 	$(MAKE) --no-print-directory eco-pins || status=1; \
 	$(MAKE) --no-print-directory eco-clocks || status=1; \
@@ -99,6 +106,7 @@ signoff: final eco eco-equivalence metal metal-synth metal-equivalence views $(F
 	$(MAKE) --no-print-directory gate-checks vt-share GATE_NETLIST=$(METAL_DIR)/$(TOP).v VT_NETLIST=$(METAL_DIR)/$(TOP).v \
 	  GATE_DIR=$(BUILD)/gate/metal || status=1; \
 	$(MAKE) --no-print-directory SPEED_GRADE=1ghz grade-checks || status=1; \
+	$(MAKE) --no-print-directory LEVEL=funchal_tre_e3 e3-checks || status=1; \
 	exit $$status
 
 # the grade's layout, netlists and views, built ahead of the first sign-off run
@@ -106,6 +114,22 @@ signoff: final eco eco-equivalence metal metal-synth metal-equivalence views $(F
 grade-build:
 	$(MAKE) --no-print-directory SPEED_GRADE=1ghz final $(GRADE_FLOW_DIR)/final.v equivalence final-equivalence views \
 	  $(GRADE_FLOW_DIR)/floorplan.def $(GRADE_FLOW_DIR)/congestion.png
+
+# the derivative's layout and netlists, built ahead of the first sign-off run
+.PHONY: e3-build e3-checks
+e3-build:
+	$(MAKE) --no-print-directory LEVEL=funchal_tre_e3 final build/flow_e3/final.v equivalence final-equivalence \
+	  build/flow_e3/floorplan.def build/flow_e3/congestion.png
+
+# the derivative's own checks, run with LEVEL=funchal_tre_e3
+e3-checks:
+	status=0; \
+	$(MAKE) --no-print-directory route-overflow || status=1; \
+	$(MAKE) --no-print-directory ci-floorplan-check || status=1; \
+	$(MAKE) --no-print-directory spares || status=1; \
+	$(MAKE) --no-print-directory gate-checks vt-share GATE_NETLIST=$(FINAL_NETLIST) VT_NETLIST=$(FINAL_NETLIST) \
+	  GATE_DIR=$(BUILD)/gate/e3 || status=1; \
+	exit $$status
 
 # the grade's own checks, run with SPEED_GRADE=1ghz
 grade-checks:

@@ -191,7 +191,7 @@ $(FLOW_DIR)/equivalence_final/passed: $(FLOW_DIR)/final.v $(FLOW_DIR)/keys/synth
 
 # global route overflow before detailed routing, which must be zero; a miss passes only as
 # a row of signoff/pending. Both written cases must fail.
-OVERFLOW_KEY = $(if $(filter 1ghz,$(SPEED_GRADE)),grade_route_overflow,base_route_overflow)
+OVERFLOW_KEY = $(if $(LEVEL_RTL),e3_route_overflow,$(if $(filter 1ghz,$(SPEED_GRADE)),grade_route_overflow,base_route_overflow))
 
 route-overflow: $(FLOW_DIR)/overflow.txt
 	python3 scripts/check_overflow.py $< --key $(OVERFLOW_KEY) --pending signoff/pending
