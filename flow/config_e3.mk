@@ -13,9 +13,18 @@ export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export PORT_BUDGETS = eco
 
 # floorplan
-# the first pass takes its outline from the utilization target and aspect ratio
-export CORE_SIZE =
+# the frozen outline, derived from the first routed derivative in the derivative's "Frozen
+# outline" section: 50% utilization after routing at 2.5:1
+export CORE_SIZE = 384.264 153.900
 export FLOORPLAN_ENGINES = 3
 # the band lies west of the centre and leaves about 19 um to the west edge, so the west
 # pins sit below it, around the middle of the south strip
 export WEST_PINS_BELOW_BAND = 1
+
+# spare cells
+# Each spare flop's clock pin goes on clk and so onto an ungated leaf of the tree, so that a
+# later metal change can take a register without touching the tree. Its data, scan input and
+# scan enable stay tied, and it stays off the scan chains: a spare taken later then leaves the
+# chains and their test patterns as they are, and an unused spare holds a tied value with an
+# open output, which scan could not test anyway.
+export SPARE_FLOP_CLOCK = leaf

@@ -30,16 +30,22 @@ set x [expr {[$core xMin] + round(([$die xCenter] - [$core xMin]) / double([$sit
 set y [expr {[$core yMin] + round(([$die yCenter] - [$core yMin]) / double([$site getHeight])) * [$site getHeight]}]
 
 # a shorter die puts its centre inside the tower band, so the root then goes to the first
-# row below the macro over the centre
+# row below the macro over the centre. The flow drops the floorplan's settings before this
+# stage, MACRO_ROWS_HALO_Y among them, so that row is found among the rows, which end at the
+# macro halos.
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {[[$inst getMaster] isBlock] && [$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
-    set below [$core yMin]
+    set below ""
     foreach row [$block getRows] {
       set row_box [$row getBBox]
-      if {[$row_box xMin] <= $x && $x < [$row_box xMax] && [$row_box yMax] <= [$box yMin]} {
-        set below [expr {max($below, [$row_box yMin])}]
+      if {[$row_box xMin] <= $x && $x < [$row_box xMax] && [$row_box yMax] <= [$box yMin]
+          && ($below eq "" || [$row_box yMin] > $below)} {
+        set below [$row_box yMin]
       }
+    }
+    if {$below eq ""} {
+      error "pre cts: no row below [$inst getName] at the die centre"
     }
     set y $below
   }
@@ -48,9 +54,16 @@ $root setLocation $x $y
 $root setPlacementStatus PLACED
 set root_net [odb::dbNet_create $block clk_root]
 $root_net setSigType CLOCK
+
+# A spare flop on clk is dont-touch, which bars any change of its pins, so the mark is
+# lifted for the move alone. The tree builder takes such sinks as they are.
 foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   $iterm disconnect
   $iterm connect $root_net
+  $inst setDoNotTouch $held
 }
 [$root findITerm A] connect $clock_net
 [$root findITerm Y] connect $root_net

@@ -5,7 +5,7 @@ set chains $::env(SCAN_CHAINS)
 
 # scan flops by clock
 set by_clock [dict create clk {} pclk {}]
-# spare flops have their clock and scan pins tied and stay off the chains
+# spare flops keep their scan pins tied and stay off the chains
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue

@@ -1,5 +1,5 @@
 # state shared with the procedures below
-global block db dbu segments row_of rows_by_y row_ys site_width row_height modules runs run_limit
+global block db dbu segments row_of rows_by_y row_ys site_width row_height modules runs run_limit flop_clock
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -21,6 +21,17 @@ foreach word $::env(SPARE_MODULE) {
   lappend recipe [list $master $function $count]
 }
 set tie_master [$db findMaster TIELOx1$suffix]
+
+# flip-flop clocks
+# With SPARE_FLOP_CLOCK = leaf the clock pin of each spare flop goes on the clk net, which the
+# tree builder then hangs on a leaf. Unset, the pin is tied like every other input.
+set flop_clock ""
+if {[info exists ::env(SPARE_FLOP_CLOCK)] && $::env(SPARE_FLOP_CLOCK) ne ""} {
+  if {$::env(SPARE_FLOP_CLOCK) ne "leaf"} {
+    error "spare cells: SPARE_FLOP_CLOCK is leaf or unset, not $::env(SPARE_FLOP_CLOCK)"
+  }
+  set flop_clock [[$block findBTerm clk] getNet]
+}
 
 # free row segments
 # Rows already end at the macro halos. Tap cells, placed at the floorplan, split them further.
@@ -108,7 +119,8 @@ foreach entry $recipe {
 set input_pins 0
 foreach entry $cells {
   foreach mterm [[lindex $entry 0] getMTerms] {
-    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}
+        && !($flop_clock ne "" && [$mterm getSigType] eq "CLOCK")} {
       incr input_pins
     }
   }
@@ -156,7 +168,7 @@ proc rows_near {y} {
 
 set modules {}
 proc add_module {x y} {
-  global block db dbu runs rows_by_y row_of segments site_width row_ys row_height modules run_limit
+  global block db dbu runs rows_by_y row_of segments site_width row_ys row_height modules run_limit flop_clock
   set module [llength $modules]
   set placed {}
   set used_rows {}
@@ -215,7 +227,9 @@ proc add_module {x y} {
   set pins 0
   foreach inst $instances {
     foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} {
+      if {$flop_clock ne "" && [$iterm getSigType] eq "CLOCK"} {
+        $iterm connect $flop_clock
+      } elseif {[$iterm isInputSignal]} {
         $iterm connect [lindex $tie_nets [expr {$pins / $::env(SPARE_TIE_PINS)}]]
         incr pins
       }
@@ -354,3 +368,12 @@ foreach module $modules {
 close $stream
 puts [format "spare cells: %d modules (%d on the lattice, %d moved off macros, %d added for reach), %d cells, %.1f um2" \
   [llength $modules] $lattice_modules $moved_modules $added $count $area]
+if {$flop_clock ne ""} {
+  set clocked 0
+  foreach iterm [$flop_clock getITerms] {
+    if {[string match spare_* [[$iterm getInst] getName]]} {
+      incr clocked
+    }
+  }
+  puts "spare cells: $clocked flip-flop clock pins on [$flop_clock getName]"
+}

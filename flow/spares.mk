@@ -10,8 +10,11 @@ SPARES_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_
 SPARES_CHECK_DIR = $(BUILD)/spares-check
 SPARES_CHECK = python3 scripts/check_spares.py
 
+SPARES_SETTINGS = $(addprefix --config ,flow/config.mk $(GRADE_SETTINGS))
+
 # the written cases use a module of three cells and a tie
 SPARES_CASE = $(SPARES_CHECK) --lef tests/cases/spares_cells.lef --recipe "INVx1:1 NAND2xp5:1 SDFHx1:1"
+SPARES_LEAF = --config tests/cases/spares_leaf.mk
 
 # a bad case must fail with its own fault among the lines
 SPARES_BAD = $(SPARES_CASE) $(2) > $(SPARES_CHECK_DIR)/case_$(1).txt; test $$? = 1 \
@@ -20,7 +23,8 @@ SPARES_BAD = $(SPARES_CASE) $(2) > $(SPARES_CHECK_DIR)/case_$(1).txt; test $$? =
 
 # the spare cells of the final layout against the recipe in the flow settings, its netlist,
 # its scan chains and the floorplan, after the good and bad cases. The target builds nothing.
-.PHONY: spares
+# Where the settings hang the spare flip-flops on clock leaves, the cases of that rule run too.
+.PHONY: spares spares-leaf-cases
 spares:
 	mkdir -p $(SPARES_CHECK_DIR)
 	$(SPARES_CASE) tests/cases/spares_good.def --netlist tests/cases/spares_good.v \
@@ -45,7 +49,25 @@ spares:
 	  && grep -qF "SPARE_MODULE is not set" $(SPARES_CHECK_DIR)/case_recipe.txt \
 	  || { cat $(SPARES_CHECK_DIR)/case_recipe.txt; echo "spares: case recipe did not fail as it must"; exit 1; }
 	@echo "spares: the check passes the good case and fails each bad case, as it must"
+	rule=$$($(SPARES_CHECK) --rule $(SPARES_SETTINGS)) || { echo "$$rule"; exit 1; }; \
+	  echo "spares: the settings take the $$rule rule for spare flip-flop clocks"; \
+	  test "$$rule" = tie || $(MAKE) --no-print-directory spares-leaf-cases
 	$(SPARES_CHECK) $(SPARES_DEF) $(addprefix --lef ,$(SPARES_LEFS)) --netlist $(SPARES_NETLIST) \
-	  --chains $(SPARES_CHAINS) --reference $(SPARES_REFERENCE) $(addprefix --config ,flow/config.mk $(GRADE_SETTINGS)) \
+	  --chains $(SPARES_CHAINS) --reference $(SPARES_REFERENCE) $(SPARES_SETTINGS) \
 	  $(addprefix --used ,$(SPARES_USED)) \
 	  | tee $(SPARES_CHECK_DIR)/spares.txt; exit $${PIPESTATUS[0]}
+
+# the leaf rule: a tree with a clock gate, and the placed layout before the tree is built
+spares-leaf-cases:
+	mkdir -p $(SPARES_CHECK_DIR)
+	for case in good placed; do \
+	  $(SPARES_CASE) $(SPARES_LEAF) tests/cases/spares_leaf_$$case.def --chains tests/cases/spares_chains.tsv \
+	    > $(SPARES_CHECK_DIR)/case_leaf_$$case.txt || { cat $(SPARES_CHECK_DIR)/case_leaf_$$case.txt; exit 1; }; \
+	done
+	$(call SPARES_BAD,leaf_gated,$(SPARES_LEAF) tests/cases/spares_leaf_gated.def,fault: clocks: spare_2_flop_0/CLK is on net clk_gated behind clock gate u_icg)
+	$(call SPARES_BAD,leaf_tied,$(SPARES_LEAF) tests/cases/spares_leaf_tied.def,fault: clocks: spare_1_flop_0/CLK is tied by spare_1_tie_0 on net spare_1_low_0)
+	$(call SPARES_BAD,leaf_open,$(SPARES_LEAF) tests/cases/spares_leaf_open.def,fault: clocks: spare_0_flop_0/CLK is open)
+	$(call SPARES_BAD,leaf_inverted,$(SPARES_LEAF) tests/cases/spares_leaf_inverted.def,fault: clocks: spare_2_flop_0/CLK is on net clknet_inverted of inverted polarity)
+	$(call SPARES_BAD,leaf_port,$(SPARES_LEAF) tests/cases/spares_leaf_port.def,fault: clocks: spare_0_flop_0/CLK is on net clk of port clk and not on a leaf of its tree)
+	$(call SPARES_BAD,leaf_block,$(SPARES_LEAF) tests/cases/spares_good.def,fault: clocks: spare_0_flop_0/CLK is tied by spare_0_tie_0 on net spare_0_low_0)
+	@echo "spares: under the leaf rule the check passes both good cases and fails each bad case, as it must"

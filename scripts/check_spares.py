@@ -14,7 +14,9 @@ VT_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 DRIVE = re.compile(r"([A-Z][A-Z0-9_]*?)x(\d|p\d)")
 FLOP = re.compile(r"(ASYNC_)?S?DFF|SDF")
 RECIPE_WORD = re.compile(r"([A-Z][A-Za-z0-9]*):(\d+)$")
-ASSIGNMENT = re.compile(r"(?:export\s+)?SPARE_MODULE\s*(\?|:|::|\+)?=\s*(.*)$")
+ASSIGNMENT = r"(?:export\s+)?{}\s*(\?|:|::|\+)?=\s*(.*)$"
+FLOP_CLOCK_RULES = ("tie", "leaf")
+CLOCK_CELL = re.compile(r"(BUF|HB|INV|ICG)")
 PHYSICAL_NAME = re.compile(r"(DECAP|FILLER|TAPCELL)")
 PHYSICAL_CLASS = ("CORE SPACER", "CORE WELLTAP", "ENDCAP")
 MACRO_CLASS = ("BLOCK", "PAD", "RING", "COVER")
@@ -77,7 +79,9 @@ def parse_recipe(text, source):
     return recipe
 
 
-def read_recipe(paths):
+def read_setting(paths, name, hint):
+    """Value of a make variable over the settings files in order, or None."""
+    assignment = re.compile(ASSIGNMENT.format(name))
     value = None
     for path in paths:
         try:
@@ -92,21 +96,34 @@ def read_recipe(paths):
                 depth += 1
             elif words and words[0] == "endif":
                 depth -= 1
-            match = ASSIGNMENT.match(line.split("#", 1)[0].strip())
+            match = assignment.match(line.split("#", 1)[0].strip())
             if not match:
                 continue
             if depth:
-                raise CannotRun(f"{path}: SPARE_MODULE is set inside a conditional, give the recipe with --recipe")
+                raise CannotRun(f"{path}: {name} is set inside a conditional{hint}")
             kind, assigned = match.group(1), match.group(2).strip()
             if "$" in assigned:
-                raise CannotRun(f"{path}: SPARE_MODULE refers to another variable, give the recipe with --recipe")
+                raise CannotRun(f"{path}: {name} refers to another variable{hint}")
             if kind == "+":
                 value = f"{value or ''} {assigned}"
             elif kind != "?" or value is None:
                 value = assigned
+    return value
+
+
+def read_recipe(paths):
+    value = read_setting(paths, "SPARE_MODULE", ", give the recipe with --recipe")
     if value is None:
         raise CannotRun(f"SPARE_MODULE is not set in {', '.join(paths)}")
     return parse_recipe(value, " ".join(paths))
+
+
+def read_flop_clock(paths):
+    """Rule for the clock pins of spare flip-flops: tie (unset) or leaf."""
+    value = (read_setting(paths, "SPARE_FLOP_CLOCK", "") or "").strip() or "tie"
+    if value not in FLOP_CLOCK_RULES:
+        raise CannotRun(f"SPARE_FLOP_CLOCK is leaf or unset in {', '.join(paths)}, not '{value}'")
+    return value
 
 
 # LEF
@@ -563,7 +580,7 @@ def check_used(layout, modules, pins, spares, used, report):
     report.line(f"used: {len(used)} spare cells in the function, every other spare tied and open")
 
 
-def check_ties(layout, modules, pins, spares, report, used=frozenset()):
+def check_ties(layout, modules, pins, spares, report, used=frozenset(), clocks=frozenset()):
     nets = layout["nets"]
     problems = []
     fanout = Counter()
@@ -589,7 +606,7 @@ def check_ties(layout, modules, pins, spares, report, used=frozenset()):
     # inputs of the logic cells and flops
     tied = 0
     for name, index, pin, output, net in pins:
-        if output or modules[index][name][0] == "tie" or name in used:
+        if output or modules[index][name][0] == "tie" or name in used or (name, pin) in clocks:
             continue
         if net is None:
             problems.append(f"{name}/{pin} is open")
@@ -635,7 +652,7 @@ def check_loads(layout, modules, pins, report, used=frozenset()):
                 f"{alone} alone on a net)")
 
 
-def check_scan_and_clocks(layout, masters, pins, spares, chains, clock_ports, report):
+def check_scan_and_clocks(layout, masters, pins, spares, chains, clock_ports, report, clocks=None):
     if chains is None:
         report.line("scan: no chain list given, not checked")
     else:
@@ -649,8 +666,8 @@ def check_scan_and_clocks(layout, masters, pins, spares, chains, clock_ports, re
     components = layout["components"]
     problems = []
     seen = set()
-    for name, _, _, _, net in pins:
-        if net is None or net in seen:
+    for name, _, pin, _, net in pins:
+        if net is None or net in seen or (clocks is not None and (name, pin) in clocks):
             continue
         seen.add(net)
         connections, use_clock = nets[net]
@@ -671,7 +688,119 @@ def check_scan_and_clocks(layout, masters, pins, spares, chains, clock_ports, re
         if reasons:
             problems.append(f"net {net} of {name} is a clock net ({', '.join(reasons[:3])})")
     report.faults_of("clocks", problems)
-    report.line(f"clocks: {len(problems)} of {len(seen)} nets on spare pins are clock nets")
+    if clocks is None:
+        report.line(f"clocks: {len(problems)} of {len(seen)} nets on spare pins are clock nets")
+        return
+    report.line(f"clocks: {len(problems)} of {len(seen)} nets on spare pins other than the flip-flop clocks "
+                f"are clock nets")
+    check_flop_clocks(layout, masters, clocks, report)
+
+
+def flop_clock_pins(layout, masters, modules, pins):
+    """Clock pins of the spare flip-flops, with their nets."""
+    clocks = {}
+    for name, index, pin, output, net in pins:
+        master = masters[layout["components"][name][0]]
+        if modules[index][name][0] == "flop" and not output and master["pins"][pin]["use"] == "CLOCK":
+            clocks[(name, pin)] = net
+    return clocks
+
+
+def clock_path(layout, masters, pin_nets, net):
+    """Walk from a net back through buffers, inverters and clock gates: the port reached or where the
+    walk stopped, the clock gates passed, the polarity and the number of cells passed."""
+    nets = layout["nets"]
+    components = layout["components"]
+    gates = []
+    inverted = False
+    cells = 0
+    seen = set()
+    while True:
+        if net in seen:
+            return {"stop": "a loop", "gates": gates}
+        seen.add(net)
+        connections = nets[net][0]
+        drivers = []
+        ports = []
+        for instance, pin in connections:
+            if instance == "PIN":
+                ports.append(pin)
+                continue
+            master = masters.get(components.get(instance, ("",))[0])
+            if master is not None and master["pins"].get(pin, {}).get("direction", "").startswith("OUTPUT"):
+                drivers.append((instance, pin))
+        if not drivers:
+            if ports:
+                return {"port": ports[0], "gates": gates, "inverted": inverted, "cells": cells}
+            return {"stop": f"net {net} without a driver", "gates": gates}
+        if len(drivers) > 1:
+            return {"stop": f"net {net} with {len(drivers)} drivers", "gates": gates}
+        instance, pin = drivers[0]
+        master = components[instance][0]
+        if kind_of(masters[master]) == "tie":
+            return {"tie": instance, "gates": gates}
+        kind = CLOCK_CELL.match(VT_SUFFIX.sub("", master))
+        if not kind:
+            return {"stop": f"{instance}/{pin} {master}", "gates": gates}
+        if kind.group(1) == "ICG":
+            gates.append(instance)
+        elif kind.group(1) == "INV":
+            inverted = not inverted
+        source = "CLK" if kind.group(1) == "ICG" else "A"
+        net = pin_nets.get((instance, source))
+        if net is None:
+            return {"stop": f"{instance}/{source} on no net", "gates": gates}
+        cells += 1
+
+
+def check_flop_clocks(layout, masters, clocks, report, port="clk"):
+    """Under the leaf rule every spare flip-flop's clock is on an ungated net of the port's tree,
+    with the root's polarity. Before the tree is built, its registers hang on the port's own net,
+    and so do the spares."""
+    nets = layout["nets"]
+    components = layout["components"]
+    pin_nets = {}
+    for net, (connections, _) in nets.items():
+        for instance, pin in connections:
+            if instance != "PIN":
+                pin_nets[(instance, pin)] = net
+    roots = [net for net, (connections, _) in nets.items() if ("PIN", port) in connections]
+    if len(roots) != 1:
+        report.fault(f"clocks: port {port} is on {len(roots)} nets")
+        return
+    root = roots[0]
+    loads = [components[i][0] for i, _ in nets[root][0] if i != "PIN" and not i.startswith("spare_")]
+    built = bool(loads) and all(CLOCK_CELL.match(VT_SUFFIX.sub("", m)) and not m.startswith("ICG") for m in loads)
+
+    problems = []
+    leaves = set()
+    for (name, pin), net in sorted(clocks.items()):
+        if net is None:
+            problems.append(f"{name}/{pin} is open")
+            continue
+        path = clock_path(layout, masters, pin_nets, net)
+        if "tie" in path:
+            problems.append(f"{name}/{pin} is tied by {path['tie']} on net {net}")
+        elif path["gates"]:
+            problems.append(f"{name}/{pin} is on net {net} behind clock gate {path['gates'][0]}")
+        elif "stop" in path:
+            problems.append(f"{name}/{pin} is on net {net} which is not on the {port} tree (the walk stops at {path['stop']})")
+        elif path["port"] != port:
+            problems.append(f"{name}/{pin} is on net {net} of port {path['port']}")
+        elif path["inverted"]:
+            problems.append(f"{name}/{pin} is on net {net} of inverted polarity")
+        elif path["cells"] == 0 and built:
+            problems.append(f"{name}/{pin} is on net {net} of port {port} and not on a leaf of its tree")
+        else:
+            leaves.add(net)
+    report.faults_of("clocks", problems)
+    placed = len(clocks) - len(problems)
+    if built:
+        report.line(f"clocks: {placed} of {plural(len(clocks), 'spare flip-flop')} on ungated {port} leaf nets "
+                    f"({plural(len(leaves), 'net')})")
+    else:
+        report.line(f"clocks: {placed} of {plural(len(clocks), 'spare flip-flop')} on ungated {port} nets "
+                    f"({plural(len(leaves), 'net')}), the tree not built yet")
 
 
 def check_netlist(layout, pins, spares, netlist, report):
@@ -750,8 +879,7 @@ def summary(layout, cells, modules):
 
 def run(args, report):
     named = [args.layout] + args.lef + [p for p in (args.netlist, args.chains, args.reference, args.used) if p]
-    if not args.recipe:
-        named += args.config
+    named += args.config
     missing = [path for path in named if not os.path.isfile(path)]
     for path in missing:
         report.fault(f"{path} does not exist")
@@ -759,6 +887,7 @@ def run(args, report):
         return
 
     recipe = parse_recipe(args.recipe, "--recipe") if args.recipe else read_recipe(args.config)
+    flop_clock = read_flop_clock(args.config)
     masters = read_lefs(args.lef)
     layout = read_def(args.layout)
     netlist = (args.netlist, read_netlist(args.netlist)) if args.netlist else None
@@ -789,9 +918,11 @@ def run(args, report):
     used = read_used(args.used) if args.used else frozenset()
     if used:
         check_used(layout, modules, pins, spares, used, report)
-    check_ties(layout, modules, pins, spares, report, used)
+    # under the leaf rule the flip-flop clocks are held to a rule of their own, not tied
+    clocks = flop_clock_pins(layout, masters, modules, pins) if flop_clock == "leaf" else None
+    check_ties(layout, modules, pins, spares, report, used, clocks or frozenset())
     check_loads(layout, modules, pins, report, used)
-    check_scan_and_clocks(layout, masters, pins, spares, chains, args.clock_ports.split(), report)
+    check_scan_and_clocks(layout, masters, pins, spares, chains, args.clock_ports.split(), report, clocks)
     check_netlist(layout, pins, spares, netlist, report)
     check_reference(layout, spares, reference, report)
     summary(layout, cells, modules)
@@ -799,13 +930,16 @@ def run(args, report):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("layout", help="layout DEF")
-    parser.add_argument("--lef", action="append", default=[], required=True, help="cell or macro LEF, repeated")
+    parser.add_argument("layout", nargs="?", help="layout DEF")
+    parser.add_argument("--lef", action="append", default=[], help="cell or macro LEF, repeated")
     parser.add_argument("--netlist", help="the layout's Verilog netlist")
     parser.add_argument("--chains", help="scan chain list (chain, position, instance, clock)")
     parser.add_argument("--reference", help="DEF of the layout after the spare stage, or of an earlier stage")
     parser.add_argument("--recipe", help="module recipe as MASTER:COUNT words, in place of SPARE_MODULE")
-    parser.add_argument("--config", action="append", help="make file setting SPARE_MODULE, repeated, the last wins")
+    parser.add_argument("--config", action="append",
+                        help="make file setting SPARE_MODULE and SPARE_FLOP_CLOCK, repeated, the last wins")
+    parser.add_argument("--rule", action="store_true",
+                        help="print the spare flip-flop clock rule of the settings (tie or leaf) and stop")
     parser.add_argument("--bound", type=float, default=30.0, help="reach of a module in um (Manhattan)")
     parser.add_argument("--area", type=float, nargs=2, default=(1.0, 3.0), metavar=("LOW", "HIGH"),
                         help="share of the standard-cell area in percent")
@@ -813,6 +947,15 @@ def main():
     parser.add_argument("--used", help="spare cells that a metal change connected, from its report")
     args = parser.parse_args()
     args.config = args.config or ["flow/config.mk"]
+    if args.rule:
+        try:
+            print(read_flop_clock(args.config))
+        except CannotRun as error:
+            print(f"spares: fault: cannot run: {error}")
+            return 1
+        return 0
+    if args.layout is None or not args.lef:
+        parser.error("a layout DEF and at least one --lef are required")
 
     report = Report()
     try:

@@ -127,6 +127,35 @@ MACRO SDFHx1_ASAP7_75t_R
   END VSS
 END SDFHx1_ASAP7_75t_R
 
+MACRO ICGx1_ASAP7_75t_R
+  CLASS CORE ;
+  SIZE 0.972 BY 0.27 ;
+  PIN CLK
+    DIRECTION INPUT ;
+    USE CLOCK ;
+  END CLK
+  PIN ENA
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+  END ENA
+  PIN SE
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+  END SE
+  PIN GCLK
+    DIRECTION OUTPUT ;
+    USE SIGNAL ;
+  END GCLK
+  PIN VDD
+    DIRECTION INOUT ;
+    USE POWER ;
+  END VDD
+  PIN VSS
+    DIRECTION INOUT ;
+    USE GROUND ;
+  END VSS
+END ICGx1_ASAP7_75t_R
+
 MACRO TIELOx1_ASAP7_75t_R
   CLASS CORE TIELOW ;
   SIZE 0.162 BY 0.27 ;

@@ -1,0 +1,1 @@
+export SPARE_FLOP_CLOCK = leaf
