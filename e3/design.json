@@ -37,7 +37,7 @@
     "seconds": 10,
     "plusargs": ["+test=workload", "+test=core_reset", "+test=apb_reset", "+test=backpressure",
                  "+test=trims", "+test=wrap", "+test=capacity", "+test=hops", "+test=latency",
-                 "+test=apb", "+test=stress +seed=1", "+test=stress +seed=2"]
+                 "+test=apb +revision_cases", "+test=stress +seed=1", "+test=stress +seed=2"]
   },
   "spec": "doc/interface.rst",
   "model": "model/tre_model.py",

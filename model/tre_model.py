@@ -11,12 +11,16 @@ block must produce, in the order in which each engine makes them:
     id
     # comment
 
---revision selects the revision (eco by default), which sets the value that
-id prints and what a cap of 0 does.
+--revision selects the revision, which sets the value that id prints and
+what a cap of 0 does. --engines 3 models the three-engine derivative, where
+contexts 192 to 255 are dropped with reason 7 and their commands refused. Its
+revision is metal by default, and that of the four-engine block is eco.
 
 With --occupancy it runs the sustained workload through the same model and
 prints the share of cycles that each engine's front pipeline and slow unit
-are busy, under the per-operation costs given in OCCUPANCY_COSTS.
+are busy, under the per-operation costs given in OCCUPANCY_COSTS. One segment
+in eight arrives out of order with four engines and one in ten with three,
+unless --one-in gives another ratio.
 """
 
 import argparse
@@ -248,9 +252,9 @@ slow unit, insert: 2 cycles per tower read, 1 per write (new node and one predec
 slow unit, head release and close: 2 cycles per released node"""
 
 
-def occupancy(engines, out_of_order_one_in, descriptors, seed):
+def occupancy(engines, out_of_order_one_in, descriptors, seed, revision="eco"):
     rng = random.Random(seed)
-    block = Block(engines)
+    block = Block(engines, revision)
     contexts = list(range(engines * 64))
     flow, gap = {}, {}
     for ctx in contexts:
@@ -297,16 +301,19 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("case", nargs="?", help="case file (default: standard input)")
     parser.add_argument("--engines", type=int, default=4, choices=(3, 4))
-    parser.add_argument("--revision", default="eco", choices=REVISIONS)
+    parser.add_argument("--revision", choices=REVISIONS)
     parser.add_argument("--occupancy", action="store_true")
+    parser.add_argument("--one-in", type=int, dest="one_in")
     parser.add_argument("--cycles", type=int, default=100000)
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
+    revision = arguments.revision or ("metal" if arguments.engines == 3 else "eco")
     if arguments.occupancy:
-        occupancy(arguments.engines, 8 if arguments.engines == 4 else 10, arguments.cycles, arguments.seed)
+        one_in = arguments.one_in or (8 if arguments.engines == 4 else 10)
+        occupancy(arguments.engines, one_in, arguments.cycles, arguments.seed, revision)
         return
     with open(arguments.case) if arguments.case else sys.stdin as source:
-        run_case(source.readlines(), arguments.engines, arguments.revision)
+        run_case(source.readlines(), arguments.engines, revision)
 
 
 if __name__ == "__main__":
