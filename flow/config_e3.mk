@@ -28,3 +28,11 @@ export WEST_PINS_BELOW_BAND = 1
 # chains and their test patterns as they are, and an unused spare holds a tied value with an
 # open output, which scan could not test anyway.
 export SPARE_FLOP_CLOCK = leaf
+
+# placement
+# The band lies west of the centre, so engines 0 and 1, the distributor and the register file
+# crowd the west half of the south strip, and at the block's 62% target the placer packed
+# engine 1's logic and the queues at the centre. A lower target spreads them into the empty
+# east: the routed setup slack went from +21.9 to +43.3 ps, while global routing stayed one
+# track short on two edges beside a context table (run r14).
+export PLACE_DENSITY = 0.56
