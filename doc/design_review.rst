@@ -5,7 +5,8 @@ The plan was reviewed by reviewers who had no part in it and were given only
 the requirements and the plan. Each finding below is a concrete failing case.
 The table gives its severity, the fix now in the specification (or the reason
 for none) and the test or run that covers it. A second review of the plan
-added S1 and S2.
+added S1 and S2. The plan of the three-engine derivative had a review of the
+same kind.
 
 Ordinary operation
 ------------------
@@ -275,3 +276,95 @@ found four serious faults and three minor ones.
      - Corrected: 5 um of margin, 5,428 tied pins, three gates, and 4.7 ns
        after the 5 ns input budget and 300 ps of uncertainty.
      - ``make spares`` (reach and tie figures); the stage's slack report
+
+Three-engine derivative
+-----------------------
+
+The review of the plan of :doc:`derivative` found four serious faults and
+three minor ones. Run r14 made every check named below but the CI time,
+which the README gives for the landing commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The size estimate leaves out the reason-7 drop path that three engines
+       build: the distributor's drop register and the release merge's drop
+       queue of 8 x 104 bits with its crossing registers, about 1,150
+       registers. The standard cells then come to about 12,150 um2, not
+       11,600, and a die limit locked at 60,300 um2 fails the outline that
+       the derivation at 50% gives, about 60,400 um2.
+     - serious
+     - The estimate is restated at about 58,000 cells and 12,150 um2. No die
+       limit is locked from the estimate. The die area joins the locked
+       limits when the derivative's outline is frozen from its own first
+       route. The statement in :doc:`units` that the drop path adds 10
+       gates now gives its registers and cells as well.
+     - cells and area of the trial synthesis against the estimate (``make
+       synth-breakdown LEVEL=funchal_tre_e3``, run r14); the outline
+       derivation in :doc:`derivative` (Frozen outline)
+   * - D2
+     - The budgets are described as those of the top after its eco, while the
+       bus outputs stay centred. A top after its eco finds them 80 um west of
+       where it expects them.
+     - serious
+     - The derivative takes the tighter budget set, so it meets the port
+       timing of either top, and its pins follow the requirements, with both
+       bus groups centred.
+     - sign-off port budgets at the tighter set (sign-off of
+       ``funchal_tre_e3``, run r14); the pin rules of the floorplan check
+   * - D3
+     - Of the band offsets first offered, an offset of 27 um, which puts the
+       bus over one bank, runs the 36.8 um M7 pin group past both edges of a
+       33.25 um bank and over engine 1's pins. An offset to the east puts
+       engine 1 east of the centre, where its descriptors cross 234 um in one
+       cycle, because the distributor registers only engines 2 and up.
+     - serious
+     - The band lies 43.25 um west of the centre, and the bus crosses over the
+       abutting backs of engine 1's east bank and engine 2's west bank
+       (66.5 um). The west-edge pins sit below the band.
+     - the floorplan check (engines 0 and 1 west of the centre, three engines
+       and nine macros, west pins below the band), with a written case that
+       must fail; global route overflow on M5 to M7; slack from the
+       distributor to the engines (run r14)
+   * - D4
+     - Clocked spare flip-flops fail the spare check, which requires every
+       spare to be on no clock net, and the insertion stage ties their clock
+       pins low.
+     - serious
+     - The derivative's spare rule is written down: clock on an ungated
+       ``clk`` leaf, data, scan input and scan enable tied, output open, off
+       the chains with the reason. The insertion stage and the spare check
+       apply it to the derivative alone.
+     - ``make spares`` on the derivative, with written cases of a spare
+       flip-flop on a gated or a missing clock that must fail (run r14)
+   * - D5
+     - The die centre, where the clock root was planned, lies about 7 um
+       inside the band, over the macros.
+     - minor
+     - The root buffer sits just south of the band, below the centre.
+     - clock tree report; port register arrival within 30 ps (run r14)
+   * - D6
+     - CI already takes 22 minutes against an aim of 20, and the derivative
+       adds a synthesis, a flow to placement, an equivalence check and a
+       bench. The release run, at 188 minutes, gains a fifth layout.
+     - minor
+     - CI adds the derivative's lock, design and bench checks. Its flow
+       through placement joins CI only if CI stays within about 25 minutes,
+       and the README says what CI leaves out. The release run is started
+       early.
+     - CI time on the landing commit
+   * - D7
+     - A cell limit of 110,000, with a bound of 1.5 times that (165,000),
+       would pass a derivative that built four engines.
+     - minor
+     - The limits plan 80,000 cells (bound 120,000), on the same basis as the
+       block's 100,000. Four engines would also show in the macro count, in
+       ``STATUS`` and in the reason-7 runs.
+     - sign-off size; the testbench's reason-7 run

@@ -91,6 +91,17 @@ change that takes one joins its clock pin to the nearest ``clk`` leaf net in
 metal, lists that net in its sign-off configuration's ``except`` with the
 reason, and leaves the flip-flop off the scan chains.
 
+The three-engine derivative ``funchal_tre_e3`` takes another rule for its
+spare flip-flops (``SPARE_FLOP_CLOCK = leaf`` in ``flow/config_e3.mk``). Each
+spare flip-flop's clock pin is placed on the ``clk`` net at the floorplan, and
+the tree builder hangs it on an ungated leaf net with the root's polarity, as
+it does any register. Its data, scan input and scan enable stay tied low and
+its output stays open. A later change can then take the register in metal
+without touching the clock tree. The spare flip-flops stay off the scan
+chains all the same, because a spare that is taken later then leaves the
+chains and their test patterns as they are, and an unused spare holds a tied
+value behind an open output, which scan could not test.
+
 Stages
 ~~~~~~
 
@@ -100,9 +111,15 @@ sites clear of the taps. Every spare cell is fixed and marked dont-touch, and
 so are the tie nets. Global and detailed placement treat them as obstacles.
 Buffer removal, repair and resizing skip dont-touch cells. Scan stitching
 skips ``spare_*`` flip-flops, and the clock tree never sees them, because
-their clock pins are tied. The eco stage locks only placed cells, so the
-fixed spares stay where they are, and fill goes around them. ``make spares``
-holds every final layout to these rules and to the floorplan's spare cells.
+their clock pins are tied. On the derivative, the mark is lifted from a spare
+flip-flop only while the clock root step moves its clock pin to the root
+buffer's net, since a dont-touch cell's pins cannot be reconnected, and the
+tree builder then connects it to a leaf as it does any sink. The eco stage
+locks only placed cells, so the fixed spares stay where they are, and fill
+goes around them. ``make spares`` holds every final layout to these rules and
+to the floorplan's spare cells. Under the derivative's rule it fails a spare
+flip-flop whose clock pin is open, tied, behind a clock gate, inverted, or on
+the port's own net once the tree is built.
 
 Effect on the layout
 ~~~~~~~~~~~~~~~~~~~~
@@ -111,7 +128,10 @@ The spares add 0.4 points of utilization to the core (291 um2 of 77,176 um2).
 Their tie nets are short and stay inside their module, and they tie 5,428
 input pins. They leak but do not switch, so they add no
 dynamic power and a few microwatts of leakage, which the IR drop analysis
-includes. Run r13 records the measured figures of each layout.
+includes. Run r13 records the measured figures of each layout. On the
+derivative the clock pins of the spare flip-flops load the tree and switch
+with the clock, and a few leaf buffers of the tree drive spare flip-flops
+alone.
 
 Revision metal
 --------------

@@ -16,7 +16,8 @@ tightens the descriptor budgets. The base revision is also built as a 1 GHz
 speed grade, ``funchal_tre_1ghz``, whose budgets, gaps and flow settings are
 derived in :doc:`speed_grade`. Every layout carries spare cells, and a third
 revision, ``metal``, changes two registers in the wiring layers alone on the
-routed ``eco`` database, as :doc:`metal` describes.
+routed ``eco`` database, as :doc:`metal` describes. A derivative with three
+engines, ``funchal_tre_e3``, is a level of its own (:doc:`derivative`).
 
 What is seen at the ports, the registers and the reset behaviour are specified
 in :doc:`interface`. The engine's pipeline is described in :doc:`engine`, the
@@ -208,11 +209,10 @@ an inverted output. The 12 SRAMs are not counted.
 
 Four engines stand. They give the 12 SRAMs of the plan, serve all 256
 contexts, and take one descriptor per cycle with one segment in eight out of
-order. Three engines would have 9 SRAMs, would drop the descriptors of
-contexts 192 to 255 (reason 7), and would hold the rate only with one segment
-in ten out of order. The first synthesis, run r01 at commit bd85e91, measured
-79,992 cells with 4 engines and estimated about 61,000 with 3. The 4 engines
-of r06 take 71,827 cells, within the limit with room to spare.
+order. The 4 engines of r06 take 71,827 cells, within the limit with room to
+spare. Three engines are built as a level of their own, the derivative
+described in :doc:`derivative`, which took 56,914 cells in its trial synthesis
+(run r14).
 
 Clocks and resets
 -----------------

@@ -114,6 +114,18 @@ received. The drop path has 8 credits. A command for such a context is
 refused by the distributor itself in the cycle in which it is taken. With 4
 engines the drop path is not built.
 
+With 3 engines the RTL builds the distributor's drop register and the release
+merge's drop queue of 8 releases of 104 bits with its crossing registers, and
+does not build engine 3's queues. The trial synthesis of the three-engine
+derivative (``make synth-breakdown`` at commit 689717b, run r14) measured the
+effect against the frozen RTL with 4 engines. The release merge outside its
+queues grew by 425 cells (211 registers) and the distributor outside its
+queues by 384 cells (104 registers). The merge's queues took 5,371 cells
+against 5,586, with one engine queue fewer and the drop queue added, and 3,372
+registers in both, so the drop queue has the 843 registers of an engine's
+queue. With those, the drop path holds about 1,150 registers.
+:doc:`derivative` gives the whole breakdown.
+
 Release merge
 -------------
 
@@ -333,28 +345,36 @@ Every gate is a ``tre_clock_gate`` whose test enable is ``scan_en`` or
 
    * - Registers
      - Enable
-     - Gates (4 engines)
+     - Gates, 4 engines
+     - Gates, 3 engines
    * - queue ring entries
      - push into that entry
      - 60 in the distributor, 28 in the merge
+     - 45 in the distributor, 28 in the merge (7 of them for the drops)
    * - queue head registers
      - head loaded
      - 4 in the distributor, 4 in the merge
+     - 3 in the distributor, 4 in the merge
    * - issue registers
      - head moves to the issue register
      - 4
+     - 3
    * - crossing registers of engines 2 and 3
      - push
      - 2
-   * - merge crossing registers, engines 0 and 1
+     - 1
+   * - merge crossing registers, engines 0 and 1 and the drops
      - valid at the register's input
      - 4
+     - 6
    * - through-bus data
      - ``through_in_valid``
      - 1
+     - 1
 
-With 3 engines the drop path adds 10 gates and engine 3's queues are not
-built.
+The counts for 3 engines are those of the derivative's synthesized netlist
+(run r14). The drop path has 10 clock gates of its own, and engine 3's
+queues, which it does not build, take 26 with 4 engines.
 
 Size
 ----

@@ -3,7 +3,7 @@ Runs
 
 One row per run of the layout flow. Slack figures are at SS with 5% OCV and
 the mode's uncertainty. Hold is the worst hold slack at FF. Area is the
-standard-cell area in um2 (macros add 23,280 um2). A dash marks a figure that
+standard-cell area in um2 (macros add 23,280 um2, 17,460 um2 in the three-engine derivative). A dash marks a figure that
 the stage does not produce.
 
 ``signoff.csv`` holds the figures of the last whole sign-off of each
@@ -263,3 +263,43 @@ check holds later runs to it.
      - 0
      - as run E
      - as run E
+   * - :doc:`r14-derivative` run A (derivative)
+     - 3fb0e0e
+     - GDS on the outline sized from the netlist; sign-off without the function, power and project checks (19 passed)
+     - +54.6 / +341.5 (sign-off)
+     - 0
+     - +7.5
+     - 8
+     - 0
+     - 74,238
+     - 11,923
+   * - :doc:`r14-derivative` runs B to D (derivative)
+     - cac5f26 and settings
+     - route on the frozen outline
+     - +38.0, +21.9 (flow)
+     - 0
+     - +11.3, +10.3
+     - 1, 2, 18
+     - 0
+     - \-
+     - \-
+   * - :doc:`r14-derivative` run E (derivative)
+     - 02c4654
+     - GDS, whole sign-off (FAIL on the record check before its recording run; goal of the workload open), every own check
+     - +60.0 / +341.4
+     - 0
+     - +10.1
+     - 2
+     - 0
+     - 75,216
+     - 11,996
+   * - :doc:`r14-derivative` run F (derivative)
+     - 02c4654 and settings
+     - route without the eco band
+     - +49.4 (flow)
+     - 0
+     - +13.2
+     - 2
+     - 0
+     - \-
+     - \-

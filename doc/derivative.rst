@@ -1,0 +1,473 @@
+Three-engine derivative
+=======================
+
+The derivative ``funchal_tre_e3`` is Funchal-TRE with three engines, built as
+a level of its own for a chip that takes the block with three engines. The
+requirements accept this size, because the block then still takes one
+descriptor per cycle, sustained, with one segment in ten out of order. It
+serves contexts 0 to 191 with 3 engines, 6 tower banks and 3 context tables,
+9 SRAMs in all. Its units are those of the frozen RTL, its APB slave and core
+registers carry the function of the metal revision (:doc:`metal`), and it has
+its own top, outline and layout. Its sign-off configuration is
+``funchal_tre_e3``.
+
+``make final LEVEL=funchal_tre_e3`` builds the derivative in
+``build/flow_e3`` on the block's stages. The flow settings that differ from
+the block's are in ``flow/config_e3.mk``, which is read over
+``flow/config.mk``, and the block's layouts keep their settings.
+
+Function
+--------
+
+Every port, register and rule of :doc:`interface` holds, with the
+differences below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Block (``eco``)
+     - Derivative
+   * - contexts served
+     - 0 to 255
+     - 0 to 191
+   * - descriptor for contexts 192 to 255
+     -
+     - released dropped with reason 7, its fields as received
+   * - ``COMMAND`` open or close for contexts 192 to 255
+     -
+     - refused
+   * - ``STATUS[11:8]``
+     - 4 (reset value 0x0000_0400)
+     - 3 (reset value 0x0000_0300)
+   * - ``ID``
+     - 0x5452_4501
+     - 0x5452_4502
+   * - ``PENDING_CAP`` written with 0
+     - drops every out-of-order arrival with reason 4
+     - acts as 448
+   * - throughput at one descriptor per cycle
+     - one segment in eight out of order, over all contexts
+     - one segment in ten out of order, over contexts 0 to 191
+
+A descriptor for contexts 192 to 255 enters no engine. The distributor puts
+it into its drop register with status 7 and the context, sequence, length and
+handle as received, and the release merge takes it into its drop queue of 8
+releases of 104 bits. The drop path has 8 credits. Its releases cross the die
+centre through a register on each side of it, and its credits return through
+two registers, as those of engines 0 and 1 do. Because the path is a single
+queue, reason-7 releases leave in their arrival order among themselves, in any
+order against the rest. They change no context, no engine and no counter
+other than ``DROP_COUNT`` 7. Like an engine queue, the drop path holds the
+input stage while it has no credit left. On an idle block ``rel_out_valid`` is
+registered at A + 5, A being the acceptance edge.
+
+A ``COMMAND`` write with operation 1 or 2 for contexts 192 to 255 is taken by
+the distributor and refused in the same cycle, without entering a queue. The
+write ends without ``apb_pslverr``, nothing changes, and once busy clears
+``COMMAND`` bit 30 reads 1, as for any refused command.
+
+The derivative is a new mask set, so it takes the metal revision's late change
+in its RTL rather than in metal. ``ID`` reads 0x5452_4502, and a
+``PENDING_CAP`` value of 0 acts as 448 while the register still reads back the
+value written.
+
+RTL
+---
+
+The top is made by make, not kept in ``rtl/``. ``make e3-rtl`` copies the
+frozen top ``rtl/funchal_tre.sv`` and applies the committed patch
+``e3/top.patch``, which changes only the module name (``funchal_tre_e3``) and
+the default of ``ENGINES`` (3). The patch must apply exactly, with no offset
+or fuzz. The result, ``build/metal/rtl/funchal_tre_e3.sv``, stands beside the
+metal revision's patched copies of ``tre_apb`` and ``tre_registers``, and is
+made after them, because a new metal copy empties that folder.
+
+Every instance path below the top is that of the four-engine build, so the
+crossings, the constraints and the scan rules apply unchanged. The frozen RTL
+files stay byte-identical to commit 9135ec7. The design file
+``e3/design.json`` lists the frozen units, the metal revision's two copies and
+the derivative's top.
+
+Testbench and model
+-------------------
+
+The design file gives the testbench the define ``TRE_E3``, and the testbench
+overrides no parameter. The reference model takes the engine count
+(``--engines 3``). The sign-off configuration requires the sustained workload
+to reach 1000 descriptors per 1000 cycles with one segment in ten out of order,
+spread over contexts 0 to 191. The derivative's runs are listed in the
+testbench's own notes, "Funchal-TRE testbench".
+
+Size
+----
+
+The derivative was synthesized as a trial at commit 689717b and divided by
+unit as the block is (``make synth-breakdown LEVEL=funchal_tre_e3``, run
+r14). The four-engine figures are those of the frozen RTL in the
+specification's "Size" section (run r06).
+
+.. list-table:: Synthesized cells by unit, three engines (run r14, commit 689717b) and four (run r06, RTL 9135ec7)
+   :header-rows: 1
+
+   * - Unit
+     - Part
+     - 3 engines, cells
+     - Registers
+     - 4 engines, cells
+     - Registers
+   * - queue storage
+     -
+     - 15,054
+     - 8,632
+     - 18,698
+     - 10,450
+   * -
+     - distributor's engine queues
+     - 9,683
+     - 5,260
+     - 13,112
+     - 7,078
+   * -
+     - release merge's queues
+     - 5,371
+     - 3,372
+     - 5,586
+     - 3,372
+   * - engines
+     -
+     - 34,633
+     - 7,476
+     - 46,622
+     - 9,968
+   * -
+     - engine 0
+     - 11,534
+     - 2,492
+     - 11,652
+     - 2,492
+   * -
+     - engine 1
+     - 11,602
+     - 2,492
+     - 11,653
+     - 2,492
+   * -
+     - engine 2
+     - 11,497
+     - 2,492
+     - 11,682
+     - 2,492
+   * -
+     - engine 3
+     - 0
+     - 0
+     - 11,635
+     - 2,492
+   * - through stage
+     -
+     - 1,155
+     - 577
+     - 1,155
+     - 577
+   * - the rest
+     -
+     - 6,072
+     - 1,724
+     - 5,352
+     - 1,409
+   * -
+     - distributor outside its queues
+     - 1,088
+     - 321
+     - 704
+     - 217
+   * -
+     - release merge outside its queues
+     - 2,268
+     - 856
+     - 1,843
+     - 645
+   * -
+     - APB slave and core registers
+     - 2,644
+     - 541
+     - 2,725
+     - 541
+   * -
+     - reset synchronizers, top level
+     - 17
+     - 6
+     - 22
+     - 6
+   * -
+     - shared between units, not attributed
+     - 55
+     - 0
+     - 58
+     - 0
+   * - total
+     -
+     - 56,914
+     - 18,409
+     - 71,827
+     - 22,404
+
+Three engines take 79.2% of the cells and 82.2% of the registers of four.
+The drop path that three engines build shows outside the queues, where the
+release merge grows by 425 cells and the distributor by 384, and in the
+merge's queues, which keep their 3,372 registers with one engine queue fewer
+and the drop queue added. Synthesis itself counts 56,923 cells and 18,409
+registers. Its standard cells take 9,385.3 um2, which is its total of
+26,584.6 um2 less the 17,199.3 um2 that its timing models give the 9 macros.
+The block's netlist of the frozen RTL, the one laid out in run r13, has
+11,790.1 um2 counted the same way.
+
+The plan estimated about 58,000 cells and 12,150 um2 of standard cells after
+routing, 81% of the base's 15,000 um2. The 9 macros take 17,460 um2
+(6 x 33.25 x 84.0 + 3 x 8.36 x 28.0). At 50% utilization that gives a core of
+(17,460 + 12,150) / 0.5 = 59,220 um2, about 385 x 154 um at 2.5:1, and with
+the 1.08 um inset a die of about 60,400 um2. The first floorplan of run r14,
+sized from the synthesized netlist at 50% and 2.5:1 with flip-flops counted as
+their scan twins (10,727 um2 of cells), has a core of 375.41 x 150.12 um.
+
+The locked limits plan 80,000 cells, twice the plan's 50,000 for four
+engines scaled to 80%. The sign-off command holds the synthesized netlist,
+buffers and ties left out, to 1.5 times that, 120,000 cells. No die area is
+locked from the estimate.
+
+Port budgets
+------------
+
+The derivative takes the tighter of the block's two budget sets, which the
+constraints call the eco budgets (``PORT_BUDGETS=eco``). The flow repairs
+against them and sign-off times them, as the locked limits require. The
+derivative therefore meets the port timing of either top, and a later move of
+the through-bus outputs, made on its routed database by the same kind of
+script as the eco, would need no retiming of its ports.
+
+.. list-table:: Port budgets at 1.204 ns
+   :header-rows: 1
+
+   * - Ports
+     - Share
+     - Outside the block (ps)
+   * - ``desc_in_*``
+     - 50%
+     - 602
+   * - ``rel_out_*``
+     - 55%
+     - 662.2
+   * - ``through_in_*``, ``through_out_*``
+     - 50%
+     - 602
+   * - ``apb_*``
+     - 50% of ``pclk``
+     - 5,000
+   * - every port in ``shift``
+     - 50% of 10 ns
+     - 5,000
+
+Pins
+----
+
+The pins are placed as the requirements place them, by the block's pin
+script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Place and layers
+   * - ``through_in_*``
+     - north
+     - centred on the die, alternating M5 and M7
+   * - ``through_out_*``
+     - south
+     - centred on the die, alternating M5 and M7
+   * - ``clk``
+     - north
+     - M5, beside the bus, 22 um west of the centre
+   * - ``desc_in_*``, ``apb_*``, ``pclk``, ``presetn``, ``rst_n``,
+       ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - west
+     - centred on the strip below the band, M4 and M6
+   * - ``rel_out_*``
+     - east
+     - centred on the edge, M4 and M6
+
+The scan chains are the block's 16. The west-edge pins are centred halfway
+between the south edge and the bottom of the band (``WEST_PINS_BELOW_BAND``),
+where the block centres them on the edge, because the band leaves only
+about 19 um of the core beside engine 0's west bank on the planned outline
+(about 15 um on the first floorplan).
+
+Floorplan
+---------
+
+The tower banks form one band flush with the north edge, 6 x 33.25 + 3 x 20 =
+259.5 um long. Each engine's banks face each other across its 20 um channel,
+the west bank mirrored and the east bank as drawn. The macro placement is the
+block's, unchanged.
+
+The RTL fixes which engines lie on which side of the die centre. The
+distributor gives crossing registers only to engines 2 and up, and the release
+merge to engines 0 and 1 and the drop path, so engines 0 and 1 lie west of
+the centre and engine 2 east. The band therefore starts two engine widths
+(2 x 86.5 = 173 um) west of the centre, as the block's does, and its middle
+lies 43.25 um west of the centre.
+
+.. list-table:: Band, um from the die centre, east positive
+   :header-rows: 1
+
+   * - Engine
+     - West bank
+     - Channel
+     - East bank
+   * - 0
+     - -173.0 to -139.75
+     - -139.75 to -119.75
+     - -119.75 to -86.5
+   * - 1
+     - -86.5 to -53.25
+     - -53.25 to -33.25
+     - -33.25 to 0
+   * - 2
+     - 0 to 33.25
+     - 33.25 to 53.25
+     - 53.25 to 86.5
+
+The through bus crosses the band on M5 and M7 over the abutting pin-free backs
+of engine 1's east bank and engine 2's west bank, 66.5 um wide, against the
+bus's 36.8 um on M7. A band centred on the die would have put engine 1's
+channel under the bus.
+
+The context tables, the distributor, the release merge, the register stage
+and the APB slave keep the block's places relative to their engines and
+edges. The low-density strip along the south edge is kept, so that the eco's
+kind of pin move stays possible. The floorplan check takes the engine count
+(``FLOORPLAN_ENGINES``) and the rule for the west pins from the settings, and
+requires three engines with their banks, three context tables and nine
+macros, engine 1's east bank and engine 2's west bank meeting at the centre,
+and every west-edge pin below the band.
+
+Clock tree
+----------
+
+On this shorter die the centre lies inside the band. The root buffer
+therefore goes to the first row below the macro over the centre, where the
+block's root sits at the centre itself. The SRAM clock taps, the window for
+the port registers and the rest of the tree are the block's.
+
+Spare cells
+-----------
+
+The spare cells follow the block's rules in :doc:`metal`. Every cell lies
+within 30 um of a module, the modules take 1 to 3% of the cell area, and the
+cells are RVT, named ``spare_*``, with inputs tied and outputs open, and held
+from repair and resizing.
+
+The spare flip-flops are the exception. Each has its clock pin on an ungated
+``clk`` leaf net that the clock tree builds, its data, scan input and scan
+enable tied, and its output open, so that a later metal change can take a
+register without touching the clock tree. They stay off the scan chains, so
+that a spare taken later leaves the chains and their patterns unchanged. The
+setting is ``SPARE_FLOP_CLOCK = leaf`` in ``flow/config_e3.mk``. ``make
+spares`` holds the derivative alone to this rule, and its written cases of a
+spare flip-flop on a gated clock and on a missing clock must fail.
+
+Frozen outline
+--------------
+
+The outline is derived from the derivative's first routed design by the
+method of the specification's "Frozen outline" section, at 50% utilization
+after routing and 2.5:1 with the long edges north and south. The first routed
+design (run r14, commit 3fb0e0e) had the core that the floorplan sized from
+the netlist, 375.408 x 150.120 um, which it filled to 52.5% after routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um2)
+   * - 9 macros (6 x 33.25 x 84.0 + 3 x 8.36 x 28.0)
+     - 17,460.2
+   * - standard cells after routing, taps included, fill and decap left out
+     - 12,109.2
+   * - total
+     - 29,569.4
+   * - core at 50% utilization: 29,569.4 / 0.5
+     - 59,138.9
+
+At 2.5:1 the core height is sqrt(59,138.9 / 2.5) = 153.80 um, or 570 rows of
+0.27 um = 153.900 um. The width is 59,138.9 / 153.900 = 384.27 um, or 7,116
+sites of 0.054 um = 384.264 um. The frozen core is therefore 384.264 x
+153.900 um (59,138.2 um2, aspect 2.497:1). With the core inset of 1.08 um on
+every side, the die is 386.424 x 156.060 um, 60,305.3 um2. The plan's
+estimate was a core of about 385 x 154 um and a die of about 60,400 um2. The
+flow takes the frozen outline as ``CORE_SIZE`` in ``flow/config_e3.mk``.
+
+First pass
+----------
+
+Run r14 built the derivative on the frozen outline and signed it off whole at
+commit 02c4654. Every check of the function, logic, layout, decks and timing
+passed. Two targets are open in ``signoff/pending``: the sustained workload
+(998 descriptors per 1000 cycles against 1000) and the global route overflow
+(2 tracks). The run record gives the runs, the worst paths and the figures
+against the block.
+
+.. list-table:: Run r14, sign-off of ``funchal_tre_e3``
+   :header-rows: 1
+
+   * - Item
+     - Target
+     - Result
+   * - setup at SS, func / shift
+     - 0 ps
+     - +60.0 / +341.4 ps
+   * - hold at FF
+     - 0 ps, 6 ps of margin for the top
+     - +10.1 ps
+   * - port registers from the mean clock arrival, SS / TT / FF
+     - 30 ps
+     - 22.7 / 23.3 / 23.3 ps
+   * - port budgets
+     - the tighter set
+     - met (sign-off's timing at 50% and 55%)
+   * - throughput, one segment in ten out of order
+     - 1000 per 1000 cycles
+     - 998 (open); 990 with one in eight, for information
+   * - synthesized cells, buffers and ties aside
+     - at most 120,000
+     - 56,843
+   * - placed cells, utilization
+     -
+     - 75,216, 50.1%
+   * - static IR drop
+     - 3%
+     - 1.51% (an estimate on the SRAMs' stated power)
+   * - power at TT, workload
+     -
+     - 69.4 mW, 55.1 in the macros (an estimate)
+   * - SLVT share
+     - 28%
+     - 3.6%
+   * - global route overflow
+     - none
+     - 2 tracks on 2 edges (open)
+   * - spare cells
+     - 30 um reach, 1 to 3% of the area
+     - 80 modules, 24.81 um, 2.11%, 80 flip-flops on 47 ungated leaves
+   * - DRC, LVS
+     - no markers beyond stock, clean
+     - 0 beyond stock, passed
+
+The throughput miss comes from the release path of the frozen RTL. The block
+offers one descriptor and releases at most one descriptor a cycle, so every
+cycle in which the release port has nothing to send is lost, and three
+engines hold less of the backlog than four. The placement target of the
+derivative is 56% (``PLACE_DENSITY`` in ``flow/config_e3.mk``) where the
+block's is 62%, because the band's offset crowds engines 0 and 1 and the
+distributor into the west half of the south strip.

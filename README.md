@@ -8,7 +8,9 @@ in sequence order within its context, delivered or dropped with a reason. A
 in ASAP7 at 830 MHz as the level `funchal_tre`, with 4 engines and 12 SRAMs,
 in two revisions (`base` and `eco`) from one frozen RTL, a metal-only change
 of the eco (`metal`), and the base revision again as a 1 GHz speed grade
-(`funchal_tre_1ghz`). Every layout carries spare cells for late changes in
+(`funchal_tre_1ghz`). A derivative with three engines and 9 SRAMs,
+`funchal_tre_e3`, is a level of its own with its own top, outline and layout
+(`doc/derivative.rst`). Every layout carries spare cells for late changes in
 metal.
 
 ![Base placement by unit, run r13: engines, distributor, release merge, through stage and registers in colour, SRAMs and pins outlined, the 92 spare modules in magenta](runs/r13-base-placement.png)
@@ -22,42 +24,54 @@ revision on the routed eco database, and recorded their figures with
 (`SIGNOFF PASS` for `funchal_tre-base`, 30 checks, `funchal_tre-eco`, 31,
 `funchal_tre-metal`, 31, and `funchal_tre_1ghz`, 30). Release 1.2 is tagged `v1.2`.
 
+**The three-engine derivative is not signed off.** Run r14 built it to GDS on
+its frozen outline and ran the whole sign-off at commit 02c4654: every check
+of function, logic, layout, decks and timing passed, and the sustained
+workload's goal stays open at 998 descriptors per 1000 cycles (`SIGNOFF
+OPEN` once recorded, see `runs/r14-derivative.rst`). Its global route
+overflow of 2 tracks is open too.
+
 The RTL is frozen at commit 9135ec7, and the metal revision's RTL is that RTL
-with the patch in `eco/metal/`. The frozen outline, derived in the
+with the patch in `eco/metal/`. The derivative's top is the frozen top with
+the patch in `e3/`, over the metal revision's RTL. The frozen outline, derived in the
 specification's "Frozen outline" section, is a 439.074 x 175.770 um core
-inside a 441.234 x 177.930 um die.
+inside a 441.234 x 177.930 um die. The derivative's frozen outline, derived
+from its own first route, is a 384.264 x 153.900 um core inside a 386.424 x
+156.060 um die (60,305 um2).
 
 ## Targets and results
 
-Every figure is from run r13, built by the flow at commit e4e49f9 and
+Every figure of the four-engine layouts is from run r13, built by the flow at commit e4e49f9 and
 signed off with `--record` at commit 29ccc16 on a rebuild from an empty build
 folder; the base's sign-off figures are from the build of commit d0bc541,
 whose recorded and own check figures the rebuild matched to the last digit. The eco and the metal revision
 are timed at the eco budgets, the base and the grade at the base budgets. The
-grade's port budgets are the base shares of 1.000 ns.
+grade's port budgets are the base shares of 1.000 ns. The derivative's
+figures are from run r14, built and signed off at commit 02c4654, at the
+tighter of the two budget sets, which its locked limits hold.
 
-| Target | Required | Base | Eco | Metal | 1 GHz grade |
-|---|---|---|---|---|---|
-| core clock, setup at SS with 5% OCV | 830 MHz (1.204 ns); the grade 1 GHz (1.000 ns) | WNS +39.9 ps, TNS 0 | +39.9 ps, TNS 0 | +39.9 ps, TNS 0 | +43.7 ps, TNS 0 |
-| scan shift, setup at SS | 100 MHz | WNS +329.5 ps (the clock-domain crossing bound) | +329.5 ps | +329.8 ps | +173.7 ps (the crossing bound, 1.0 ns) |
-| hold, every corner, both modes | 0 ps, and 6 ps of margin for timing at the chip top | WNS +9.4 ps (FF) | +9.4 ps | +9.4 ps | +9.9 ps |
-| port budgets at the eco values | met by base and eco | +30.4 ps setup, +10.0 ps hold (`make eco-budgets`, the eco stage's extraction) | +30.4 ps, +10.0 ps (the same check) | signed off at them | not required |
-| port register arrival | within 30 ps of the mean, every corner | 14.1 / 12.4 / 11.2 ps at SS / TT / FF | 14.3 / 12.6 / 11.3 | 14.4 / 12.6 / 11.4 | 12.8 / 7.3 / 7.7 |
-| throughput, one in eight out of order | 1000 descriptors per 1000 cycles | 1000 | 1000 | 1000 | 1000 |
-| insert latency | at most 26 cycles | worst constructed insert: 34 cycles to the release of the next descriptor of its context, against 26 + L = 36 (L = 10); bench `latency` | the same RTL | the same, with the metal RTL | the same RTL |
-| size | 12 SRAMs, synthesized cells at most 150,000 (1.5 times the 100,000 planned), buffers and ties aside | 71,827 synthesized with buffers and ties; 91,019 placed | the base's netlist; 91,019 placed | 71,945 synthesized; 91,019 placed | 73,325 synthesized; 93,263 placed |
-| outline | about 2.5:1, 50% utilization | 439.074 x 175.770 um core (2.498:1), 49.6% | 49.6% | 49.6% | 49.8% |
-| spare cells | every cell within 30 um of a module, 1 to 3% of the cell area, tied, on no chain or clock (`make spares`) | 92 modules, 2,944 cells, 1.97%, worst reach 25.95 um | the same modules | 17 used, the rest tied and open | the same modules, 1.95% |
-| static IR drop | at most 3% per rail | 2.17% (15.2 mV), an estimate resting on the SRAMs' stated power | 2.17% (15.2 mV) | 2.17% (15.2 mV) | 2.60% (18.2 mV) (stated power scaled to 1 GHz) |
-| power at TT, workload, an estimate | | 89.0 mW, 73.4 in the macros | 89.6 mW | 89.6 mW | 106.9 mW, 88.1 in the macros |
-| SLVT share | at most 28% of cells | 3.9% (`make vt-share`) | 3.9% | 3.9% | 13.0% |
-| routing layers | signal M1 to M7, power M8 and M9 | as required | as required | as required | as required |
-| global route overflow | none before detailed routing | 0 tracks | not checked (the eco routes its freed nets alone) | not checked (the changed nets alone) | 4 tracks on 4 edges of M3 (open) |
-| DRC | no markers beyond stock | 0 beyond stock | 0 beyond stock | 0 beyond stock | 0 beyond stock |
-| LVS | clean | passed (metal traced to cell pins; no LVS deck for the kit) | passed | passed | passed |
-| eco disturbance | at most 3,000 cells added or moved | no eco | 0 added or moved, 107 resized; 684 nets rerouted, each reaching a moved pin or a resized buffer (`make eco-wires`) | no cell added, removed, moved or changed (the frozen check); 56 nets rewired, exactly those with other connections (`make metal-wires`) | no eco |
-| clock cells and nets | identical to the base's | | identical cells, connections, leaves and wires (`make eco-clocks`) | the eco's, held by the frozen check | |
-| coverage | 90% lines and branches | 99.2% lines, 98.6% branches | the same bench | the same bench with the revision's runs | the same bench |
+| Target | Required | Base | Eco | Metal | 1 GHz grade | Three-engine derivative |
+|---|---|---|---|---|---|---|
+| core clock, setup at SS with 5% OCV | 830 MHz (1.204 ns); the grade 1 GHz (1.000 ns) | WNS +39.9 ps, TNS 0 | +39.9 ps, TNS 0 | +39.9 ps, TNS 0 | +43.7 ps, TNS 0 | +60.0 ps, TNS 0 |
+| scan shift, setup at SS | 100 MHz | WNS +329.5 ps (the clock-domain crossing bound) | +329.5 ps | +329.8 ps | +173.7 ps (the crossing bound, 1.0 ns) | +341.4 ps |
+| hold, every corner, both modes | 0 ps, and 6 ps of margin for timing at the chip top | WNS +9.4 ps (FF) | +9.4 ps | +9.4 ps | +9.9 ps | +10.1 ps |
+| port budgets at the eco values | met by base and eco | +30.4 ps setup, +10.0 ps hold (`make eco-budgets`, the eco stage's extraction) | +30.4 ps, +10.0 ps (the same check) | signed off at them | not required | signed off at them (its locked budgets) |
+| port register arrival | within 30 ps of the mean, every corner | 14.1 / 12.4 / 11.2 ps at SS / TT / FF | 14.3 / 12.6 / 11.3 | 14.4 / 12.6 / 11.4 | 12.8 / 7.3 / 7.7 | 22.7 / 23.3 / 23.3 |
+| throughput, one in eight out of order | 1000 descriptors per 1000 cycles | 1000 | 1000 | 1000 | 1000 | one in ten out of order over contexts 0 to 191: 998 (open); one in eight: 990 |
+| insert latency | at most 26 cycles | worst constructed insert: 34 cycles to the release of the next descriptor of its context, against 26 + L = 36 (L = 10); bench `latency` | the same RTL | the same, with the metal RTL | the same RTL | bench `latency` passes on engines 0 to 2 (L = 10, 10, 9) |
+| size | 12 SRAMs, synthesized cells at most 150,000 (1.5 times the 100,000 planned), buffers and ties aside | 71,827 synthesized with buffers and ties; 91,019 placed | the base's netlist; 91,019 placed | 71,945 synthesized; 91,019 placed | 73,325 synthesized; 93,263 placed | 9 SRAMs, at most 120,000: 56,914 synthesized; 75,216 placed |
+| outline | about 2.5:1, 50% utilization | 439.074 x 175.770 um core (2.498:1), 49.6% | 49.6% | 49.6% | 49.8% | 384.264 x 153.900 um core (2.497:1), frozen from its first route; 50.1% |
+| spare cells | every cell within 30 um of a module, 1 to 3% of the cell area, tied, on no chain or clock (`make spares`) | 92 modules, 2,944 cells, 1.97%, worst reach 25.95 um | the same modules | 17 used, the rest tied and open | the same modules, 1.95% | 80 modules, 2,560 cells, 2.11%, worst reach 24.81 um; flip-flops on 47 ungated `clk` leaves |
+| static IR drop | at most 3% per rail | 2.17% (15.2 mV), an estimate resting on the SRAMs' stated power | 2.17% (15.2 mV) | 2.17% (15.2 mV) | 2.60% (18.2 mV) (stated power scaled to 1 GHz) | 1.51% (10.6 mV) |
+| power at TT, workload, an estimate | | 89.0 mW, 73.4 in the macros | 89.6 mW | 89.6 mW | 106.9 mW, 88.1 in the macros | 69.4 mW, 55.1 in the macros |
+| SLVT share | at most 28% of cells | 3.9% (`make vt-share`) | 3.9% | 3.9% | 13.0% | 3.6% |
+| routing layers | signal M1 to M7, power M8 and M9 | as required | as required | as required | as required | as required |
+| global route overflow | none before detailed routing | 0 tracks | not checked (the eco routes its freed nets alone) | not checked (the changed nets alone) | 4 tracks on 4 edges of M3 (open) | 2 tracks on 2 edges of M2 and M3 (open) |
+| DRC | no markers beyond stock | 0 beyond stock | 0 beyond stock | 0 beyond stock | 0 beyond stock | 0 beyond stock |
+| LVS | clean | passed (metal traced to cell pins; no LVS deck for the kit) | passed | passed | passed | passed |
+| eco disturbance | at most 3,000 cells added or moved | no eco | 0 added or moved, 107 resized; 684 nets rerouted, each reaching a moved pin or a resized buffer (`make eco-wires`) | no cell added, removed, moved or changed (the frozen check); 56 nets rewired, exactly those with other connections (`make metal-wires`) | no eco | no eco |
+| clock cells and nets | identical to the base's | | identical cells, connections, leaves and wires (`make eco-clocks`) | the eco's, held by the frozen check | | |
+| coverage | 90% lines and branches | 99.2% lines, 98.6% branches | the same bench | the same bench with the revision's runs | the same bench | 99.2% lines, 98.6% branches, mutants 28 of 30 and 18 of 20 |
 
 The synthesized netlist is about 1.4 times the first estimate of 50,000 cells.
 The engines take 65% of its cells and the queue storage 26%, and 8,940 of its
@@ -101,6 +115,16 @@ Closed:
   eco's pins lie in the eastern third in the base order and layers (`make
   eco-pins`)
 - hand-off views of all four, with their checks (`make views-check`)
+- the three-engine derivative: its top from the frozen top by a committed
+  patch, its bench runs (reason-7 drops mixed into traffic, refused commands
+  for contexts 192 to 255, `STATUS[11:8]` reading 3, the insert latency
+  bound), coverage and mutants; its outline frozen from its first route; its
+  floorplan with the band 43.25 um west of the centre and the west pins
+  below it (`make LEVEL=funchal_tre_e3 ci-floorplan-check`); spare
+  flip-flops on ungated clock leaves (`make spares`); timing, port register
+  arrival, IR drop, DRC and LVS signed off, the gate-level scan shift and
+  reset checks, the SLVT share and equivalence of its placed and final
+  netlists (run r14)
 
 Open (each stands in `signoff/pending`):
 - eco port budgets (a `tool:` row): the sign-off command holds each
@@ -108,6 +132,16 @@ Open (each stands in `signoff/pending`):
   still passes an eco SDC that keeps the base values. The eco's and the metal
   revision's SDC are read at 50% and 55%, so their slack is timed there, and
   `make eco-budgets` times both 830 MHz layouts at the eco budgets.
+- the derivative's sustained workload (`funchal_tre_e3:goals`): 998
+  descriptors per 1000 cycles with one segment in ten out of order, against
+  1000. The block releases at most one descriptor a cycle, as many as it
+  takes, so a cycle in which the release port has nothing to send is never
+  made up, and three engines buffer less of the backlog than four. The
+  release path is the frozen RTL's.
+- the derivative's global route overflow (`e3_route_overflow`): 2 tracks on
+  2 gcell edges, one beside engine 2's context table and one at the centre's
+  crossing, after three changes in r14 (eco band at 50%, placement target
+  56%, no eco band). The detailed router ends with no violation.
 - global route overflow of the 1 GHz grade (`grade_route_overflow`): 4 tracks
   on 4 gcell edges of M3, one track each, after three changes in r12 (more
   congestion rounds, a route without timing weights, no M6 reserve). The
@@ -119,8 +153,13 @@ Weaknesses found and not covered by a test:
   plan, is not reached at the ports. The RTL has the wait.
 - A missing empty-list test ahead of the tail-end compare shows no difference
   at the ports, so no bench case can catch it.
-- Reason 7 (no such engine) needs a 3-engine build, which the bench cannot
-  select.
+- Reason 7 (no such engine) is reached only by the derivative's runs, since
+  the four-engine block serves every context; the weakness listed until
+  release 1.3, that the bench could not select a three-engine build, is
+  closed by the define `TRE_E3` of the derivative's design file.
+- The four-engine block also falls short of 1000 descriptors per 1000
+  cycles on other seeds of its workload (999 on seeds 3 and 4); its design
+  file's seed gives 1000.
 - The timing models' clock-to-output arcs and clock tree paths are nominal,
   so the top must apply the block's 5% derate (see the hand-off notes).
 - The mutant with `scan_en` stuck at 0 in the clock gates' test enable
@@ -150,6 +189,7 @@ Weaknesses found and not covered by a test:
 | `constraints/` | SDC by mode |
 | `flow/` | floorplan, macro and pin placement, power grid, spare cells, scan and clock scripts |
 | `eco/` | the eco stage, and the metal revision's RTL patch and stage in `eco/metal/` |
+| `e3/` | the three-engine derivative's top patch, design file and make rules |
 | `scripts/` | own checks: floorplan targets, gate-level scan shift and reset, SLVT share, global route overflow, spare cells, both layouts at the eco budgets, the eco's pins, clock trees and rerouted nets, the metal revision's wires and RTL difference, hand-off views; synthesized cells by unit, worst paths, congestion map, placement pictures, GDS with fixed dates |
 | `views/` | the committed abstract, timing models and SDCs of each revision and of the 1 GHz grade, written by `make views` |
 | `tools/` | how each tool is called, with versions (see `tools/README.rst`) |
