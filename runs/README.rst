@@ -285,7 +285,7 @@ check holds later runs to it.
      - \-
    * - :doc:`r14-derivative` run E (derivative)
      - 02c4654
-     - GDS, whole sign-off (FAIL on the record check before its recording run; goal of the workload open), every own check
+     - GDS, whole sign-off (FAIL on the record check before its recording run; goal of the workload open), every own check; the recording run gave SIGNOFF OPEN
      - +60.0 / +341.4
      - 0
      - +10.1

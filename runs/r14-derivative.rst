@@ -314,6 +314,17 @@ space, gives 1000 on seed 1 and 999 on seeds 3 and 4. The release path is the
 frozen RTL's, which the derivative keeps, so the goal stays open in
 ``signoff/pending`` with 998.
 
+Recording run
+-------------
+
+``signoff run signoff/funchal_tre_e3.toml --record`` on the same build, as a
+run of its own, wrote the derivative's rows of ``runs/signoff.csv``::
+
+   SIGNOFF OPEN funchal_tre_e3 (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal run E's (setup +60.0 ps, hold +10.1 ps, 69.4 mW, 75,216
+placed cells).
+
 Not done
 --------
 

@@ -27,8 +27,10 @@ revision on the routed eco database, and recorded their figures with
 **The three-engine derivative is not signed off.** Run r14 built it to GDS on
 its frozen outline and ran the whole sign-off at commit 02c4654: every check
 of function, logic, layout, decks and timing passed, and the sustained
-workload's goal stays open at 998 descriptors per 1000 cycles (`SIGNOFF
-OPEN` once recorded, see `runs/r14-derivative.rst`). Its global route
+workload's goal stays open at 998 descriptors per 1000 cycles. The
+recording run that followed on the same build gave `SIGNOFF OPEN
+funchal_tre_e3` (27 passed, the goal open) and wrote its figures to
+`runs/signoff.csv` (see `runs/r14-derivative.rst`). Its global route
 overflow of 2 tracks is open too.
 
 The RTL is frozen at commit 9135ec7, and the metal revision's RTL is that RTL
@@ -206,20 +208,27 @@ cells of the placed base, the gate-level scan shift and reset checks and the
 SLVT share check; for the metal revision its lock, design and bench checks
 and `make metal-diff`; and for the 1 GHz grade its lock, design and bench
 checks and its flow through placement with equivalence, the early check, the
-floorplan check and the SLVT share. CI (`.ci/run`, with an empty HOME) took 22 minutes on a60d6cf in a fresh clone, beside the release run. CI leaves out the routed
+floorplan check and the SLVT share; for the three-engine derivative its lock,
+design and bench checks. CI (`.ci/run`, with an empty HOME) took 19 minutes on 0144229 in a fresh clone, beside a sign-off run of the derivative (22 minutes on a60d6cf for release 1.3). CI leaves out the routed
 layouts, the eco and the metal stage, and everything that needs them: the
 whole sign-off, the own checks of final layouts and views, and the metal
-cases at gate level.
+cases at gate level. It also leaves out the derivative's flow through
+placement, its equivalence and early checks, which would add about ten
+minutes (synthesis, floorplan and placement took about six on the build
+machine in run r14), past the 25 minutes that CI is kept to.
 
-`make signoff` builds all four to GDS from a clean checkout and runs the
-whole sign-off on each, one run at a time, then every own check: the
+`make signoff` builds all four and the derivative to GDS from a clean
+checkout and runs the whole sign-off on each, one run at a time, then every
+own check: the
 gate-level and SLVT checks on each final netlist, the spare cells of each
 final layout, the global route overflow, both layouts at the eco budgets, the
 eco's pins, clock trees and rerouted nets, the metal revision's wires, RTL
 difference and cases, and the views. `make signoff SIGNOFF_FLAGS=--release`
 is the release run. `SPEED_GRADE=1ghz` selects the grade for the flow, views
 and check targets (`make final SPEED_GRADE=1ghz` builds it in
-`build/flow_1ghz`). `make metal` builds the metal revision in
+`build/flow_1ghz`), and `LEVEL=funchal_tre_e3` selects the derivative
+(`make final LEVEL=funchal_tre_e3` builds it in `build/flow_e3`, and `make
+LEVEL=funchal_tre_e3 e3-checks` runs its own checks). `make metal` builds the metal revision in
 `build/flow/metal`. `make model` runs the protocol models. `make views`
 writes each revision's hand-off views into `build/views`, `make views-check`
 checks them (abstract against the DEF, the models' arcs, the models against
