@@ -131,7 +131,8 @@ Closed:
 Open (each stands in `signoff/pending`):
 - eco port budgets (a `tool:` row): the sign-off command holds each
   revision's constraints only to the locked base budgets, and version 1.6d
-  still passes an eco SDC that keeps the base values. The eco's and the metal
+  still passes an eco SDC that keeps the base values (tried again at
+  commit b23771f with a longer time-out: sdc 23 of 23 passed). The eco's and the metal
   revision's SDC are read at 50% and 55%, so their slack is timed there, and
   `make eco-budgets` times both 830 MHz layouts at the eco budgets.
 - the derivative's sustained workload (`funchal_tre_e3:goals`): 998
