@@ -20,6 +20,10 @@ export FLOORPLAN_ENGINES = 3
 # the band lies west of the centre and leaves about 19 um to the west edge, so the west
 # pins sit below it, around the middle of the south strip
 export WEST_PINS_BELOW_BAND = 1
+# Cells are kept 2.7 um off the context tables' sides and bottom, where the wires from the
+# channel mouth turn around the table. Global routing then left one edge one track short
+# instead of two (run r14).
+export CONTEXT_TABLE_HALO = 2.7
 
 # spare cells
 # Each spare flop's clock pin goes on clk and so onto an ungated leaf of the tree, so that a

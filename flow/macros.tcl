@@ -81,6 +81,16 @@ foreach engine $engines {
   set x [expr {$band_left + $engine * $engine_width + $bank_width + ($channel - $width) / 2}]
   set y [expr {$band_bottom - $context_gap - $height}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+
+  # CONTEXT_TABLE_HALO (um) keeps cells that far off the table's sides and bottom, where the
+  # channel's wires turn around it
+  if {[info exists ::env(CONTEXT_TABLE_HALO)] && $::env(CONTEXT_TABLE_HALO) > 0} {
+    set halo $::env(CONTEXT_TABLE_HALO)
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block \
+      [expr {[$box xMin] - round($halo * $dbu)}] [expr {[$box yMin] - round($halo * $dbu)}] \
+      [expr {[$box xMax] + round($halo * $dbu)}] [$box yMax]
+  }
 }
 
 foreach inst [$block getInsts] {
