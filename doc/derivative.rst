@@ -412,10 +412,11 @@ First pass
 ----------
 
 Run r14 built the derivative on the frozen outline and signed it off whole at
-commit 02c4654. Every check of the function, logic, layout, decks and timing
-passed. Two targets are open in ``signoff/pending``: the sustained workload
-(998 descriptors per 1000 cycles against 1000) and the global route overflow
-(2 tracks). The run record gives the runs, the worst paths and the figures
+commit 4eae86b (run G, recorded in ``runs/signoff.csv``), with
+``SIGNOFF OPEN``. Every check of the function, logic, layout, decks and
+timing passed. Two targets are open in ``signoff/pending``: the sustained
+workload (998 descriptors per 1000 cycles against 1000) and the global route
+overflow (1 track). The run record gives the runs, the worst paths and the figures
 against the block.
 
 .. list-table:: Run r14, sign-off of ``funchal_tre_e3``
@@ -426,13 +427,13 @@ against the block.
      - Result
    * - setup at SS, func / shift
      - 0 ps
-     - +60.0 / +341.4 ps
+     - +48.8 / +328.0 ps
    * - hold at FF
      - 0 ps, 6 ps of margin for the top
-     - +10.1 ps
+     - +10.6 ps
    * - port registers from the mean clock arrival, SS / TT / FF
      - 30 ps
-     - 22.7 / 23.3 / 23.3 ps
+     - 16.7 / 13.1 / 10.3 ps
    * - port budgets
      - the tighter set
      - met (sign-off's timing at 50% and 55%)
@@ -444,22 +445,22 @@ against the block.
      - 56,843
    * - placed cells, utilization
      -
-     - 75,216, 50.1%
+     - 74,800, 50.1%
    * - static IR drop
      - 3%
      - 1.51% (an estimate on the SRAMs' stated power)
    * - power at TT, workload
      -
-     - 69.4 mW, 55.1 in the macros (an estimate)
+     - 69.5 mW, 55.1 in the macros (an estimate)
    * - SLVT share
      - 28%
-     - 3.6%
+     - 2.7%
    * - global route overflow
      - none
-     - 2 tracks on 2 edges (open)
+     - 1 track on 1 edge (open)
    * - spare cells
      - 30 um reach, 1 to 3% of the area
-     - 80 modules, 24.81 um, 2.11%, 80 flip-flops on 47 ungated leaves
+     - 80 modules, 24.81 um, 2.11%, 80 flip-flops on 40 ungated leaves
    * - DRC, LVS
      - no markers beyond stock, clean
      - 0 beyond stock, passed
@@ -470,4 +471,6 @@ cycle in which the release port has nothing to send is lost, and three
 engines hold less of the backlog than four. The placement target of the
 derivative is 56% (``PLACE_DENSITY`` in ``flow/config_e3.mk``) where the
 block's is 62%, because the band's offset crowds engines 0 and 1 and the
-distributor into the west half of the south strip.
+distributor into the west half of the south strip. Cells are kept 2.7 um off
+the context tables' sides and bottom (``CONTEXT_TABLE_HALO``), where the
+wires from the channel mouth turn around the tables.

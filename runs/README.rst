@@ -285,7 +285,7 @@ check holds later runs to it.
      - \-
    * - :doc:`r14-derivative` run E (derivative)
      - 02c4654
-     - GDS, whole sign-off (FAIL on the record check before its recording run; goal of the workload open), every own check; the recording run gave SIGNOFF OPEN
+     - GDS, whole sign-off (FAIL on the record check before its recording run; goal of the workload open), every own check; its recording run gave SIGNOFF OPEN
      - +60.0 / +341.4
      - 0
      - +10.1
@@ -303,3 +303,13 @@ check holds later runs to it.
      - 0
      - \-
      - \-
+   * - :doc:`r14-derivative` run G (derivative)
+     - 4eae86b
+     - GDS, whole sign-off with ``--record`` (SIGNOFF OPEN: the goal of the workload), every own check
+     - +48.8 / +328.0
+     - 0
+     - +10.6
+     - 1
+     - 0
+     - 74,800
+     - 11,989

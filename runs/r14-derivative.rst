@@ -4,8 +4,8 @@ r14: the three-engine derivative
 Run r14 builds ``funchal_tre_e3``, the derivative with three engines and 9
 SRAMs, for the first time: a trial synthesis against the plan's estimate, a
 first route on the outline that the floorplan sized from the netlist, the
-outline frozen from that route, and five layouts on the frozen outline. The
-last of them was signed off whole. The RTL units are the frozen ones of
+outline frozen from that route, and six layouts on the frozen outline. Two
+of them were signed off whole, the last (run G) with ``--record``. The RTL units are the frozen ones of
 9135ec7, the APB slave and core registers are the metal revision's patched
 copies, and the top is the frozen top with the module name and ``ENGINES``
 changed by ``e3/top.patch``. The four-engine layouts were not touched: their
@@ -16,7 +16,7 @@ checksums ``d1386558...`` and ``98854efc...`` before and after).
 
 .. image:: r14-e3-placement.png
 
-The placement by unit (``scripts/placement_picture.py`` on
+Run G's placement by unit (``scripts/placement_picture.py`` on
 ``build/flow_e3/final.def``): engines 0 and 1 west of the centre and engine 2
 east, each filling its channel and widening around its context table, the
 through stage at the centre under the bus, the distributor's queues along
@@ -132,6 +132,12 @@ Runs
      - +49.4 / +13.2
      - -32.0 to +18.3
      - dropped: a port register past 30 ps in the flow's estimate
+   * - G
+     - E with cells kept 2.7 um off the context tables' sides and bottom
+     - 1
+     - +40.2 / +10.9
+     - -13.7 to +10.9
+     - signed off and recorded
 
 Slack is the flow's, on its own extraction after the post-route repair. A's
 sign-off measured +54.6 ps setup, +7.5 ps hold and 24.4 ps of port skew at
@@ -150,11 +156,16 @@ to 30%. Run E lowered the placement target from the block's 62% to 56%, which
 spread engines 0 and 1 and the queues toward the empty east: setup slack
 doubled and two edges stayed, one again at engine 2's context table. Run F
 took the band away, and the two edges moved to the bottom of engine 1's
-context table. The overflow is therefore left open in ``signoff/pending``
-with run E's 2 tracks, as ``e3_route_overflow``. The detailed router ended
-every run with no violation.
+context table. Run G kept the band and the 56% target and put a placement
+blockage 2.7 um wide along the sides and bottom of each context table
+(``CONTEXT_TABLE_HALO``), so that the cells at the table's ends leave the
+tracks to the wires turning around it. One edge stayed, on M4 just below
+engine 2's table, in the blockage itself, where the east-going release and
+queue paths pass under the table. The overflow is therefore left open in
+``signoff/pending`` with run G's 1 track, as ``e3_route_overflow``. The
+detailed router ended every run with no violation.
 
-The congestion map of run E (``scripts/congestion_map.py``):
+The congestion map of run G (``scripts/congestion_map.py``):
 
 .. image:: r14-e3-congestion.png
 
@@ -181,23 +192,29 @@ signoff/funchal_tre_e3.toml``)::
 
 Every check of the function, logic, layout, decks and timing passed. The goal
 of the sustained workload stays open (below), and the record check wanted a
-recording run, which followed as its own run, ``--record`` (see the last
-section).
+recording run. Run E's recording run on the same build gave ``SIGNOFF OPEN``
+with the same figures. Run G then took its place, signed off whole with
+``--record`` at commit 4eae86b::
+
+   OPEN  goals        0 of 1 items passed
+   SIGNOFF OPEN funchal_tre_e3 (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures, recorded in ``runs/signoff.csv``, against the block:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Derivative, run E
+     - Derivative, run G
      - Base, r13
    * - synthesized cells (buffers and ties aside)
      - 56,914 (56,843)
      - 71,827 (71,717)
    * - placed cells
-     - 75,216
+     - 74,800
      - 91,019
    * - standard-cell area
-     - 11,996 um2
+     - 11,989 um2
      - 14,755 um2
    * - macros
      - 9, 17,460 um2
@@ -209,32 +226,32 @@ section).
      - 50.1%
      - 49.6%
    * - setup, func at SS
-     - +60.0 ps
+     - +48.8 ps
      - +39.9 ps
    * - setup, shift at SS
-     - +341.4 ps
+     - +328.0 ps
      - +329.5 ps
    * - hold, FF
-     - +10.1 ps
+     - +10.6 ps
      - +9.4 ps
    * - port registers from the mean, SS / TT / FF
-     - 22.7 / 23.3 / 23.3 ps
+     - 16.7 / 13.1 / 10.3 ps
      - 14.1 / 12.4 / 11.2 ps
    * - power at TT, workload
-     - 69.4 mW (55.1 in the macros)
+     - 69.5 mW (55.1 in the macros)
      - 89.0 mW (73.4 in the macros)
    * - static IR drop
      - 1.51% (10.6 mV), at engine 2's context table
      - 2.17% (15.2 mV)
    * - global route overflow
-     - 2 tracks (open)
+     - 1 track (open)
      - 0
    * - SLVT share
-     - 3.6% (``make vt-share``)
+     - 2.7% (``make vt-share``)
      - 3.9%
    * - spare cells
      - 80 modules, 2,560 cells, 2.11%, worst reach 24.81 um, 80 flip-flops
-       on 47 ungated leaf nets
+       on 40 ungated leaf nets
      - 92 modules, 2,944 cells, 1.97%, worst reach 25.95 um, flip-flops tied
    * - DRC, LVS
      - 0 beyond stock, passed
@@ -247,8 +264,8 @@ The power and IR drop rest on the SRAMs' stated power (4 mW a tower bank,
 1 mW a context table) and their typical-only views, so they are estimates.
 
 Worst paths by group, timed again by sign-off's timer on sign-off's wires
-(``make worst-paths WORST_PATHS_SIGNOFF=build/signoff/e3
-WORST_PATHS_BUDGETS=eco``):
+(``make worst-paths WORST_PATHS_SIGNOFF=build/signoff/e3-record
+WORST_PATHS_BUDGETS=eco``), run G:
 
 .. list-table::
    :header-rows: 1
@@ -257,42 +274,44 @@ WORST_PATHS_BUDGETS=eco``):
      - Worst setup slack at SS (ps)
      - Limited by
    * - engine search loop
-     - +60.0
-     - logic 905 ps in 28 stages, in engine 2
+     - +48.8
+     - logic 984 ps in 28 stages, in engine 1
    * - SRAM read
-     - +67.8
-     - SRAM clock-to-output 240 ps, logic 879 ps
+     - +72.4
+     - SRAM clock-to-output 240 ps, logic 892 ps
    * - SRAM write
-     - +60.7
-     - logic 713 ps, skew -177 ps from the SRAM clock lead
+     - +53.8
+     - logic 739 ps, skew -144 ps from the SRAM clock lead
    * - distributor to engine
-     - +419.4 (+263.1 from any start)
-     - logic 487 ps
+     - +495.5 (+236.4 from any start)
+     - logic 439 ps
    * - release merge
-     - +136.9
+     - +133.9
      - the 55% budget of ``rel_out_ready``
    * - ports, inputs and outputs
-     - +99.2 and +131.7
-     - the 50% budgets
+     - +121.6 and +151.9
+     - the 50% and 55% budgets
    * - through stage, in and out
-     - +191.8 and +244.0
+     - +188.8 and +241.5
      - the 50% budgets
    * - shift
-     - +9,318.3
+     - +9,331.3
      - the 10 ns shift clock
 
-The worst hold path is ``apb_pwdata[23]`` at +10.1 ps at FF, and the next
-nine are scan hops with 12 to 14 ps.
+The worst hold path is ``apb_pwdata[10]`` at +10.6 ps at FF, and most of
+the next nine are scan hops with 11.7 ps and more.
 
-The own checks (``make LEVEL=funchal_tre_e3 e3-checks``) passed::
+The own checks on run G (``make LEVEL=funchal_tre_e3 e3-checks``) passed::
 
-   route overflow: e3_route_overflow: 2 tracks before detailed routing, not met, open in signoff/pending: ...
-   check_floorplan: 386.4 x 156.1 um, 49.1% utilization, 9 macros, 1479 pins, 16 scan chains: all targets met
-   spares: clocks: 80 of 80 spare flip-flops on ungated clk leaf nets (47 nets)
+   route overflow: e3_route_overflow: 1 tracks before detailed routing, not met, open in signoff/pending: ...
+   check_floorplan: 386.4 x 156.1 um, 49.2% utilization, 9 macros, 1479 pins, 16 scan chains: all targets met
+   spares: reach: worst 24.81 um from PHY_EDGE_ROW_293_1_Right_1935 to module spare_71, bound 30 um, ...
+   spares: area: 2.11% (253.11 um2 of spare cells, ties included, in 11988.62 um2 of placed standard cells, ...), bound 1 to 3%
+   spares: clocks: 80 of 80 spare flip-flops on ungated clk leaf nets (40 nets)
    spares: PASS
    scan shift: 16 chains, longest 1222 flops, 5246 bits checked, 0 errors
    reset: 757 control samples, 0 unknown
-   cells 75216: R 65456, L 7053, SL 2707 (3.6% SLVT, limit 28%)
+   cells 74800: R 66261, L 6524, SL 2015 (2.7% SLVT, limit 28%)
 
 The placed and final netlists are proved equal to the derivative's RTL
 (``make LEVEL=funchal_tre_e3 equivalence final-equivalence``).
@@ -313,17 +332,6 @@ two were empty, with that engine's releases waiting up to 64 cycles.
 space, gives 1000 on seed 1 and 999 on seeds 3 and 4. The release path is the
 frozen RTL's, which the derivative keeps, so the goal stays open in
 ``signoff/pending`` with 998.
-
-Recording run
--------------
-
-``signoff run signoff/funchal_tre_e3.toml --record`` on the same build, as a
-run of its own, wrote the derivative's rows of ``runs/signoff.csv``::
-
-   SIGNOFF OPEN funchal_tre_e3 (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
-
-Its figures equal run E's (setup +60.0 ps, hold +10.1 ps, 69.4 mW, 75,216
-placed cells).
 
 Not done
 --------

@@ -25,13 +25,12 @@ revision on the routed eco database, and recorded their figures with
 `funchal_tre-metal`, 31, and `funchal_tre_1ghz`, 30). Release 1.2 is tagged `v1.2`.
 
 **The three-engine derivative is not signed off.** Run r14 built it to GDS on
-its frozen outline and ran the whole sign-off at commit 02c4654: every check
-of function, logic, layout, decks and timing passed, and the sustained
-workload's goal stays open at 998 descriptors per 1000 cycles. The
-recording run that followed on the same build gave `SIGNOFF OPEN
-funchal_tre_e3` (27 passed, the goal open) and wrote its figures to
-`runs/signoff.csv` (see `runs/r14-derivative.rst`). Its global route
-overflow of 2 tracks is open too.
+its frozen outline and ran the whole sign-off with `--record` at commit
+4eae86b: `SIGNOFF OPEN funchal_tre_e3`, 27 checks passed, every check of
+function, logic, layout, decks and timing among them, and the sustained
+workload's goal open at 998 descriptors per 1000 cycles (see
+`runs/r14-derivative.rst`). Its global route overflow of 1 track is open
+too.
 
 The RTL is frozen at commit 9135ec7, and the metal revision's RTL is that RTL
 with the patch in `eco/metal/`. The derivative's top is the frozen top with
@@ -49,26 +48,26 @@ folder; the base's sign-off figures are from the build of commit d0bc541,
 whose recorded and own check figures the rebuild matched to the last digit. The eco and the metal revision
 are timed at the eco budgets, the base and the grade at the base budgets. The
 grade's port budgets are the base shares of 1.000 ns. The derivative's
-figures are from run r14, built and signed off at commit 02c4654, at the
+figures are from run r14 G, built and signed off at commit 4eae86b, at the
 tighter of the two budget sets, which its locked limits hold.
 
 | Target | Required | Base | Eco | Metal | 1 GHz grade | Three-engine derivative |
 |---|---|---|---|---|---|---|
-| core clock, setup at SS with 5% OCV | 830 MHz (1.204 ns); the grade 1 GHz (1.000 ns) | WNS +39.9 ps, TNS 0 | +39.9 ps, TNS 0 | +39.9 ps, TNS 0 | +43.7 ps, TNS 0 | +60.0 ps, TNS 0 |
-| scan shift, setup at SS | 100 MHz | WNS +329.5 ps (the clock-domain crossing bound) | +329.5 ps | +329.8 ps | +173.7 ps (the crossing bound, 1.0 ns) | +341.4 ps |
-| hold, every corner, both modes | 0 ps, and 6 ps of margin for timing at the chip top | WNS +9.4 ps (FF) | +9.4 ps | +9.4 ps | +9.9 ps | +10.1 ps |
+| core clock, setup at SS with 5% OCV | 830 MHz (1.204 ns); the grade 1 GHz (1.000 ns) | WNS +39.9 ps, TNS 0 | +39.9 ps, TNS 0 | +39.9 ps, TNS 0 | +43.7 ps, TNS 0 | +48.8 ps, TNS 0 |
+| scan shift, setup at SS | 100 MHz | WNS +329.5 ps (the clock-domain crossing bound) | +329.5 ps | +329.8 ps | +173.7 ps (the crossing bound, 1.0 ns) | +328.0 ps |
+| hold, every corner, both modes | 0 ps, and 6 ps of margin for timing at the chip top | WNS +9.4 ps (FF) | +9.4 ps | +9.4 ps | +9.9 ps | +10.6 ps |
 | port budgets at the eco values | met by base and eco | +30.4 ps setup, +10.0 ps hold (`make eco-budgets`, the eco stage's extraction) | +30.4 ps, +10.0 ps (the same check) | signed off at them | not required | signed off at them (its locked budgets) |
-| port register arrival | within 30 ps of the mean, every corner | 14.1 / 12.4 / 11.2 ps at SS / TT / FF | 14.3 / 12.6 / 11.3 | 14.4 / 12.6 / 11.4 | 12.8 / 7.3 / 7.7 | 22.7 / 23.3 / 23.3 |
+| port register arrival | within 30 ps of the mean, every corner | 14.1 / 12.4 / 11.2 ps at SS / TT / FF | 14.3 / 12.6 / 11.3 | 14.4 / 12.6 / 11.4 | 12.8 / 7.3 / 7.7 | 16.7 / 13.1 / 10.3 |
 | throughput, one in eight out of order | 1000 descriptors per 1000 cycles | 1000 | 1000 | 1000 | 1000 | one in ten out of order over contexts 0 to 191: 998 (open); one in eight: 990 |
 | insert latency | at most 26 cycles | worst constructed insert: 34 cycles to the release of the next descriptor of its context, against 26 + L = 36 (L = 10); bench `latency` | the same RTL | the same, with the metal RTL | the same RTL | bench `latency` passes on engines 0 to 2 (L = 10, 10, 9) |
-| size | 12 SRAMs, synthesized cells at most 150,000 (1.5 times the 100,000 planned), buffers and ties aside | 71,827 synthesized with buffers and ties; 91,019 placed | the base's netlist; 91,019 placed | 71,945 synthesized; 91,019 placed | 73,325 synthesized; 93,263 placed | 9 SRAMs, at most 120,000: 56,914 synthesized; 75,216 placed |
+| size | 12 SRAMs, synthesized cells at most 150,000 (1.5 times the 100,000 planned), buffers and ties aside | 71,827 synthesized with buffers and ties; 91,019 placed | the base's netlist; 91,019 placed | 71,945 synthesized; 91,019 placed | 73,325 synthesized; 93,263 placed | 9 SRAMs, at most 120,000: 56,914 synthesized; 74,800 placed |
 | outline | about 2.5:1, 50% utilization | 439.074 x 175.770 um core (2.498:1), 49.6% | 49.6% | 49.6% | 49.8% | 384.264 x 153.900 um core (2.497:1), frozen from its first route; 50.1% |
-| spare cells | every cell within 30 um of a module, 1 to 3% of the cell area, tied, on no chain or clock (`make spares`) | 92 modules, 2,944 cells, 1.97%, worst reach 25.95 um | the same modules | 17 used, the rest tied and open | the same modules, 1.95% | 80 modules, 2,560 cells, 2.11%, worst reach 24.81 um; flip-flops on 47 ungated `clk` leaves |
+| spare cells | every cell within 30 um of a module, 1 to 3% of the cell area, tied, on no chain or clock (`make spares`) | 92 modules, 2,944 cells, 1.97%, worst reach 25.95 um | the same modules | 17 used, the rest tied and open | the same modules, 1.95% | 80 modules, 2,560 cells, 2.11%, worst reach 24.81 um; flip-flops on 40 ungated `clk` leaves |
 | static IR drop | at most 3% per rail | 2.17% (15.2 mV), an estimate resting on the SRAMs' stated power | 2.17% (15.2 mV) | 2.17% (15.2 mV) | 2.60% (18.2 mV) (stated power scaled to 1 GHz) | 1.51% (10.6 mV) |
-| power at TT, workload, an estimate | | 89.0 mW, 73.4 in the macros | 89.6 mW | 89.6 mW | 106.9 mW, 88.1 in the macros | 69.4 mW, 55.1 in the macros |
-| SLVT share | at most 28% of cells | 3.9% (`make vt-share`) | 3.9% | 3.9% | 13.0% | 3.6% |
+| power at TT, workload, an estimate | | 89.0 mW, 73.4 in the macros | 89.6 mW | 89.6 mW | 106.9 mW, 88.1 in the macros | 69.5 mW, 55.1 in the macros |
+| SLVT share | at most 28% of cells | 3.9% (`make vt-share`) | 3.9% | 3.9% | 13.0% | 2.7% |
 | routing layers | signal M1 to M7, power M8 and M9 | as required | as required | as required | as required | as required |
-| global route overflow | none before detailed routing | 0 tracks | not checked (the eco routes its freed nets alone) | not checked (the changed nets alone) | 4 tracks on 4 edges of M3 (open) | 2 tracks on 2 edges of M2 and M3 (open) |
+| global route overflow | none before detailed routing | 0 tracks | not checked (the eco routes its freed nets alone) | not checked (the changed nets alone) | 4 tracks on 4 edges of M3 (open) | 1 track on 1 edge of M4 (open) |
 | DRC | no markers beyond stock | 0 beyond stock | 0 beyond stock | 0 beyond stock | 0 beyond stock | 0 beyond stock |
 | LVS | clean | passed (metal traced to cell pins; no LVS deck for the kit) | passed | passed | passed | passed |
 | eco disturbance | at most 3,000 cells added or moved | no eco | 0 added or moved, 107 resized; 684 nets rerouted, each reaching a moved pin or a resized buffer (`make eco-wires`) | no cell added, removed, moved or changed (the frozen check); 56 nets rewired, exactly those with other connections (`make metal-wires`) | no eco | no eco |
@@ -141,10 +140,10 @@ Open (each stands in `signoff/pending`):
   takes, so a cycle in which the release port has nothing to send is never
   made up, and three engines buffer less of the backlog than four. The
   release path is the frozen RTL's.
-- the derivative's global route overflow (`e3_route_overflow`): 2 tracks on
-  2 gcell edges, one beside engine 2's context table and one at the centre's
-  crossing, after three changes in r14 (eco band at 50%, placement target
-  56%, no eco band). The detailed router ends with no violation.
+- the derivative's global route overflow (`e3_route_overflow`): 1 track on
+  one gcell edge just below engine 2's context table, after four changes in
+  r14 (eco band at 50%, placement target 56%, no eco band, cells kept off
+  the context tables). The detailed router ends with no violation.
 - global route overflow of the 1 GHz grade (`grade_route_overflow`): 4 tracks
   on 4 gcell edges of M3, one track each, after three changes in r12 (more
   congestion rounds, a route without timing weights, no M6 reserve). The
