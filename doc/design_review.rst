@@ -282,8 +282,8 @@ Three-engine derivative
 
 The review of the plan of :doc:`derivative` found four serious faults and
 three minor ones. Run r14 made every check named below. CI took 19
-minutes on commit 0144229 with the derivative's lock, design and bench
-checks, and the derivative's flow stays out of it.
+minutes on commit 0144229 and 21 on c96997e with the derivative's lock,
+design and bench checks, and the derivative's flow stays out of it.
 
 .. list-table::
    :header-rows: 1

@@ -209,7 +209,7 @@ SLVT share check; for the metal revision its lock, design and bench checks
 and `make metal-diff`; and for the 1 GHz grade its lock, design and bench
 checks and its flow through placement with equivalence, the early check, the
 floorplan check and the SLVT share; for the three-engine derivative its lock,
-design and bench checks. CI (`.ci/run`, with an empty HOME) took 19 minutes on 0144229 in a fresh clone, beside a sign-off run of the derivative (22 minutes on a60d6cf for release 1.3). CI leaves out the routed
+design and bench checks. CI (`.ci/run`, with an empty HOME) took 21 minutes on c96997e in a fresh clone (19 on 0144229, beside a sign-off run of the derivative) (22 minutes on a60d6cf for release 1.3). CI leaves out the routed
 layouts, the eco and the metal stage, and everything that needs them: the
 whole sign-off, the own checks of final layouts and views, and the metal
 cases at gate level. It also leaves out the derivative's flow through
