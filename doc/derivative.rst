@@ -49,6 +49,12 @@ differences below.
    * - throughput at one descriptor per cycle
      - one segment in eight out of order, over all contexts
      - one segment in ten out of order, over contexts 0 to 191
+   * - operations each engine queue holds
+     - 16
+     - 32
+   * - release merge order between its queues
+     - round robin
+     - fullest queue first, round robin among equals, a head passed over 16 times goes first
 
 A descriptor for contexts 192 to 255 enters no engine. The distributor puts
 it into its drop register with status 7 and the context, sequence, length and
@@ -71,6 +77,47 @@ The derivative is a new mask set, so it takes the metal revision's late change
 in its RTL rather than in metal. ``ID`` reads 0x5452_4502, and a
 ``PENDING_CAP`` value of 0 acts as 448 while the register still reads back the
 value written.
+
+Queues and release merge
+------------------------
+
+The derivative's engine queues hold 32 operations, and its release merge
+serves the fullest queue first. Both differ from the frozen RTL, which keeps
+16 operations and round robin. The change was made after the outline freeze
+because the sustained workload missed its goal (run r15 gives the trace and
+the trials). The workload offers one descriptor each cycle and the release
+port takes one each cycle, so any cycle in which the port has nothing to send
+leaves one more descriptor inside the block. That backlog gathers in the queue
+of whichever engine is slowest at the time, and once that queue is full the
+input stage waits and ``desc_in_ready`` falls. With three engines each queue
+takes a third of the traffic, so a run of searches and head releases in one
+engine fills its queue of 16 while the other two stand empty. Some of those
+runs come from the release side, when an engine's 8 credits are spent in
+releases that wait behind the other queues of the merge.
+
+Engine queues. Each queue unit holds 32 operations of 96 bits, a head
+register and a ring of 31 behind it, and the router keeps a credit count of
+32 for each queue. Nothing else in the queue unit changes: the same-context
+hold, the issue register and the crossing register of engine 2 are the
+block's. A head whose queue has no credit still holds the whole input stage.
+
+Release merge. Each present source (engines 0 to 2 and the drop path) keeps a
+count of the releases it holds in the merge, from the cycle in which a release
+enters its queue to the cycle in which the merge takes it (0 to 8). Among the
+sources with an entry, those with the highest count are candidates, and the
+round-robin mask of the block picks one of them. A source whose head has been
+passed over 16 times while the merge took another release is aged. Aged
+sources go ahead of every other, round robin among themselves, so a head
+waits at most 16 + 3 = 19 moves of the merge, and each move takes one cycle
+while ``rel_out_ready`` is high. The releases of one source leave in the order
+in which they entered, so the order of each context's releases and the arrival
+order of the reason-7 drops hold as before, and the order across sources stays
+free. Credits, crossings and the output stage are the block's.
+
+Neither change alters a register, a port, a release's fields or the insert
+latency bound, which counts from acceptance and ends before any release. The
+first-cycle behaviour after each reset is the block's, because the queues and
+counts clear with the core reset.
 
 RTL
 ---
