@@ -6,7 +6,8 @@ a level of its own for a chip that takes the block with three engines. The
 requirements accept this size, because the block then still takes one
 descriptor per cycle, sustained, with one segment in ten out of order. It
 serves contexts 0 to 191 with 3 engines, 6 tower banks and 3 context tables,
-9 SRAMs in all. Its units are those of the frozen RTL, its APB slave and core
+9 SRAMs in all. Its units are those of the frozen RTL but for deeper engine
+queues, its APB slave and core
 registers carry the function of the metal revision (:doc:`metal`), and it has
 its own top, outline and layout. Its sign-off configuration is
 ``funchal_tre_e3``.
@@ -52,9 +53,6 @@ differences below.
    * - operations each engine queue holds
      - 16
      - 32
-   * - release merge order between its queues
-     - round robin
-     - fullest queue first, round robin among equals, a head passed over 16 times goes first
 
 A descriptor for contexts 192 to 255 enters no engine. The distributor puts
 it into its drop register with status 7 and the context, sequence, length and
@@ -78,46 +76,58 @@ in its RTL rather than in metal. ``ID`` reads 0x5452_4502, and a
 ``PENDING_CAP`` value of 0 acts as 448 while the register still reads back the
 value written.
 
-Queues and release merge
-------------------------
+Engine queues
+-------------
 
-The derivative's engine queues hold 32 operations, and its release merge
-serves the fullest queue first. Both differ from the frozen RTL, which keeps
-16 operations and round robin. The change was made after the outline freeze
-because the sustained workload missed its goal (run r15 gives the trace and
-the trials). The workload offers one descriptor each cycle and the release
-port takes one each cycle, so any cycle in which the port has nothing to send
-leaves one more descriptor inside the block. That backlog gathers in the queue
-of whichever engine is slowest at the time, and once that queue is full the
-input stage waits and ``desc_in_ready`` falls. With three engines each queue
-takes a third of the traffic, so a run of searches and head releases in one
-engine fills its queue of 16 while the other two stand empty. Some of those
-runs come from the release side, when an engine's 8 credits are spent in
-releases that wait behind the other queues of the merge.
+The derivative's engine queues hold 32 operations where the frozen RTL's hold
+16. The change was made after the outline freeze because the sustained
+workload missed its goal (run r15 gives the trace and the trials). The
+workload offers one descriptor each cycle and the release port takes one each
+cycle, so any cycle in which the port has nothing to send leaves one more
+descriptor inside the block. That backlog gathers in the queue of whichever
+engine is slowest at the time, and once that queue is full the input stage
+waits and ``desc_in_ready`` falls. With three engines each queue takes a third
+of the traffic, so a run of searches and head releases in one engine fills
+its queue of 16 while the other two stand empty. Some of those runs start on
+the release side, when an engine's 8 credits are spent in releases that wait
+behind the other queues of the merge.
 
-Engine queues. Each queue unit holds 32 operations of 96 bits, a head
-register and a ring of 31 behind it, and the router keeps a credit count of
-32 for each queue. Nothing else in the queue unit changes: the same-context
-hold, the issue register and the crossing register of engine 2 are the
-block's. A head whose queue has no credit still holds the whole input stage.
+Each queue unit holds a head register and a ring of 31 operations of 96 bits
+behind it, and the router keeps a credit count of 32 for each queue.
 
-Release merge. Each present source (engines 0 to 2 and the drop path) keeps a
-count of the releases it holds in the merge, from the cycle in which a release
-enters its queue to the cycle in which the merge takes it (0 to 8). Among the
-sources with an entry, those with the highest count are candidates, and the
-round-robin mask of the block picks one of them. A source whose head has been
-passed over 16 times while the merge took another release is aged. Aged
-sources go ahead of every other, round robin among themselves, so a head
-waits at most 16 + 3 = 19 moves of the merge, and each move takes one cycle
-while ``rel_out_ready`` is high. The releases of one source leave in the order
-in which they entered, so the order of each context's releases and the arrival
-order of the reason-7 drops hold as before, and the order across sources stays
-free. Credits, crossings and the output stage are the block's.
+.. list-table::
+   :header-rows: 1
 
-Neither change alters a register, a port, a release's fields or the insert
-latency bound, which counts from acceptance and ends before any release. The
-first-cycle behaviour after each reset is the block's, because the queues and
-counts clear with the core reset.
+   * - Register
+     - Width
+     - Range
+     - Reset
+   * - router credit count, each engine
+     - 6
+     - 0 to 32
+     - 32
+   * - ring write and read pointers
+     - 5
+     - 0 to 30, wrapping to 0
+     - 0
+   * - ring occupancy
+     - 5
+     - 0 to 31
+     - 0
+
+Nothing else changes. The same-context hold, the issue register, the
+crossing register of engine 2, the release merge with its round robin and 8
+credits for each engine, and the output stage are the block's. A head whose
+queue has no credit still holds the whole input stage. Every statement of
+:doc:`interface` holds as written, the latency table and the close rule
+among them, because an empty queue passes an operation to its issue register
+in the same cycles as before and the release path is unchanged.
+
+The queues add 4,608 registers (3 x 16 x 96) and their ring clock gates, so
+the standard cells grow by about 1,650 um2 after routing and the frozen
+outline, derived at 50% utilization, is filled to about 53%. The die area is
+part of the derivative's locked limits, so the outline stays as frozen, and
+the placement and route runs of r15 judge the higher density.
 
 RTL
 ---
@@ -125,10 +135,14 @@ RTL
 The top is made by make, not kept in ``rtl/``. ``make e3-rtl`` copies the
 frozen top ``rtl/funchal_tre.sv`` and applies the committed patch
 ``e3/top.patch``, which changes only the module name (``funchal_tre_e3``) and
-the default of ``ENGINES`` (3). The patch must apply exactly, with no offset
-or fuzz. The result, ``build/metal/rtl/funchal_tre_e3.sv``, stands beside the
-metal revision's patched copies of ``tre_apb`` and ``tre_registers``, and is
-made after them, because a new metal copy empties that folder.
+the default of ``ENGINES`` (3). The result,
+``build/metal/rtl/funchal_tre_e3.sv``, stands beside the metal revision's
+patched copies of ``tre_apb`` and ``tre_registers``, and is made after them,
+because a new metal copy empties that folder. The same target copies the
+distributor and the engine queue unit into ``build/e3/rtl`` and applies
+``e3/units.patch``, which gives the engine queues their depth of 32
+(``QUEUE_DEPTH``) and the router its credit count. Every patch must apply
+exactly, with no offset or fuzz.
 
 Every instance path below the top is that of the four-engine build, so the
 crossings, the constraints and the scan rules apply unchanged. The frozen RTL

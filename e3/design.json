@@ -12,8 +12,8 @@
     "rtl/tre_level_generator.sv",
     "rtl/tre_slow_unit.sv",
     "rtl/tre_engine.sv",
-    "rtl/tre_engine_queue.sv",
-    "rtl/tre_distributor.sv",
+    "build/e3/rtl/tre_engine_queue.sv",
+    "build/e3/rtl/tre_distributor.sv",
     "rtl/tre_release_merge.sv",
     "build/metal/rtl/tre_apb.sv",
     "build/metal/rtl/tre_registers.sv",

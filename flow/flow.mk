@@ -32,7 +32,7 @@ GRADE_SETTINGS := flow/config_e3.mk
 DESIGN_JSON := e3/design.json
 TOP := funchal_tre_e3
 LEVEL_FLOW_ARGS = DESIGN_CONFIG=$(CURDIR)/flow/config_e3.mk
-LEVEL_RTL = build/metal/rtl/funchal_tre_e3.sv
+LEVEL_RTL = build/metal/rtl/funchal_tre_e3.sv $(addprefix build/e3/rtl/,tre_engine_queue.sv tre_distributor.sv)
 else ifneq ($(LEVEL),funchal_tre)
 $(error LEVEL is funchal_tre or funchal_tre_e3)
 endif
