@@ -369,3 +369,82 @@ design and bench checks, and the derivative's flow stays out of it.
        block's 100,000. Four engines would also show in the macro count, in
        ``STATUS`` and in the reason-7 runs.
      - sign-off size; the testbench's reason-7 run
+
+Derivative's engine queues
+--------------------------
+
+The change first specified for the derivative's throughput, engine queues of 32
+and a release merge that served the fullest queue first with an aging rule,
+was reviewed once against the requirements and :doc:`derivative` before its
+RTL was written. The review found three serious faults and four minor ones.
+The merge change was then dropped and the queues kept, so E3 to E5 no longer
+apply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - ``make e3-rtl`` patched only the top, so the built derivative kept the
+       frozen queues and merge, and the testbench measured the old design.
+       Editing the shared units instead would change the frozen RTL.
+     - serious
+     - The distributor and queue unit are copied into ``build/e3/rtl`` and
+       patched there by ``e3/units.patch``, with their module and instance
+       names kept. The design file lists the copies.
+     - ``make e3-rtl``; the rate trace and sign-off's bench on the copies
+       (run r15)
+   * - E2
+     - The queues add 4,608 registers, about 1,650 to 2,200 um2 after routing,
+       so the outline frozen at 50% is filled to about 53%, two thirds of it
+       in the crowded west half of the south strip.
+     - serious
+     - The die area is part of the locked limits, so the outline stays. The
+       specification states the higher density, and the placement and route
+       runs judge it.
+     - utilization, global route overflow and setup of run r15
+   * - E3
+     - With the fullest queue served first, the last releases of a close in a
+       quiet engine could each wait up to 19 merge moves while the other
+       queues stay fuller, and miss the close rule of :doc:`interface`
+       (within L edges of the read that shows busy clear).
+     - serious
+     - The merge change was dropped. The merge keeps round robin, under which
+       each head waits at most three moves, so the rule holds as written.
+     - the testbench's APB run (closes with pending segments)
+   * - E4
+     - The same merge would let a lone release wait up to 19 moves, beyond
+       the 26 + L of a same-context follow-up.
+     - minor
+     - Dropped with E3.
+     - the testbench's latency run
+   * - E5
+     - A merge count of queued releases leaves out releases in the crossing
+       registers and returning credits, so it favours engine 2 over the
+       engines with the longer credit round trip.
+     - minor
+     - Dropped with E3. A variant that counted credits in use was also tried
+       at the bench (run r15).
+     - run r15's trials
+   * - E6
+     - No widths were given. A 5-bit credit count loads 32 as 0, and the
+       ring needs 5-bit pointers that wrap at 31.
+     - minor
+     - Widths and ranges are stated in :doc:`derivative`. The router's count
+       is sized from the depth, and an assertion holds it at or below the
+       depth, beside the queue's own assertion against a push into a full
+       ring.
+     - sign-off's bench with the RTL assertions (run r15)
+   * - E7
+     - The derivative's size, register share and clock-gate figures, and the
+       first pass's results, predate the change, and no throughput after it
+       was given.
+     - minor
+     - Size, layout and throughput are measured again and stated with run
+       r15; the r14 figures are marked as those of the 16-entry queues.
+     - run r15
