@@ -62,11 +62,13 @@ ci-grade:
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci-1ghz
 	$(MAKE) --no-print-directory SPEED_GRADE=1ghz ci-flow ci-early ci-floorplan-check vt-share
 
-# the derivative's lock, design and bench checks on its patched top; its flow is left to make
-# signoff, because CI would take about ten minutes more
+# the derivative's lock, design and bench checks on its patched RTL, and the early run on its
+# synthesized netlist; its flow is left to make signoff, because CI would take about ten
+# minutes more
 .PHONY: ci-e3
 ci-e3: e3-rtl
 	signoff run $(E3_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci-e3
+	$(MAKE) --no-print-directory LEVEL=funchal_tre_e3 ci-early-synth
 
 # both revisions and the 1 GHz grade from the frozen RTL to GDS, their views, the sign-off
 # command on each, one run at a time, and the project's own checks on each final netlist and
@@ -115,10 +117,10 @@ grade-build:
 	$(MAKE) --no-print-directory SPEED_GRADE=1ghz final $(GRADE_FLOW_DIR)/final.v equivalence final-equivalence views \
 	  $(GRADE_FLOW_DIR)/floorplan.def $(GRADE_FLOW_DIR)/congestion.png
 
-# the derivative's layout and netlists, built ahead of the first sign-off run
+# the derivative's layout, netlists and views, built ahead of the first sign-off run
 .PHONY: e3-build e3-checks
 e3-build:
-	$(MAKE) --no-print-directory LEVEL=funchal_tre_e3 final build/flow_e3/final.v equivalence final-equivalence \
+	$(MAKE) --no-print-directory LEVEL=funchal_tre_e3 final build/flow_e3/final.v equivalence final-equivalence views \
 	  build/flow_e3/floorplan.def build/flow_e3/congestion.png
 
 # the derivative's own checks, run with LEVEL=funchal_tre_e3
@@ -126,6 +128,7 @@ e3-checks:
 	status=0; \
 	$(MAKE) --no-print-directory route-overflow || status=1; \
 	$(MAKE) --no-print-directory ci-floorplan-check || status=1; \
+	$(MAKE) --no-print-directory views-check || status=1; \
 	$(MAKE) --no-print-directory spares || status=1; \
 	$(MAKE) --no-print-directory gate-checks vt-share GATE_NETLIST=$(FINAL_NETLIST) VT_NETLIST=$(FINAL_NETLIST) \
 	  GATE_DIR=$(BUILD)/gate/e3 || status=1; \

@@ -54,7 +54,7 @@ LAYOUT_FLOW = $(FLOW) -j1 DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(LEVEL_FLOW_ARGS)
 LAYOUT_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/scan_common.tcl flow/scan_swap.tcl flow/pins.tcl \
   flow/macros.tcl flow/pdn.tcl flow/pdn_seams.tcl flow/post_pdn.tcl flow/spare_cells.tcl
 
-.PHONY: synth floorplan place cts route final equivalence final-equivalence route-overflow ci-flow ci-early ci-floorplan-check FORCE
+.PHONY: synth floorplan place cts route final equivalence final-equivalence route-overflow ci-flow ci-early ci-early-synth ci-floorplan-check FORCE
 FORCE:
 
 # content keys
@@ -204,6 +204,10 @@ ci-flow: place equivalence
 
 ci-early: $(FLOW_DIR)/place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out $(FLOW_DIR)/signoff-early
+
+# the early run of a level whose flow stays out of CI, on its synthesized netlist
+ci-early-synth: $(FLOW_DIR)/synth/$(TOP).v
+	signoff run $(SIGNOFF_CONFIG) --early $< --out $(FLOW_DIR)/signoff-early-synth
 
 FLOORPLAN_CHECK = tclsh scripts/check_floorplan.tcl
 FLOORPLAN_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \

@@ -5,8 +5,8 @@ VIEWS_ECO_DB ?= $(ECO_DIR)/$(TOP).odb
 VIEWS_ECO_GDS ?= $(ECO_DIR)/$(TOP).gds
 VIEWS_METAL_DB ?= $(METAL_DIR)/$(TOP).odb
 VIEWS_METAL_GDS ?= $(METAL_DIR)/$(TOP).gds
-# the metal revision keeps the eco's port budgets
-view_budgets = $(if $(filter eco metal,$(1)),eco,base)
+# the metal revision keeps the eco's port budgets, and the derivative takes them too
+view_budgets = $(if $(filter eco metal e3,$(1)),eco,base)
 NODRIVE_SDC = $(VIEWS_DIR)/constraints_$(SPEED_GRADE)/funchal_tre_func.sdc
 
 # The views are timed in the functional mode as sign-off times it, with the test pins held
@@ -21,6 +21,8 @@ VIEWS_FILES = $(TOP).odb $(TOP).def $(TOP).gds $(TOP).v $(TOP).spef $(VIEWS_SMAL
 .PHONY: views views-commit views-manifest
 ifeq ($(SPEED_GRADE),1ghz)
 VIEWS_REVISIONS = 1ghz
+else ifeq ($(LEVEL),funchal_tre_e3)
+VIEWS_REVISIONS = e3
 else
 VIEWS_REVISIONS = base eco metal
 endif
@@ -67,6 +69,12 @@ $(VIEWS_DIR)/1ghz/done: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final/$(TOP).gds $(NOD
 	$(write_views)
 endif
 
+# the derivative's views, at the eco budgets
+ifeq ($(LEVEL),funchal_tre_e3)
+$(VIEWS_DIR)/e3/done: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final/$(TOP).gds $(NODRIVE_SDC) flow/views.tcl
+	$(write_views)
+endif
+
 # the built small views into views/, to be committed after a closure run
 views-commit: views
 	for revision in $(VIEWS_REVISIONS); do \
@@ -100,7 +108,7 @@ views-lef-check: views
 	    $(VIEWS_TECH_LEF) > $(VIEWS_CHECK_DIR)/lef_$$revision.txt || status=1; \
 	  echo "$$revision: $$(tail -1 $(VIEWS_CHECK_DIR)/lef_$$revision.txt)"; \
 	done; exit $$status
-	! python3 scripts/check_views_lef.py $(VIEWS_BAD)/$(TOP).lef $(VIEWS_BAD)/$(TOP).def $(VIEWS_TECH_LEF) \
+	! python3 scripts/check_views_lef.py $(VIEWS_BAD)/funchal_tre.lef $(VIEWS_BAD)/funchal_tre.def $(VIEWS_TECH_LEF) \
 	  > $(VIEWS_CHECK_DIR)/lef_bad.txt
 	grep -q "order: west edge" $(VIEWS_CHECK_DIR)/lef_bad.txt
 	grep -q "clk: layer differ" $(VIEWS_CHECK_DIR)/lef_bad.txt

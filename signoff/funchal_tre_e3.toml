@@ -12,3 +12,16 @@ clock_period_ps = "1204"
 synth = "build/flow_e3/synth/funchal_tre_e3.v"
 def = "build/flow_e3/final/funchal_tre_e3.def"
 gds = "build/flow_e3/final/funchal_tre_e3.gds"
+
+# hand-off views: make views must rebuild the committed copies (make views-commit renews them)
+[[rebuilt]]
+committed = "views/e3/*.lef"
+built = "build/views/e3/*.lef"
+
+[[rebuilt]]
+committed = "views/e3/*.lib"
+built = "build/views/e3/*.lib"
+
+[[rebuilt]]
+committed = "views/e3/*.sdc"
+built = "build/views/e3/*.sdc"
