@@ -24,6 +24,11 @@ export WEST_PINS_BELOW_BAND = 1
 # channel mouth turn around the table. Global routing then left one edge one track short
 # instead of two (run r14).
 export CONTEXT_TABLE_HALO = 2.7
+# With deeper engine queues in the south strip, engine 2's logic also filled the corner east of
+# its east bank up to the north edge, and its wires to the channel crossed the bank in the
+# 1 um row above it, where global routing ran two edges short. No cell is placed within
+# 30 um east of the band's end and 40 um of the north edge (run r15).
+export EAST_BANK_KEEPOUT = 30 40
 
 # spare cells
 # Each spare flop's clock pin goes on clk and so onto an ungated leaf of the tree, so that a

@@ -93,6 +93,19 @@ foreach engine $engines {
   }
 }
 
+# east end of the band
+# EAST_BANK_KEEPOUT (width and height in um) keeps cells out of the corner east of
+# the band's last bank, from the north edge down. Logic placed there talks to the channel
+# west of that bank, and its wires then cross the bank in the narrow row between the bank and
+# the north edge.
+if {[info exists ::env(EAST_BANK_KEEPOUT)] && $::env(EAST_BANK_KEEPOUT) ne ""} {
+  lassign $::env(EAST_BANK_KEEPOUT) keepout_width keepout_height
+  set band_right [expr {$band_left + [llength $engines] * $engine_width}]
+  odb::dbBlockage_create $block \
+    [expr {round($band_right * $dbu)}] [expr {round(($core_top - $keepout_height) * $dbu)}] \
+    [expr {round(($band_right + $keepout_width) * $dbu)}] [expr {round($core_top * $dbu)}]
+}
+
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM

@@ -58,7 +58,9 @@ def main():
     for engine in range(ENGINES):
         busy = sum(row[f"slow{engine}"] for row in window)
         dry = sum(1 for row in window if row[f"credits{engine}"] == 0)
-        print(f"engine {engine}: slow unit busy {busy} cycles, out of release credits {dry} cycles")
+        deepest = max(row[f"queue{engine}"] for row in window)
+        print(f"engine {engine}: slow unit busy {busy} cycles, out of release credits {dry} cycles, "
+              f"input queue at most {deepest}")
 
     print("event  cycle  length  engine  queue  slow%  no-credit%  held%  idle-before  release-queues")
     previous = 0
