@@ -45,11 +45,3 @@ export SPARE_FLOP_CLOCK = leaf
 # east: the routed setup slack went from +21.9 to +43.3 ps, while global routing stayed one
 # track short on two edges beside a context table (run r14).
 export PLACE_DENSITY = 0.56
-
-# routing
-# The deeper engine queues of engines 0 and 1 fill the west half of the south strip, and
-# after routing the distributor's input registers at the west pins came 31 ps after the
-# mean clock arrival, where the routed stage found no buffer whose bypass would land them
-# near the mean. Such port registers are moved one at a time to a nearer net
-# (flow/port_rehang.tcl).
-export PORT_ARRIVAL_REHANG = 1

@@ -124,7 +124,7 @@ $(FLOW_DIR)/cts_clock.txt: $(FLOW_DIR)/cts.odb flow/report_clock.tcl flow/clock_
 
 # global and detailed routing
 $(FLOW_DIR)/keys/route: $(FLOW_DIR)/cts.odb FORCE
-	@scripts/content_key.sh $@ $< flow/config.mk $(GRADE_SETTINGS) tools/tools.mk tools/post_route.tcl flow/route_layers.tcl flow/port_arrival.tcl flow/port_rehang.tcl flow/clock_tree.tcl
+	@scripts/content_key.sh $@ $< flow/config.mk $(GRADE_SETTINGS) tools/tools.mk tools/post_route.tcl flow/route_layers.tcl flow/port_arrival.tcl flow/clock_tree.tcl
 
 route: $(FLOW_DIR)/route.def $(FLOW_DIR)/overflow.txt
 

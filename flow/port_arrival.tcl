@@ -224,8 +224,3 @@ if {$moved > 0 && $after > $before} {
   lassign [port_arrival_survey $block] mean ports latest earliest
   puts [format "port arrival: moves undone; port registers %+.1f to %+.1f ps from the mean at SS" $earliest $latest]
 }
-
-# single registers, where the settings ask for it
-if {[info exists ::env(PORT_ARRIVAL_REHANG)] && $::env(PORT_ARRIVAL_REHANG) ne ""} {
-  source $::env(PROJECT_DIR)/flow/port_rehang.tcl
-}
