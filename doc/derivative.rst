@@ -284,6 +284,13 @@ registers. Its standard cells take 9,385.3 um2, which is its total of
 The block's netlist of the frozen RTL, the one laid out in run r13, has
 11,790.1 um2 counted the same way.
 
+With the engine queues of 32 (run r15, RTL of commit 1ce3879), synthesis
+counts 63,514 cells and 23,029 registers, and its standard cells take
+11,037.7 um2. The distributor's engine queues take 16,539 cells and 9,877
+registers where they took 9,683 and 5,260, and every other unit is within 2%
+of the table. Three engines then take 88.4% of the cells and 102.8% of the
+registers of four.
+
 The plan estimated about 58,000 cells and 12,150 um2 of standard cells after
 routing, 81% of the base's 15,000 um2. The 9 macros take 17,460 um2
 (6 x 33.25 x 84.0 + 3 x 8.36 x 28.0). At 50% utilization that gives a core of
@@ -472,7 +479,8 @@ flow takes the frozen outline as ``CORE_SIZE`` in ``flow/config_e3.mk``.
 First pass
 ----------
 
-Run r14 built the derivative on the frozen outline and signed it off whole at
+Run r14 built the derivative, with the frozen engine queues of 16, on the
+frozen outline and signed it off whole at
 commit 4eae86b (run G, recorded in ``runs/signoff.csv``), with
 ``SIGNOFF OPEN``. Every check of the function, logic, layout, decks and
 timing passed. Two targets are open in ``signoff/pending``: the sustained
@@ -535,3 +543,81 @@ block's is 62%, because the band's offset crowds engines 0 and 1 and the
 distributor into the west half of the south strip. Cells are kept 2.7 um off
 the context tables' sides and bottom (``CONTEXT_TABLE_HALO``), where the
 wires from the channel mouth turn around the tables.
+
+Second pass
+-----------
+
+Run r15 traced the workload's stalls to the engine input queues, deepened
+them to 32 operations (see "Engine queues"), and built the derivative again
+on the frozen outline with one floorplan change: no cell within 30 um east of
+the band's end and 40 um of the north edge (``EAST_BANK_KEEPOUT``), where
+engine 2's logic had spread and its wires crossed the east bank in the row
+above it. Run D was signed off whole with ``--record`` at commit 387f95a.
+It gave ``SIGNOFF PASS funchal_tre_e3`` with 29 checks passed. The run record gives the trace, the trials, the layout runs
+and the worst paths.
+
+.. list-table:: Run r15 D against run r14 G
+   :header-rows: 1
+
+   * - Item
+     - Target
+     - r14 G, queues of 16
+     - r15 D, queues of 32
+   * - setup at SS, func / shift
+     - 0 ps
+     - +48.8 / +328.0 ps
+     - +38.7 / +367.8 ps
+   * - hold at FF
+     - 0 ps, 6 ps of margin for the top
+     - +10.6 ps
+     - +11.8 ps
+   * - port registers from the mean clock arrival, SS / TT / FF
+     - 30 ps
+     - 16.7 / 13.1 / 10.3 ps
+     - 17.2 / 14.0 / 13.9 ps
+   * - throughput, one segment in ten out of order
+     - 1000 per 1000 cycles
+     - 998; 990 with one in eight
+     - 1000; 996 with one in eight
+   * - synthesized cells, buffers and ties aside
+     - at most 120,000
+     - 56,843
+     - 63,393
+   * - placed cells, standard-cell area, utilization
+     -
+     - 74,800, 11,989 um2, 50.1%
+     - 85,593, 14,302 um2, 54.0%
+   * - die area
+     - at most 60,310 um2
+     - 60,305 um2
+     - 60,305 um2
+   * - static IR drop
+     - 3%
+     - 1.51% (an estimate)
+     - 1.51% (an estimate)
+   * - power at TT, workload
+     -
+     - 69.5 mW (an estimate)
+     - 71.0, of it 55.1 in the 9 SRAMs; leakage 1.23 mW (an estimate)
+   * - SLVT share
+     - 28%
+     - 2.7%
+     - 6.6%
+   * - global route overflow
+     - none
+     - 1 track on 1 edge (open)
+     - 3 tracks on 3 edges (open)
+   * - spare cells
+     - 30 um reach, 1 to 3% of the area
+     - 24.81 um, 2.11%
+     - 24.81 um, 1.77%
+   * - DRC, LVS
+     - no markers beyond stock, clean
+     - 0 beyond stock, passed
+     - 0 beyond stock, passed
+
+The deeper queues fill the frozen outline to 54.0% where it was derived at
+50%, since the die area is locked. Placement at the derivative's 56% target
+still spread the queues along the south strip, and the routed setup slack
+stayed positive. The global route overflow stays open with three
+single-track edges where the queues' wires pass east.

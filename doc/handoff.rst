@@ -15,7 +15,8 @@ of the resized buffers, 684 in all, so the two revisions differ only in those
 pins, buffers and wires, which :doc:`eco` describes. The metal revision is the
 eco layout with 17 spare gates wired into the APB slave and the register file
 in M1 to M7 alone (see "Metal revision"). A 1 GHz speed grade of the base
-revision is handed off as well (see "1 GHz speed grade").
+revision is handed off as well (see "1 GHz speed grade"), and so is the
+derivative with three engines (see "Three-engine derivative").
 
 Every figure on this page comes from run |run|, built by the flow at commit
 |flow| from the RTL at commit |rtl|, unless it names another run. Run |run|
@@ -634,6 +635,105 @@ like the base's, and pass ``make views-check SPEED_GRADE=1ghz``, every one of
 the 32 figures within 5 ps of flat timing at both corners. The top derates
 them as it derates the base's.
 
+Three-engine derivative
+-----------------------
+
+The derivative ``funchal_tre_e3`` (:doc:`derivative`) is handed off as a
+level of its own, for a chip that takes the block with three engines. It has
+the block's ports, names, port order and layers, the metal revision's
+registers, and its own outline, floorplan and layout. Its views are committed
+under ``views/e3`` and built by ``make views LEVEL=funchal_tre_e3``, timed at
+the tighter of the block's two budget sets. Every figure below comes from run
+r15 D, built by the flow at commit 387f95a and signed off whole with
+``--record`` (the sign-off command unless marked).
+
+Outline and pins. The die is 386.424 x 156.060 um (60,305 um2), the core
+384.264 x 153.900 um inside a 1.08 um inset. The pins keep the block's order,
+layers, shapes and pitches on each edge. The through-bus inputs and outputs
+are centred on the north and south edges, as in the base. The west pins
+(``rst_n``, the descriptor input, APB, test and scan pins) are centred
+halfway between the south edge and the bottom of the tower band, about 36 um
+above the south edge, because the band leaves only about 19 um beside engine
+0's west bank. The released descriptors leave on the east edge, centred.
+
+.. list-table:: Port budgets of the derivative at 1.204 ns
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+   * - ``desc_in_valid``, ``desc_in_data``, ``desc_in_ready``
+     - 50% (602 ps)
+   * - ``rel_out_valid``, ``rel_out_data``, ``rel_out_ready``
+     - 55% (662.2 ps)
+   * - ``through_in_*``, ``through_out_*``
+     - 50% (602 ps)
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - 50% in both modes
+   * - ``apb_*``, ``scan_in[15]``, ``scan_out[15]``
+     - 50% of ``pclk`` (5.0 ns)
+   * - ``rst_n``, ``presetn``
+     - asynchronous, the path to each synchronizer bounded to 1.2 ns
+
+.. list-table:: Figures of the derivative (run r15 D)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup WNS, ``func`` / ``shift``, SS (ps)
+     - +38.7 / +367.8
+   * - hold WNS, FF (ps)
+     - +11.8, of which 6 ps are kept for flat timing at the top
+   * - ``clk`` insertion delay, SS / TT / FF (ps)
+     - 421.9 / 301.1 / 232.8
+   * - ``pclk`` insertion delay, SS / TT / FF (ps)
+     - 81.8 / 58.6 / 45.7
+   * - ``clk`` port register farthest from the mean, SS / TT / FF (ps), 1,013 registers
+     - 17.2 / 14.0 / 13.9
+   * - ``pclk`` port register farthest from the mean, SS / TT / FF (ps), 79 registers
+     - 0.6 / 0.7 / 0.8
+   * - worst clock pin slew, TT (ps)
+     - 49.0
+   * - total power at TT on the workload, estimate (mW)
+     - 71.0, of it 55.1 in the 9 SRAMs; leakage 1.23
+   * - ``VDD`` / ``VSS`` drop, estimate
+     - 1.51% (10.6 mV) / 1.27% (8.9 mV)
+   * - synthesized cells, buffers and ties aside
+     - 63,393
+   * - placed cells, SLVT share (``make vt-share``)
+     - 85,593, 6.6%
+   * - global route overflow before detailed routing (the flow)
+     - 3 tracks on 3 gcell edges (open)
+
+The clock root buffer sits in the first row below the band at (193.4,
+69.4) um, 8.6 um south of the die centre, which lies inside the band. The
+insertion delay is the mean arrival at the registers, as for the block, and
+the port budgets count from it. The IR drop takes every M9 strap as an ideal
+source, like the block's. The block's 3% per rail is the limit of the
+derivative alone, so a top that adds its own drop must share the 3% between
+the levels, and the derivative leaves 1.49% of it.
+
+Function. The derivative serves contexts 0 to 191. A descriptor for contexts
+192 to 255 is released dropped with reason 7 and its fields as received, in
+arrival order among such drops, and counts in ``DROP_COUNT`` 7. A ``COMMAND``
+open or close for those contexts is refused (bit 30). ``STATUS[11:8]`` reads
+3 (reset value 0x0000_0300), ``ID`` reads 0x5452_4502, and a ``PENDING_CAP``
+of 0 acts as 448. Each engine queue holds 32 operations, which the
+interface does not show except in the sustained rate: the workload run takes
+1000 descriptors per 1000 cycles with one segment in ten out of order over
+contexts 0 to 191 (996 with one in eight). Every other port and register
+behaves as :doc:`interface` states.
+
+Spare cells. 80 modules of 32 cells each lie within 24.81 um of every cell
+and take 1.77% of the standard-cell area. Their inputs are tied low and their
+outputs open, as in the block, except the spare flip-flops: each has its
+clock pin on an ungated ``clk`` leaf net (51 nets), its data, scan input and
+scan enable tied and its output open, and stays off the scan chains, so a
+metal change can take a register without touching the clock tree.
+
+Open items of the derivative: its global route overflow (3 tracks,
+``e3_route_overflow``), and the eco port budgets row of the block, whose SDC
+the derivative shares.
+
 Open items
 ----------
 
@@ -651,6 +751,9 @@ Open items
    * - ``grade_route_overflow``
      - no global route overflow before detailed routing, for the 1 GHz grade
      - 4 tracks on 4 gcell edges of M3, one track each (run r13)
+   * - ``e3_route_overflow``
+     - no global route overflow before detailed routing, for the derivative
+     - 3 tracks on 3 gcell edges of M2 and M3, one track each (run r15 D)
 
 The base's own row, ``base_route_overflow``, is closed. Its global route had
 11 tracks of overflow in runs r10 and r11, and with no M6 reserve it ends with

@@ -212,7 +212,19 @@ contexts, and take one descriptor per cycle with one segment in eight out of
 order. The 4 engines of r06 take 71,827 cells, within the limit with room to
 spare. Three engines are built as a level of their own, the derivative
 described in :doc:`derivative`, which took 56,914 cells in its trial synthesis
-(run r14).
+(run r14) and 63,514 with its deeper engine queues (run r15).
+
+The sustained rate has little margin. The workload run offers one descriptor
+in every cycle, and the block releases at most one a cycle, so each cycle in
+which the release port has nothing to send leaves one more descriptor inside,
+and the input waits once the queue of the slowest engine is full. With the
+frozen queues of 16 the block gives 1000 descriptors per 1000 cycles on seeds
+1, 2, 5, 6 and 8 of the workload run and 999 on seeds 3, 4 and 7 (run r15), a
+listed weakness of the released block, whose RTL stays frozen. The same
+engine queues of 32 that the derivative takes give 1000 on all eight seeds.
+In the block they would add 6,144 registers (4 x 16 x 96), about 2,900 um2 of
+standard cells after routing, so the outline would be derived again from a
+new RTL freeze and every revision built anew.
 
 Clocks and resets
 -----------------

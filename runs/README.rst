@@ -313,3 +313,33 @@ check holds later runs to it.
      - 0
      - 74,800
      - 11,989
+   * - :doc:`r15-derivative-rate` runs A and B (derivative, queues of 32)
+     - 1ce3879 and settings
+     - route on the frozen outline
+     - +39.1, +12.7 (flow)
+     - 0
+     - +8.3, +10.4
+     - 5, 5
+     - 0
+     - \-
+     - \-
+   * - :doc:`r15-derivative-rate` run C (derivative)
+     - 7b2d103
+     - GDS, whole sign-off (FAIL: clock slew at TT on the moved port registers, and the goal and record checks before the recording run)
+     - +53.0 / +342.8
+     - 0
+     - +7.8
+     - 5
+     - 0
+     - 82,501
+     - 14,123
+   * - :doc:`r15-derivative-rate` run D (derivative)
+     - 387f95a
+     - GDS, whole sign-off with ``--record`` (SIGNOFF PASS, 29 checks), every own check
+     - +38.7 / +367.8
+     - 0
+     - +11.8
+     - 3
+     - 0
+     - 85,593
+     - 14,302

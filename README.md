@@ -24,17 +24,18 @@ revision on the routed eco database, and recorded their figures with
 (`SIGNOFF PASS` for `funchal_tre-base`, 30 checks, `funchal_tre-eco`, 31,
 `funchal_tre-metal`, 31, and `funchal_tre_1ghz`, 30). Release 1.2 is tagged `v1.2`.
 
-**The three-engine derivative is not signed off.** Run r14 built it to GDS on
-its frozen outline and ran the whole sign-off with `--record` at commit
-4eae86b: `SIGNOFF OPEN funchal_tre_e3`, 27 checks passed, every check of
-function, logic, layout, decks and timing among them, and the sustained
-workload's goal open at 998 descriptors per 1000 cycles (see
-`runs/r14-derivative.rst`). Its global route overflow of 1 track is open
-too.
+**The three-engine derivative is signed off: SIGNOFF PASS.** Run r15 gave its
+engine queues 32 operations, by a patch over copies of the frozen units, after
+a trace of the workload's stalls, and built it again on its frozen outline.
+The whole sign-off with `--record` at commit 387f95a gave `SIGNOFF PASS
+funchal_tre_e3`, 29 checks passed, with the workload at 1000 descriptors per
+1000 cycles (see `runs/r15-derivative-rate.rst`). Its global route overflow
+of 3 tracks stays open. It is not yet in a release.
 
 The RTL is frozen at commit 9135ec7, and the metal revision's RTL is that RTL
 with the patch in `eco/metal/`. The derivative's top is the frozen top with
-the patch in `e3/`, over the metal revision's RTL. The frozen outline, derived in the
+the patch in `e3/`, over the metal revision's RTL, and its distributor and
+engine queues are the frozen units with the second patch there. The frozen outline, derived in the
 specification's "Frozen outline" section, is a 439.074 x 175.770 um core
 inside a 441.234 x 177.930 um die. The derivative's frozen outline, derived
 from its own first route, is a 384.264 x 153.900 um core inside a 386.424 x
@@ -48,26 +49,27 @@ folder; the base's sign-off figures are from the build of commit d0bc541,
 whose recorded and own check figures the rebuild matched to the last digit. The eco and the metal revision
 are timed at the eco budgets, the base and the grade at the base budgets. The
 grade's port budgets are the base shares of 1.000 ns. The derivative's
-figures are from run r14 G, built and signed off at commit 4eae86b, at the
-tighter of the two budget sets, which its locked limits hold.
+figures are from run r15 D, built and signed off with `--record` at commit
+387f95a, at the tighter of the two budget sets, which its locked limits
+hold.
 
 | Target | Required | Base | Eco | Metal | 1 GHz grade | Three-engine derivative |
 |---|---|---|---|---|---|---|
-| core clock, setup at SS with 5% OCV | 830 MHz (1.204 ns); the grade 1 GHz (1.000 ns) | WNS +39.9 ps, TNS 0 | +39.9 ps, TNS 0 | +39.9 ps, TNS 0 | +43.7 ps, TNS 0 | +48.8 ps, TNS 0 |
-| scan shift, setup at SS | 100 MHz | WNS +329.5 ps (the clock-domain crossing bound) | +329.5 ps | +329.8 ps | +173.7 ps (the crossing bound, 1.0 ns) | +328.0 ps |
-| hold, every corner, both modes | 0 ps, and 6 ps of margin for timing at the chip top | WNS +9.4 ps (FF) | +9.4 ps | +9.4 ps | +9.9 ps | +10.6 ps |
+| core clock, setup at SS with 5% OCV | 830 MHz (1.204 ns); the grade 1 GHz (1.000 ns) | WNS +39.9 ps, TNS 0 | +39.9 ps, TNS 0 | +39.9 ps, TNS 0 | +43.7 ps, TNS 0 | +38.7 ps, TNS 0 |
+| scan shift, setup at SS | 100 MHz | WNS +329.5 ps (the clock-domain crossing bound) | +329.5 ps | +329.8 ps | +173.7 ps (the crossing bound, 1.0 ns) | +367.8 ps |
+| hold, every corner, both modes | 0 ps, and 6 ps of margin for timing at the chip top | WNS +9.4 ps (FF) | +9.4 ps | +9.4 ps | +9.9 ps | +11.8 ps |
 | port budgets at the eco values | met by base and eco | +30.4 ps setup, +10.0 ps hold (`make eco-budgets`, the eco stage's extraction) | +30.4 ps, +10.0 ps (the same check) | signed off at them | not required | signed off at them (its locked budgets) |
-| port register arrival | within 30 ps of the mean, every corner | 14.1 / 12.4 / 11.2 ps at SS / TT / FF | 14.3 / 12.6 / 11.3 | 14.4 / 12.6 / 11.4 | 12.8 / 7.3 / 7.7 | 16.7 / 13.1 / 10.3 |
-| throughput, one in eight out of order | 1000 descriptors per 1000 cycles | 1000 | 1000 | 1000 | 1000 | one in ten out of order over contexts 0 to 191: 998 (open); one in eight: 990 |
+| port register arrival | within 30 ps of the mean, every corner | 14.1 / 12.4 / 11.2 ps at SS / TT / FF | 14.3 / 12.6 / 11.3 | 14.4 / 12.6 / 11.4 | 12.8 / 7.3 / 7.7 | 17.2 / 14.0 / 13.9 |
+| throughput, one in eight out of order | 1000 descriptors per 1000 cycles | 1000 | 1000 | 1000 | 1000 | one in ten out of order over contexts 0 to 191: 1000 (seeds 1 to 8 all 1000); one in eight: 996 |
 | insert latency | at most 26 cycles | worst constructed insert: 34 cycles to the release of the next descriptor of its context, against 26 + L = 36 (L = 10); bench `latency` | the same RTL | the same, with the metal RTL | the same RTL | bench `latency` passes on engines 0 to 2 (L = 10, 10, 9) |
-| size | 12 SRAMs, synthesized cells at most 150,000 (1.5 times the 100,000 planned), buffers and ties aside | 71,827 synthesized with buffers and ties; 91,019 placed | the base's netlist; 91,019 placed | 71,945 synthesized; 91,019 placed | 73,325 synthesized; 93,263 placed | 9 SRAMs, at most 120,000: 56,914 synthesized; 74,800 placed |
-| outline | about 2.5:1, 50% utilization | 439.074 x 175.770 um core (2.498:1), 49.6% | 49.6% | 49.6% | 49.8% | 384.264 x 153.900 um core (2.497:1), frozen from its first route; 50.1% |
-| spare cells | every cell within 30 um of a module, 1 to 3% of the cell area, tied, on no chain or clock (`make spares`) | 92 modules, 2,944 cells, 1.97%, worst reach 25.95 um | the same modules | 17 used, the rest tied and open | the same modules, 1.95% | 80 modules, 2,560 cells, 2.11%, worst reach 24.81 um; flip-flops on 40 ungated `clk` leaves |
+| size | 12 SRAMs, synthesized cells at most 150,000 (1.5 times the 100,000 planned), buffers and ties aside | 71,827 synthesized with buffers and ties; 91,019 placed | the base's netlist; 91,019 placed | 71,945 synthesized; 91,019 placed | 73,325 synthesized; 93,263 placed | 9 SRAMs, at most 120,000: 63,505 synthesized; 85,593 placed |
+| outline | about 2.5:1, 50% utilization | 439.074 x 175.770 um core (2.498:1), 49.6% | 49.6% | 49.6% | 49.8% | 384.264 x 153.900 um core (2.497:1), frozen from its first route; 54.0% with the deeper queues |
+| spare cells | every cell within 30 um of a module, 1 to 3% of the cell area, tied, on no chain or clock (`make spares`) | 92 modules, 2,944 cells, 1.97%, worst reach 25.95 um | the same modules | 17 used, the rest tied and open | the same modules, 1.95% | 80 modules, 2,560 cells, 1.77%, worst reach 24.81 um; flip-flops on 51 ungated `clk` leaves |
 | static IR drop | at most 3% per rail | 2.17% (15.2 mV), an estimate resting on the SRAMs' stated power | 2.17% (15.2 mV) | 2.17% (15.2 mV) | 2.60% (18.2 mV) (stated power scaled to 1 GHz) | 1.51% (10.6 mV) |
-| power at TT, workload, an estimate | | 89.0 mW, 73.4 in the macros | 89.6 mW | 89.6 mW | 106.9 mW, 88.1 in the macros | 69.5 mW, 55.1 in the macros |
-| SLVT share | at most 28% of cells | 3.9% (`make vt-share`) | 3.9% | 3.9% | 13.0% | 2.7% |
+| power at TT, workload, an estimate | | 89.0 mW, 73.4 in the macros | 89.6 mW | 89.6 mW | 106.9 mW, 88.1 in the macros | 71.0 mW, 55.1 in the macros |
+| SLVT share | at most 28% of cells | 3.9% (`make vt-share`) | 3.9% | 3.9% | 13.0% | 6.6% |
 | routing layers | signal M1 to M7, power M8 and M9 | as required | as required | as required | as required | as required |
-| global route overflow | none before detailed routing | 0 tracks | not checked (the eco routes its freed nets alone) | not checked (the changed nets alone) | 4 tracks on 4 edges of M3 (open) | 1 track on 1 edge of M4 (open) |
+| global route overflow | none before detailed routing | 0 tracks | not checked (the eco routes its freed nets alone) | not checked (the changed nets alone) | 4 tracks on 4 edges of M3 (open) | 3 tracks on 3 edges of M2 and M3 (open) |
 | DRC | no markers beyond stock | 0 beyond stock | 0 beyond stock | 0 beyond stock | 0 beyond stock | 0 beyond stock |
 | LVS | clean | passed (metal traced to cell pins; no LVS deck for the kit) | passed | passed | passed | passed |
 | eco disturbance | at most 3,000 cells added or moved | no eco | 0 added or moved, 107 resized; 684 nets rerouted, each reaching a moved pin or a resized buffer (`make eco-wires`) | no cell added, removed, moved or changed (the frozen check); 56 nets rewired, exactly those with other connections (`make metal-wires`) | no eco | no eco |
@@ -126,6 +128,12 @@ Closed:
   arrival, IR drop, DRC and LVS signed off, the gate-level scan shift and
   reset checks, the SLVT share and equivalence of its placed and final
   netlists (run r14)
+- the derivative's sustained workload: a trace of the bench's workload run
+  (`make e3-rate-trace`) found one engine's input queue full at every stall;
+  with engine queues of 32 the run gives 1000 descriptors per 1000 cycles on
+  seeds 1 to 8, and the whole sign-off with `--record` gives `SIGNOFF PASS
+  funchal_tre_e3` (run r15 D); its views are committed under `views/e3` and
+  pass `make views-check LEVEL=funchal_tre_e3`
 
 Open (each stands in `signoff/pending`):
 - eco port budgets (a `tool:` row): the sign-off command holds each
@@ -134,16 +142,15 @@ Open (each stands in `signoff/pending`):
   commit b23771f with a longer time-out: sdc 23 of 23 passed). The eco's and the metal
   revision's SDC are read at 50% and 55%, so their slack is timed there, and
   `make eco-budgets` times both 830 MHz layouts at the eco budgets.
-- the derivative's sustained workload (`funchal_tre_e3:goals`): 998
-  descriptors per 1000 cycles with one segment in ten out of order, against
-  1000. The block releases at most one descriptor a cycle, as many as it
-  takes, so a cycle in which the release port has nothing to send is never
-  made up, and three engines buffer less of the backlog than four. The
-  release path is the frozen RTL's.
-- the derivative's global route overflow (`e3_route_overflow`): 1 track on
-  one gcell edge just below engine 2's context table, after four changes in
-  r14 (eco band at 50%, placement target 56%, no eco band, cells kept off
-  the context tables). The detailed router ends with no violation.
+- the derivative's global route overflow (`e3_route_overflow`): 3 tracks on
+  three gcell edges of M2 and M3 where the queues' wires pass east along the
+  south strip, after the deeper queues (5 tracks) and a keep-out east of the
+  band's end, a floorplan change that removed the two edges above engine 2's
+  east bank (run r15); r14 had left 1 track after four placement changes.
+  The detailed router ends with no violation.
+- release 1.4, with the derivative among the configurations, has not been
+  run: the release run from a fresh clone and the tag `v1.4` are still to
+  come.
 - global route overflow of the 1 GHz grade (`grade_route_overflow`): 4 tracks
   on 4 gcell edges of M3, one track each, after three changes in r12 (more
   congestion rounds, a route without timing weights, no M6 reserve). The
@@ -159,9 +166,17 @@ Weaknesses found and not covered by a test:
   the four-engine block serves every context; the weakness listed until
   release 1.3, that the bench could not select a three-engine build, is
   closed by the define `TRE_E3` of the derivative's design file.
-- The four-engine block also falls short of 1000 descriptors per 1000
-  cycles on other seeds of its workload (999 on seeds 3 and 4); its design
-  file's seed gives 1000.
+- The four-engine block's sustained rate has no margin: its workload run
+  gives 1000 descriptors per 1000 cycles on seeds 1, 2, 5, 6 and 8 and 999 on
+  seeds 3, 4 and 7 (run r15); its design file's seed gives 1000. Its RTL stays
+  frozen. The derivative's engine queues of 32 give 1000 on all eight seeds
+  in the block too, but would add about 2,900 um2 of cells and a new outline
+  (the specification's "Size" section).
+- The testbench's driver assigns one signal at the falling edge with a
+  blocking assignment that the two simulators order differently, so the same
+  seed draws different traffic in each (the derivative with queues of 16:
+  999 in the four-state simulator, 998 in Verilator, which sign-off uses).
+  The bench is locked, so the rate figures given are Verilator's.
 - The timing models' clock-to-output arcs and clock tree paths are nominal,
   so the top must apply the block's 5% derate (see the hand-off notes).
 - The mutant with `scan_en` stuck at 0 in the clock gates' test enable
@@ -209,13 +224,15 @@ SLVT share check; for the metal revision its lock, design and bench checks
 and `make metal-diff`; and for the 1 GHz grade its lock, design and bench
 checks and its flow through placement with equivalence, the early check, the
 floorplan check and the SLVT share; for the three-engine derivative its lock,
-design and bench checks. CI (`.ci/run`, with an empty HOME) took 21 minutes on c96997e in a fresh clone (19 on 0144229, beside a sign-off run of the derivative) (22 minutes on a60d6cf for release 1.3). CI leaves out the routed
+design and bench checks and the early constraint check on its synthesized
+netlist. CI (`.ci/run`, with an empty HOME) took 26 minutes on the commit
+that ended the previous piece of work, 72c3ac9 (21 on c96997e); its time on
+the commit of run r15 is given in the run record. CI leaves out the routed
 layouts, the eco and the metal stage, and everything that needs them: the
 whole sign-off, the own checks of final layouts and views, and the metal
 cases at gate level. It also leaves out the derivative's flow through
-placement, its equivalence and early checks, which would add about ten
-minutes (synthesis, floorplan and placement took about six on the build
-machine in run r14), past the 25 minutes that CI is kept to.
+placement and its equivalence check, which would add about seven minutes,
+past the 25 minutes that CI is kept to.
 
 `make signoff` builds all four and the derivative to GDS from a clean
 checkout and runs the whole sign-off on each, one run at a time, then every
