@@ -373,8 +373,10 @@ Every gate is a ``tre_clock_gate`` whose test enable is ``scan_en`` or
      - 1
 
 The counts for 3 engines are those of the derivative's synthesized netlist
-(run r14). The drop path has 10 clock gates of its own, and engine 3's
-queues, which it does not build, take 26 with 4 engines.
+with the frozen queues (run r14). The drop path has 10 clock gates of its
+own, and engine 3's queues, which it does not build, take 26 with 4 engines.
+The derivative's own engine queues hold 32 operations (:doc:`derivative`), so
+its distributor has 93 ring-entry gates in place of 45.
 
 Size
 ----

@@ -353,3 +353,53 @@ patched copies included (``make LEVEL=funchal_tre_e3 equivalence
 final-equivalence``). The derivative's views were written by ``make views
 LEVEL=funchal_tre_e3``, each corner's model in a session of its own, and
 committed under ``views/e3``. The Liberty check passes at both corners.
+
+Worst paths by group, timed again by sign-off's timer on sign-off's wires
+(``make worst-paths WORST_PATHS_SIGNOFF=build/signoff/e3-record
+WORST_PATHS_BUDGETS=eco``), run D:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Worst setup slack at SS (ps)
+     - Limited by
+   * - engine search loop
+     - +38.7
+     - logic 920 ps in 30 stages, in engine 0
+   * - SRAM read
+     - +86.9 (+38.7 from any start)
+     - SRAM clock-to-output 240 ps, logic 816 ps
+   * - SRAM write
+     - +53.8
+     - logic 781 ps, skew -125 ps from the SRAM clock lead
+   * - distributor to engine
+     - +420.0 (+203.1 from any start)
+     - logic 565 ps
+   * - release merge
+     - +99.7
+     - the 55% budget of ``rel_out_ready``
+   * - ports, inputs and outputs
+     - +43.6 and +111.9
+     - the 50% and 55% budgets
+   * - through stage, in and out
+     - +183.3 and +253.7
+     - the 50% budgets
+   * - shift
+     - +9,378.9
+     - the 10 ns shift clock
+
+The deeper queues left the distributor's paths to the engines with more than
+200 ps to spare. The worst path is again the search loop, now in engine 0,
+which lost 10 ps against r14 G with its logic spread over a fuller south
+strip. The worst hold path is a scan hop in engine 0 at +11.8 ps at FF.
+
+Not done
+--------
+
+The derivative has not yet been built in a release run from a fresh clone.
+The four-engine layouts were not built again in this run; their scripts take
+the derivative's new setting (``EAST_BANK_KEEPOUT``) only where it is set.
+The rate of the derivative was measured on seeds 1 to 24 of the workload run
+in the bench's window of 20,480 cycles; a longer window is not measured,
+because the bench is locked.
