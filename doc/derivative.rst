@@ -534,10 +534,10 @@ against the block.
      - no markers beyond stock, clean
      - 0 beyond stock, passed
 
-The throughput miss comes from the release path of the frozen RTL. The block
-offers one descriptor and releases at most one descriptor a cycle, so every
-cycle in which the release port has nothing to send is lost, and three
-engines hold less of the backlog than four. The placement target of the
+The throughput miss was first put down to the release path of the frozen
+RTL. The trace of run r15 found instead that the backlog runs out of room in
+one engine's input queue at every stall (see "Engine queues"), and the
+second pass below deepened those queues. The placement target of the
 derivative is 56% (``PLACE_DENSITY`` in ``flow/config_e3.mk``) where the
 block's is 62%, because the band's offset crowds engines 0 and 1 and the
 distributor into the west half of the south strip. Cells are kept 2.7 um off

@@ -730,9 +730,10 @@ clock pin on an ungated ``clk`` leaf net (51 nets), its data, scan input and
 scan enable tied and its output open, and stays off the scan chains, so a
 metal change can take a register without touching the clock tree.
 
-Open items of the derivative: its global route overflow (3 tracks,
-``e3_route_overflow``), and the eco port budgets row of the block, whose SDC
-the derivative shares.
+The one open item of the derivative is its global route overflow (3 tracks,
+``e3_route_overflow``). Its locked limits hold the eco budgets, so the
+sign-off command holds its SDC to them, and the block's ``eco_port_budgets``
+row does not concern it.
 
 Open items
 ----------
