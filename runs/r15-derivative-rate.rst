@@ -36,6 +36,24 @@ Seed 1 with the frozen queues of 16 (the first lines of its account)::
        5  29453       7       0     16     23          53     67           15  3/3/1/0
        8  31662       5       2     16     89           0     62            1  0/6/1/0
 
+A few trace lines of the first event, with the fields cycle, descriptors
+taken, ``desc_in_valid``, ``desc_in_ready``, ``rel_out_valid``, the head's
+engine and valid, the router's credits for engines 0 to 2 (16 less the queue's
+fill), each engine's release credits, the merge's queues of engines 0 to 2 and
+of the drops, each engine's slow unit busy, and the engines whose last stage
+holds an operation for the slow unit (a bit each)::
+
+   TRACE 15278 14216 1 1 1 1 1 0 16 14 8 4 7 0 1 1 0 1 0 0 0
+   TRACE 15279 14217 1 1 1 0 1 0 15 15 8 5 6 0 1 0 0 1 1 0 0
+   TRACE 15280 14217 1 0 1 0 1 0 15 15 8 6 7 0 1 1 0 1 1 0 0
+   TRACE 15281 14217 1 0 1 0 1 0 16 16 7 6 6 0 1 0 0 1 1 0 1
+   TRACE 15282 14217 1 0 1 0 1 1 16 16 7 7 7 0 0 1 0 1 1 0 1
+   TRACE 15283 14218 1 1 1 1 1 1 16 16 7 7 6 0 0 0 0 1 0 0 1
+
+Engine 0 is at the head with no router credit left (its queue holds 16),
+engines 1 and 2 have 15 and 16 credits, the merge's queues hold one release
+or none, and engine 0's slow unit is busy with its last stage waiting.
+
 At every stall the input queue of the engine at the head is full (16) and
 the other two are empty or nearly so, while the merge's queues hold a few
 releases or none and the drop queue is empty. The storage that runs out first
