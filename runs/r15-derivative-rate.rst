@@ -51,8 +51,10 @@ holds an operation for the slow unit (a bit each)::
    TRACE 15283 14218 1 1 1 1 1 1 16 16 7 7 6 0 0 0 0 1 0 0 1
 
 Engine 0 is at the head with no router credit left (its queue holds 16),
-engines 1 and 2 have 15 and 16 credits, the merge's queues hold one release
-or none, and engine 0's slow unit is busy with its last stage waiting.
+engines 1 and 2 keep 15 or 16 of their 16 credits, every engine keeps 6 to 8
+release credits, the merge's queues hold one release or none, and engine 0's
+slow unit is busy, with an operation waiting for it in the last stage from
+cycle 15281.
 
 At every stall the input queue of the engine at the head is full (16) and
 the other two are empty or nearly so, while the merge's queues hold a few
