@@ -414,6 +414,11 @@ The deeper queues left the distributor's paths to the engines with more than
 which lost 10 ps against r14 G with its logic spread over a fuller south
 strip. The worst hold path is a scan hop in engine 0 at +11.8 ps at FF.
 
+CI (``.ci/run`` in a fresh clone of b8433a8 with an empty HOME), which now
+runs the derivative's early sign-off run on its synthesized netlist (1 minute
+42 seconds alone), passed in 1,772 s (29.5 minutes) beside the layout builds
+of a release run, past the 25 minutes that CI is kept to.
+
 Not done
 --------
 

@@ -225,9 +225,11 @@ and `make metal-diff`; and for the 1 GHz grade its lock, design and bench
 checks and its flow through placement with equivalence, the early check, the
 floorplan check and the SLVT share; for the three-engine derivative its lock,
 design and bench checks and the early constraint check on its synthesized
-netlist. CI (`.ci/run`, with an empty HOME) took 26 minutes on the commit
-that ended the previous piece of work, 72c3ac9 (21 on c96997e); its time on
-the commit of run r15 is given in the run record. CI leaves out the routed
+netlist. CI (`.ci/run`, with an empty HOME) passed in 29.5 minutes on
+b8433a8 in a fresh clone, beside the layout builds of a release run, past the
+25 minutes that CI is kept to; it took 26 minutes on 72c3ac9 before the
+derivative's early check was added, which takes under two minutes alone.
+CI leaves out the routed
 layouts, the eco and the metal stage, and everything that needs them: the
 whole sign-off, the own checks of final layouts and views, and the metal
 cases at gate level. It also leaves out the derivative's flow through
