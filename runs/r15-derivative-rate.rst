@@ -24,7 +24,9 @@ stage, the cycles in which the release port had nothing to send since the
 previous stall, and the merge's queues. It refuses a trace without a whole
 window (``tests/cases/rate_trace_short.log``).
 
-Seed 1 with the frozen queues of 16 (the first lines of its account)::
+The frozen queues were traced the same way, with the frozen distributor and
+queue unit in place of the patched copies, and read with ``--queue-depth 16``.
+Seed 1 with them (the first lines of its account)::
 
    window 20480 cycles: 36 stall cycles in 9 events, release port idle 35 cycles
    engine 0: slow unit busy 9308 cycles, out of release credits 4615 cycles, input queue at most 16
