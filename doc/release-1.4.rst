@@ -10,7 +10,8 @@ frozen distributor and queue unit, so that its sustained workload reaches one
 descriptor per cycle. The derivative's figures come from run r15 D
 (``runs/r15-derivative-rate.rst``), built by the flow at commit 387f95a and
 recorded at commit b8433a8, and those of the other four from run r13. The
-release commit is b8433a8, tagged ``v1.4``.
+release run of commit b8433a8 from a fresh clone was started and has not yet
+ended, so no commit is tagged ``v1.4`` yet.
 
 Changes from 1.3
 ----------------
