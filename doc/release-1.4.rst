@@ -10,8 +10,7 @@ frozen distributor and queue unit, so that its sustained workload reaches one
 descriptor per cycle. The derivative's figures come from run r15 D
 (``runs/r15-derivative-rate.rst``), built by the flow at commit 387f95a and
 recorded at commit b8433a8, and those of the other four from run r13. The
-release run of commit b8433a8 from a fresh clone was started and has not yet
-ended, so no commit is tagged ``v1.4`` yet.
+release commit is b8433a8, tagged ``v1.4``.
 
 Changes from 1.3
 ----------------
@@ -90,3 +89,63 @@ Open at release, each a row of ``signoff/pending``:
 
 The four-engine block's sustained rate has no margin (999 on three of eight
 seeds of its workload run), a listed weakness of its frozen RTL.
+
+Release run
+-----------
+
+A fresh clone of the release commit b8433a8, beside the repository so that
+the sign-off command compared the locked files, with an empty build folder,
+ran ``make -j2 signoff SIGNOFF_FLAGS=--release`` as one command (226
+minutes). It built base, eco, metal, the grade and the derivative with their
+views, ran the sign-off command with the release bars on each, one after the
+other, and every own check, and ended with status 0.
+
+::
+
+   SIGNOFF PASS funchal_tre-base: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS funchal_tre-eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS funchal_tre-metal: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS funchal_tre_1ghz: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS funchal_tre_e3: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The own checks all passed: both 830 MHz layouts at the eco budgets, the eco's
+pins, clock trees and rerouted nets, the metal revision's RTL difference,
+wires and cases, the spare cells of base, eco, metal, the grade and the
+derivative, the views of all five, the route overflow check (0 tracks on the
+base, the grade's 4 and the derivative's 3 tracks as rows of
+``signoff/pending``), the gate-level scan shift and reset simulations and the
+SLVT share of each final netlist, and the derivative's floorplan check. The
+40 built views of the four-engine configurations equal by checksum those
+listed in release 1.3, and the derivative's 10 equal those of the build of run
+r15 D, listed below. The tag ``v1.4`` was set on b8433a8 after this run.
+This section was added in a later commit, which changes only documents.
+
+CI (``.ci/run``) passed on b8433a8 in a fresh clone with an empty HOME in
+29.5 minutes, beside the release run's layout builds: ``1 passed, 0 failed``.
+
+Views
+-----
+
+The derivative's built views (sha256, bytes). Those of base, eco, metal and
+the grade are release 1.3's.
+
+::
+
+   adcd8cff118f4852a943fadc6571c30db7068538022785d8f809b0ebb9a670f5   135778319 e3/funchal_tre_e3.def
+   b458f0406af1dc9929fd61883f5066f836873933691acb2f31b56debe556c809   147764126 e3/funchal_tre_e3.gds
+   99d74ffae73319be1158eadc91f7e3b014209b049de63f8b715394468fae3725      272803 e3/funchal_tre_e3.lef
+   4cf1a13be6fe9e302b5f95122dfdca82d02a94d75ca8c2040b01fd689aa51d25   225714380 e3/funchal_tre_e3.odb
+   a0b445342e0f46f80014d97fc2a0db58b0abdd2848ae2df510eede925cf60177    81176483 e3/funchal_tre_e3.spef
+   8c9dbb70cf7eaee8334568d928dd59569dd71c15641c8b1081604e6bb9776e66    12295915 e3/funchal_tre_e3.v
+   8d5cd07d069da0ac3f132cc8b451b4b4ad492a7623d351c037911df116f3405b     3904886 e3/funchal_tre_e3_fast.lib
+   2b8770c4f7ce84b57ccc4ad13c3b2035a9b7b8aa8f6a277482517dec51bbe59d      686237 e3/funchal_tre_e3_func.sdc
+   894d72aad91b3251d13650244049278f7d0aa7a8117513c5115c9ec62ffd5db6      687627 e3/funchal_tre_e3_shift.sdc
+   0847266656f380f3ff4dd022de270ceb02892ee5e517a92be2e9eea1013f871f     3894806 e3/funchal_tre_e3_slow.lib
+
+Rebuild
+-------
+
+From a clone at the release commit, with the tools named in
+``tools/README.rst`` installed, ``make signoff SIGNOFF_FLAGS=--release``
+builds all five from the RTL to GDS with their views, signs each off with the
+release bars, one run after the other, and runs the project's own checks.

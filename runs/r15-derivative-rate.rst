@@ -424,9 +424,11 @@ of a release run, past the 25 minutes that CI is kept to.
 Not done
 --------
 
-The derivative has not yet been built in a release run from a fresh clone.
 The four-engine layouts were not built again in this run; their scripts take
 the derivative's new setting (``EAST_BANK_KEEPOUT``) only where it is set.
+The release run of b8433a8 (release 1.4) then rebuilt all five from a fresh
+clone: the four-engine views equal release 1.3's by checksum, and the
+derivative's equal this run's.
 The rate of the derivative was measured on seeds 1 to 24 of the workload run
 in the bench's window of 20,480 cycles; a longer window is not measured,
 because the bench is locked.

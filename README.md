@@ -30,7 +30,11 @@ a trace of the workload's stalls, and built it again on its frozen outline.
 The whole sign-off with `--record` at commit 387f95a gave `SIGNOFF PASS
 funchal_tre_e3`, 29 checks passed, with the workload at 1000 descriptors per
 1000 cycles (see `runs/r15-derivative-rate.rst`). Its global route overflow
-of 3 tracks stays open. It is not yet in a release.
+of 3 tracks stays open. Release 1.4 (`doc/release-1.4.rst`) is commit
+b8433a8, tagged `v1.4`: a fresh clone of it built all five and ran the whole
+sign-off with `--release` and every own check in one `make signoff` (226
+minutes), which passed with `SIGNOFF PASS` on base, eco, metal, the grade and
+the derivative.
 
 The RTL is frozen at commit 9135ec7, and the metal revision's RTL is that RTL
 with the patch in `eco/metal/`. The derivative's top is the frozen top with
@@ -148,9 +152,6 @@ Open (each stands in `signoff/pending`):
   band's end, a floorplan change that removed the two edges above engine 2's
   east bank (run r15); r14 had left 1 track after four placement changes.
   The detailed router ends with no violation.
-- release 1.4, with the derivative among the configurations, has not been
-  run: the release run from a fresh clone and the tag `v1.4` are still to
-  come.
 - global route overflow of the 1 GHz grade (`grade_route_overflow`): 4 tracks
   on 4 gcell edges of M3, one track each, after three changes in r12 (more
   congestion rounds, a route without timing weights, no M6 reserve). The
