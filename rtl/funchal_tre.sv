@@ -201,58 +201,61 @@ module funchal_tre #(
   );
 
   // apb and core registers
-  logic        request;
+  logic        request_phase;
   logic        request_write;
   logic [9:0]  request_address;
   logic [31:0] request_wdata;
-  logic        acknowledge;
+  logic        acknowledge_phase;
+  logic        response_phase;
   logic [31:0] response_rdata;
   logic        response_error;
 
   tre_apb #(
     .ENGINES (ENGINES)
   ) u_apb (
-    .pclk            (pclk),
-    .apb_reset_n     (apb_reset_n),
-    .apb_psel        (apb_psel),
-    .apb_penable     (apb_penable),
-    .apb_pwrite      (apb_pwrite),
-    .apb_paddr       (apb_paddr),
-    .apb_pwdata      (apb_pwdata),
-    .apb_prdata      (apb_prdata),
-    .apb_pready      (apb_pready),
-    .apb_pslverr     (apb_pslverr),
-    .request         (request),
-    .request_write   (request_write),
-    .request_address (request_address),
-    .request_wdata   (request_wdata),
-    .acknowledge     (acknowledge),
-    .response_rdata  (response_rdata),
-    .response_error  (response_error),
-    .core_ready      (core_ready)
+    .pclk              (pclk),
+    .apb_reset_n       (apb_reset_n),
+    .apb_psel          (apb_psel),
+    .apb_penable       (apb_penable),
+    .apb_pwrite        (apb_pwrite),
+    .apb_paddr         (apb_paddr),
+    .apb_pwdata        (apb_pwdata),
+    .apb_prdata        (apb_prdata),
+    .apb_pready        (apb_pready),
+    .apb_pslverr       (apb_pslverr),
+    .request_phase     (request_phase),
+    .request_write     (request_write),
+    .request_address   (request_address),
+    .request_wdata     (request_wdata),
+    .acknowledge_phase (acknowledge_phase),
+    .response_phase    (response_phase),
+    .response_rdata    (response_rdata),
+    .response_error    (response_error),
+    .core_ready        (core_ready)
   );
 
   tre_registers u_registers (
-    .clk              (clk),
-    .core_reset_n     (core_reset_n),
-    .core_ready       (core_ready),
-    .request          (request),
-    .request_write    (request_write),
-    .request_address  (request_address),
-    .request_wdata    (request_wdata),
-    .acknowledge      (acknowledge),
-    .response_rdata   (response_rdata),
-    .response_error   (response_error),
-    .pending_cap      (pending_cap),
-    .command_valid    (command_valid),
-    .command_op       (command_op),
-    .command_context  (command_context),
-    .command_sequence (command_sequence),
-    .command_ready    (command_ready),
-    .command_done     (command_done),
-    .command_refused  (command_refused),
-    .taken_valid      (taken_valid),
-    .taken_status     (taken_status)
+    .clk               (clk),
+    .core_reset_n      (core_reset_n),
+    .core_ready        (core_ready),
+    .request_phase     (request_phase),
+    .request_write     (request_write),
+    .request_address   (request_address),
+    .request_wdata     (request_wdata),
+    .acknowledge_phase (acknowledge_phase),
+    .response_phase    (response_phase),
+    .response_rdata    (response_rdata),
+    .response_error    (response_error),
+    .pending_cap       (pending_cap),
+    .command_valid     (command_valid),
+    .command_op        (command_op),
+    .command_context   (command_context),
+    .command_sequence  (command_sequence),
+    .command_ready     (command_ready),
+    .command_done      (command_done),
+    .command_refused   (command_refused),
+    .taken_valid       (taken_valid),
+    .taken_status      (taken_status)
   );
 
   // through bus

@@ -15,11 +15,12 @@ module tre_apb #(
   output logic        apb_pslverr,
 
   // handshake with the core register file
-  output logic        request,
+  output logic        request_phase,
   output logic        request_write,
   output logic [9:0]  request_address,
   output logic [31:0] request_wdata,
-  input  logic        acknowledge,
+  input  logic        acknowledge_phase,
+  input  logic        response_phase,
   input  logic [31:0] response_rdata,
   input  logic        response_error,
 
@@ -35,7 +36,7 @@ module tre_apb #(
     .WIDTH (1)
   ) u_acknowledge_sync (
     .clk      (pclk),
-    .async_in (acknowledge),
+    .async_in (acknowledge_phase),
     .sync_out (acknowledge_sync)
   );
 
@@ -64,17 +65,25 @@ module tre_apb #(
   // An access starts on apb_psel alone, so that one already in its access phase when the
   // reset ends is still taken.
   logic waiting_q;
+  logic issued_q;
   logic start;
+  logic owed;
+  logic issue;
+  logic answer_matches;
 
   assign start = apb_psel && !apb_pready && !waiting_q;
+  assign owed = request_phase != acknowledge_sync;
+  assign issue = apb_reset_n && core_ready_sync && !owed
+              && ((start && !local_hit && core_hit) || (waiting_q && !issued_q));
+  assign answer_matches = response_phase == request_phase;
 
   always_ff @(posedge pclk) begin
     if (!apb_reset_n) begin
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= '0;
-      request <= 1'b0;
       waiting_q <= 1'b0;
+      issued_q <= 1'b0;
     end else begin
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
@@ -89,32 +98,46 @@ module tre_apb #(
           apb_pslverr <= 1'b1;
         end else begin
           waiting_q <= 1'b1;
-          request <= !acknowledge_sync;
         end
       end
 
+      if (issue) begin
+        issued_q <= 1'b1;
+      end
+
+      // An answer whose phase is not the request's was left by a core reset that cut the
+      // request, so the access ends with an error.
       if (waiting_q) begin
         if (!core_ready_sync) begin
           apb_pready <= 1'b1;
           apb_pslverr <= 1'b1;
-          request <= 1'b0;
           waiting_q <= 1'b0;
-        end else if (request && acknowledge_sync) begin
+          issued_q <= 1'b0;
+        end else if (issued_q && !owed) begin
           apb_pready <= 1'b1;
-          apb_pslverr <= response_error;
-          apb_prdata <= response_rdata;
-          request <= 1'b0;
+          apb_pslverr <= response_error || !answer_matches;
+          apb_prdata <= answer_matches ? response_rdata : 32'd0;
           waiting_q <= 1'b0;
-        end else if (!request && !acknowledge_sync) begin
-          request <= 1'b1;
+          issued_q <= 1'b0;
         end
       end
     end
   end
 
-  // request words, held while the request is high
+  // request phase and words
+  // The phase is kept through an APB reset, so that a request cut by it is still owed its
+  // answer and the next core access waits for that answer. While the core is in reset,
+  // which abandons every request, the phase follows the acknowledge phase.
   always_ff @(posedge pclk) begin
-    if (start) begin
+    if (!core_ready_sync) begin
+      request_phase <= acknowledge_sync;
+    end else if (issue) begin
+      request_phase <= !request_phase;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (issue) begin
       request_write <= apb_pwrite;
       request_address <= word;
       request_wdata <= apb_pwdata;

@@ -299,9 +299,12 @@ module tre_engine #(
   logic [31:0] b_expected;
   logic [8:0]  b_pending;
   logic        b_open;
-  logic [31:0] start_distance;
-  logic [31:0] end_distance;
-  logic [31:0] first_distance;
+  logic [31:0] start_offset;
+  logic [31:0] end_offset;
+  logic [31:0] first_offset;
+  logic        b_old;
+  logic        b_in_order;
+  logic        b_reaches_first;
   logic        b_fast;
   logic [1:0]  b_job;
   logic        b_release;
@@ -316,9 +319,14 @@ module tre_engine #(
     b_expected = b_entry[31:0];
     b_pending = b_entry[40:32];
     b_open = b_entry[43];
-    start_distance = b_expected - b_op.sequence_start;
-    end_distance = b_expected - b_op.sequence_start - {16'd0, b_op.length};
-    first_distance = b_op.sequence_start + {16'd0, b_op.length} - b_first;
+
+    // a is before b when bit 31 of a - b is set
+    start_offset = b_op.sequence_start - b_expected;
+    end_offset = b_op.sequence_start + {16'd0, b_op.length} - b_expected;
+    first_offset = b_first - b_op.sequence_start - {16'd0, b_op.length};
+    b_old = end_offset[31] || (b_end == b_expected);
+    b_in_order = start_offset[31] || (b_op.sequence_start == b_expected);
+    b_reaches_first = first_offset[31] || (b_first == b_end);
 
     b_fast = 1'b1;
     b_job = JOB_INSERT;
@@ -332,10 +340,10 @@ module tre_engine #(
         b_release = 1'b1;
         if (!b_open) begin
           b_reason = REASON_NOT_OPEN;
-        end else if (!end_distance[31]) begin
+        end else if (b_old) begin
           b_reason = REASON_EMPTY;
-        end else if (!start_distance[31]) begin
-          if ((b_pending == 9'd0) || first_distance[31]) begin
+        end else if (b_in_order) begin
+          if ((b_pending == 9'd0) || !b_reaches_first) begin
             b_deliver = 1'b1;
           end else begin
             b_fast = 1'b0;

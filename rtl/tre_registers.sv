@@ -4,11 +4,12 @@ module tre_registers (
   input  logic        core_ready,
 
   // handshake with the apb slave
-  input  logic        request,
+  input  logic        request_phase,
   input  logic        request_write,
   input  logic [9:0]  request_address,
   input  logic [31:0] request_wdata,
-  output logic        acknowledge,
+  output logic        acknowledge_phase,
+  output logic        response_phase,
   output logic [31:0] response_rdata,
   output logic        response_error,
 
@@ -46,23 +47,24 @@ module tre_registers (
     .WIDTH (1)
   ) u_request_sync (
     .clk      (clk),
-    .async_in (request),
+    .async_in (request_phase),
     .sync_out (request_sync)
   );
 
-  // A request counts only once it has been seen low after this reset, because one left
-  // high across the reset belongs to an access that the apb side is about to abandon.
+  // A request counts only once the two phases have been seen equal after this reset,
+  // because one still owed from before the reset belongs to an access that the apb side
+  // abandons.
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       armed_q <= 1'b0;
-    end else if (!request_sync) begin
+    end else if (request_sync == acknowledge_phase) begin
       armed_q <= 1'b1;
     end
   end
 
   logic command_wait_q;
 
-  assign act = request_sync && armed_q && !acknowledge && !command_wait_q;
+  assign act = core_ready && armed_q && (request_sync != acknowledge_phase) && !command_wait_q;
 
   // decode
   logic       counter_hit;
@@ -79,7 +81,7 @@ module tre_registers (
   assign known = counter_hit || request_address == PENDING_CAP_WORD
               || request_address == OPEN_SEQ_WORD || request_address == COMMAND_WORD;
   assign command_write = request_write && request_address == COMMAND_WORD;
-  assign command_start = act && core_ready && command_write && !command_busy_q
+  assign command_start = act && command_write && !command_busy_q
                       && (request_wdata[9:8] == 2'd1 || request_wdata[9:8] == 2'd2);
 
   // settings
@@ -92,10 +94,10 @@ module tre_registers (
       open_seq_q <= '0;
       pending_cap <= CAP_LIMIT;
     end else begin
-      if (act && core_ready && request_write && request_address == PENDING_CAP_WORD) begin
+      if (act && request_write && request_address == PENDING_CAP_WORD) begin
         cap_q <= request_wdata[8:0];
       end
-      if (act && core_ready && request_write && request_address == OPEN_SEQ_WORD) begin
+      if (act && request_write && request_address == OPEN_SEQ_WORD) begin
         open_seq_q <= request_wdata;
       end
       pending_cap <= cap_q > CAP_LIMIT ? CAP_LIMIT : cap_q;
@@ -153,7 +155,7 @@ module tre_registers (
       if (!core_reset_n) begin
         clear_q <= 1'b0;
       end else begin
-        clear_q <= act && core_ready && request_write && counter_hit && counter_index == 4'(counter);
+        clear_q <= act && request_write && counter_hit && counter_index == 4'(counter);
       end
     end
 
@@ -204,31 +206,34 @@ module tre_registers (
     endcase
   end
 
-  // the error flag resets high, so that an access whose acknowledge is still crossing to
-  // the apb clock when the core reset asserts ends with an error
+  // answer
+  // The response words change only in the cycle that toggles the acknowledge phase, and a
+  // core reset leaves them as they are, so that they never change while the slave may take
+  // them and a phase that a reset makes equal never carries a fresh response phase.
+  logic answer;
+  logic command_queued;
+
+  assign command_queued = command_valid && command_ready;
+  assign answer = core_reset_n && ((act && !command_start) || command_queued);
+
+  always_ff @(posedge clk) begin
+    if (answer) begin
+      response_phase <= request_sync;
+      response_rdata <= '0;
+      response_error <= 1'b0;
+      if (act && (!known || (command_write && command_busy_q))) begin
+        response_error <= 1'b1;
+      end else if (act && !request_write) begin
+        response_rdata <= read_value;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
-      acknowledge <= 1'b0;
-      response_rdata <= '0;
-      response_error <= 1'b1;
-    end else begin
-      if (act) begin
-        response_rdata <= '0;
-        response_error <= 1'b0;
-        if (!core_ready || !known || (command_write && command_busy_q)) begin
-          response_error <= 1'b1;
-        end else if (!request_write) begin
-          response_rdata <= read_value;
-        end
-        // a command write is answered once the distributor has queued it
-        acknowledge <= !command_start;
-      end
-      if (command_valid && command_ready) begin
-        acknowledge <= 1'b1;
-      end
-      if (acknowledge && !request_sync) begin
-        acknowledge <= 1'b0;
-      end
+      acknowledge_phase <= 1'b0;
+    end else if (answer) begin
+      acknowledge_phase <= !acknowledge_phase;
     end
   end
 

@@ -219,13 +219,16 @@ module tre_slow_unit #(
   logic [247:0] step_word;
   logic [1:0]   step_level;
   logic [3:0][31:0] step_difference;
+  logic [3:0]   step_half;
   logic [3:0]   step_advance;
   logic         step_found;
   logic [1:0]   step_pick;
   logic [8:0]   step_next;
   logic [31:0]  step_next_gap;
   logic [31:0]  front_overlap;
+  logic [31:0]  front_behind;
   logic [31:0]  back_overlap;
+  logic [31:0]  back_ahead;
   logic [31:0]  trim_value;
   logic [31:0]  cut_value;
   logic         back_clipped;
@@ -237,11 +240,17 @@ module tre_slow_unit #(
     step_word = starting ? head_word : read_word;
     step_level = starting ? top_level : current_level;
 
+    // A link at or before the start (bit 31 of link - start set, or the two equal) is one
+    // whose start - link lies in 0 to 2^31. The 2^31 end is matched on both word sources
+    // ahead of their select, to keep it off the search hop's path.
     for (int level_index = 0; level_index < 4; level_index++) begin
+      step_half[level_index] = starting
+          ? link_start(head_word, level_index) == {!segment_start[31], segment_start[30:0]}
+          : link_start(read_word, level_index) == {!segment_start[31], segment_start[30:0]};
       step_difference[level_index] = segment_start - link_start(step_word, level_index);
       step_advance[level_index] = (level_index <= step_level)
                                   && (link(step_word, level_index) != 9'd0)
-                                  && !step_difference[level_index][31];
+                                  && (!step_difference[level_index][31] || step_half[level_index]);
     end
 
     step_found = |step_advance;
@@ -253,13 +262,17 @@ module tre_slow_unit #(
     step_next_gap = step_difference[step_pick];
 
     // clip against the node where the search stops and its level-0 successor
-    if (starting)
+    if (starting) begin
       front_overlap = expected - segment_start;
-    else
+      front_behind = segment_start - expected;
+    end else begin
       front_overlap = {16'd0, step_word[OWN_LENGTH_LSB +: 16]} - current_gap;
+      front_behind = current_gap - {16'd0, step_word[OWN_LENGTH_LSB +: 16]};
+    end
     back_overlap = segment_end - link_start(step_word, 0);
-    back_clipped = (link(step_word, 0) != 9'd0) && !back_overlap[31] && (back_overlap != 32'd0);
-    trim_value = (!front_overlap[31] && (front_overlap != 32'd0)) ? front_overlap : 32'd0;
+    back_ahead = link_start(step_word, 0) - segment_end;
+    back_clipped = (link(step_word, 0) != 9'd0) && back_ahead[31];
+    trim_value = front_behind[31] ? front_overlap : 32'd0;
     cut_value = back_clipped ? back_overlap : 32'd0;
     overlap_sum = {1'b0, trim_value[15:0]} + {1'b0, cut_value[15:0]};
     step_empty = (trim_value[31:16] != 16'd0) || (cut_value[31:16] != 16'd0)

@@ -41,13 +41,13 @@ reason = "asynchronous resets, each released through the two-flop reset synchron
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.request"]
-reason = "APB request level of the four-phase handshake, into the core clock"
+from = ["u_apb.request_phase"]
+reason = "request phase of the two-phase handshake, into the core clock"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_registers.acknowledge"]
-reason = "acknowledge level of the four-phase handshake, back into the APB clock"
+from = ["u_registers.acknowledge_phase"]
+reason = "acknowledge phase of the two-phase handshake, back into the APB clock"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -57,12 +57,12 @@ reason = "core ready level for STATUS bit 0 and for ending an APB access that th
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.request_write", "u_apb.request_address", "u_apb.request_wdata"]
-reason = "request words, held stable while the request level is high and read only after it is synchronized"
+reason = "request words, loaded only when the request phase changes and held until the acknowledge phase has followed it, and read only after the request phase is synchronized"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_registers.response_rdata", "u_registers.response_error"]
-reason = "response words, held stable while the acknowledge level is high and read only after it is synchronized"
+from = ["u_registers.response_phase", "u_registers.response_rdata", "u_registers.response_error"]
+reason = "response words, loaded only when the core answers a request, never by a reset, and held until the next request phase changes; read only after the acknowledge phase is synchronized"
 
 # apb inputs that carry nothing for this slave
 [[allow]]

@@ -1,6 +1,6 @@
 --- a/rtl/tre_apb.sv
 +++ b/rtl/tre_apb.sv
-@@ -26,7 +26,7 @@
+@@ -27,7 +27,7 @@
    input  logic        core_ready
  );
  
@@ -11,8 +11,8 @@
    logic core_ready_sync;
 --- a/rtl/tre_registers.sv
 +++ b/rtl/tre_registers.sv
-@@ -98,7 +98,8 @@
-       if (act && core_ready && request_write && request_address == OPEN_SEQ_WORD) begin
+@@ -100,7 +100,8 @@
+       if (act && request_write && request_address == OPEN_SEQ_WORD) begin
          open_seq_q <= request_wdata;
        end
 -      pending_cap <= cap_q > CAP_LIMIT ? CAP_LIMIT : cap_q;
