@@ -45,7 +45,7 @@ differences below.
      - 0x5452_4501
      - 0x5452_4502
    * - ``PENDING_CAP`` written with 0
-     - drops every out-of-order arrival with reason 4
+     - drops every out-of-order arrival of nonzero length with reason 4
      - acts as 448
    * - throughput at one descriptor per cycle
      - one segment in eight out of order, over all contexts
@@ -68,8 +68,9 @@ registered at A + 5, A being the acceptance edge.
 
 A ``COMMAND`` write with operation 1 or 2 for contexts 192 to 255 is taken by
 the distributor and refused in the same cycle, without entering a queue. The
-write ends without ``apb_pslverr``, nothing changes, and once busy clears
-``COMMAND`` bit 30 reads 1, as for any refused command.
+write ends without ``apb_pslverr`` and changes no context. ``COMMAND``
+[9:0] takes the written operation and context, and once busy clears bit 30
+reads 1, as for any refused command.
 
 The derivative is a new mask set, so it takes the metal revision's late change
 in its RTL rather than in metal. ``ID`` reads 0x5452_4502, and a

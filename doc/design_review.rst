@@ -448,3 +448,60 @@ apply.
      - Size, layout and throughput are measured again and stated with run
        r15; the r14 figures are marked as those of the 16-entry queues.
      - run r15
+
+APB handshake
+-------------
+
+The two-phase handshake between the APB slave and the core register file, which
+replaced a four-phase one after faults under a reset of one domain alone, was
+reviewed once against the requirements and the sections on clocks, resets and
+register access of :doc:`spec`, :doc:`units` and :doc:`interface`, before its
+layout. The review found one serious fault and three minor ones, all in the
+documents or in the order of the response write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - If ``presetn`` cleared the synchronized core ready, the request phase
+       would follow the acknowledge phase during an APB reset and the two
+       would swap while a cut write ran again and again; if instead the
+       request phase were held during ``presetn``, a power-up with
+       ``presetn`` released after the clear sweep would leave the phases
+       unequal for ever.
+     - serious
+     - :doc:`units` states that ``presetn`` resets neither the request phase,
+       its words nor the synchronizers from ``clk``, and that the phase
+       follows the acknowledge phase whenever the synchronized core ready is
+       low. The RTL was already built so.
+     - the testbench's APB reset run (cuts of waiting core accesses)
+   * - H2
+     - The window of normal ends after ``rst_n`` falls was one edge early: a
+       slave decision uses synchronizer samples taken two edges before it, so
+       an access that ends at edge 3 is always normal and one that ends at
+       edge 4 can be.
+     - minor
+     - :doc:`interface` gives edges 1 to 3 normal, edge 4 either and later
+       ends with ``apb_pslverr``.
+     - the testbench's core reset run (reset swept across core accesses)
+   * - H3
+     - A ``COMMAND`` write wrote its response at once but toggled the
+       acknowledge phase only when queued, so a core reset that made the
+       phases equal left a matching response phase and the write could end
+       normally though the command was lost.
+     - minor
+     - The response registers are written only in the cycle that toggles the
+       acknowledge phase, and never while the core reset is asserted.
+     - the testbench's core reset run
+   * - H4
+     - "An access that starts after ``STATUS`` bit 0 has read 1" includes a
+       read that sampled core ready before the reset.
+     - minor
+     - Reworded as "has read 0 and then 1".
+     - :doc:`interface`

@@ -279,13 +279,18 @@ Resets and the APB crossing
 be asserted at any time, independently of the other and of the clocks. Each is
 released through a two-flop synchronizer in its own clock domain. The SDC
 bounds the path from each reset pin to its synchronizer to 1.2 ns and sets no
-hold requirement on it. The release timing seen at the ports is given in
-:doc:`interface`.
+hold requirement on it. ``desc_in_ready``, ``rel_out_valid`` and
+``through_out_valid`` fall asynchronously, up to 1.2 ns (1.0 ns in the 1 GHz
+grade) after ``rst_n`` falls. Their receivers (the descriptor source and sink
+and the packet buffer's through-bus input) must be reset with ``rst_n``, or
+take one unknown sample at that moment. The release timing seen at the ports
+is given in :doc:`interface`.
 
 ``clk`` and ``pclk`` are asynchronous, and the top must treat them so. The APB
-slave reaches the core registers through a four-phase request and acknowledge
-handshake. Each level crosses through a two-flop synchronizer, and the request
-and response words are held stable while the other side reads them. Every
+slave reaches the core registers through a two-phase request and acknowledge
+handshake. Each phase crosses through a two-flop synchronizer, and the request
+and response words are held stable while the other side reads them, a reset
+included. Every
 path between the two clocks is bounded to 1.2 ns and has no hold requirement.
 The sign-off command found 1,751 crossings in run |run|, every one of a
 scheme that the configuration lists.
@@ -399,7 +404,7 @@ height from y = 1.04 to 176.89 um.
 
 The static IR drop below takes every M9 strap of a supply as an ideal source
 over its whole length, because the sign-off configuration names no other
-source. The top must feed every strap, and its own drop adds to the block's.
+source. The top must feed every strap.
 The IR analysis adds 4 mW to each tower bank and 1 mW to each context table,
 as the locked limits set.
 
@@ -432,6 +437,30 @@ The SRAMs' power and the drop rest on the SRAMs' typical-only views and on the
 added macro power, so both are estimates. The workload is the testbench's
 ``workload`` run (87.2 us at 830 MHz), and its activity comes from a
 simulation without cell delays, so glitch power is left out.
+
+The 3% per rail is shared between the block and the top. The top's own drop
+must stay within what the block leaves, which is 3% less the block's drop in
+the run given:
+
+.. list-table:: Static IR drop left to the top
+   :header-rows: 1
+
+   * - Configuration
+     - Run
+     - ``VDD``
+     - ``VSS``
+   * - base, eco, metal
+     - |run|
+     - 1.21%
+     - 0.83%
+   * - ``funchal_tre_1ghz``
+     - |run|
+     - 0.85%
+     - 0.40%
+   * - ``funchal_tre_e3``
+     - r15 D
+     - 1.49%
+     - 1.73%
 
 Layers and keep-outs
 --------------------
@@ -501,7 +530,7 @@ budgets. Software tells it from the others by ``ID``.
      - 0x5452_4501
      - 0x5452_4502
    * - ``PENDING_CAP`` (0x010) written 0
-     - every out-of-order arrival is dropped (reason 4)
+     - every out-of-order arrival of nonzero length is dropped (reason 4)
      - acts as 448
 
 Its outline, pins, pin order, layers, M8 and M9 supply, cells, fill and clock
@@ -708,9 +737,8 @@ The clock root buffer sits in the first row below the band at (193.4,
 69.4) um, 8.6 um south of the die centre, which lies inside the band. The
 insertion delay is the mean arrival at the registers, as for the block, and
 the port budgets count from it. The IR drop takes every M9 strap as an ideal
-source, like the block's. The block's 3% per rail is the limit of the
-derivative alone, so a top that adds its own drop must share the 3% between
-the levels, and the derivative leaves 1.49% of it.
+source, like the block's, and the top's share of the 3% per rail is given in
+"Supplies and power".
 
 Function. The derivative serves contexts 0 to 191. A descriptor for contexts
 192 to 255 is released dropped with reason 7 and its fields as received, in

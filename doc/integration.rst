@@ -31,16 +31,39 @@ Clocks and resets
 ``clk`` runs at 830 MHz (1 GHz in the speed grade ``funchal_tre_1ghz``) and
 ``pclk`` at 100 MHz, asynchronous to each other.
 In scan shift both run at 100 MHz. ``rst_n`` and ``presetn`` may be asserted
-at any time and independently, and are synchronized inside the block. The
-behaviour of each reset alone is given in :doc:`interface`.
+at any time and independently, and are synchronized inside the block.
+``desc_in_ready``, ``rel_out_valid`` and ``through_out_valid`` fall
+asynchronously, up to 1.2 ns (1.0 ns in the 1 GHz grade) after ``rst_n``
+falls. Their receivers (the descriptor source and sink and the packet buffer's
+through-bus input) must be reset with ``rst_n``, or take one unknown sample at
+that moment. The behaviour of each reset alone is given in :doc:`interface`.
 
 Power
 -----
 
 The block takes VDD and VSS on its M9 straps, which are its supply pins. The
-top's grid must land on them. The block's own static IR drop limit is 3% per
-rail, and the top must count its own drop on top of that. The straps' positions
-and the block's power and drop are given in :doc:`handoff`.
+top's grid must land on them. The static IR drop limit of 3% per rail is
+shared between the block and the top. The top's own drop must stay within
+what the block leaves:
+
+.. list-table:: Static IR drop left to the top
+   :header-rows: 1
+
+   * - Configuration
+     - ``VDD``
+     - ``VSS``
+   * - ``base``, ``eco``, ``metal``
+     - 1.21%
+     - 0.83%
+   * - ``funchal_tre_1ghz``
+     - 0.85%
+     - 0.40%
+   * - ``funchal_tre_e3``
+     - 1.49%
+     - 1.73%
+
+The straps' positions and the block's power and drop are given in
+:doc:`handoff`.
 
 Hand-off views
 --------------

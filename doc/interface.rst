@@ -319,7 +319,8 @@ given per engine in the table below.
    * - Latency (cycles of ``clk``, idle block, ``rel_out_ready`` high)
      - Engines 0 and 1
      - Engines 2 and 3
-   * - acceptance to release of an old or in-order descriptor, L
+   * - old or in-order descriptor, from the edge at which it is accepted to
+       the edge at which its release is transferred, L
      - at most 14
      - at most 12
 
@@ -338,9 +339,10 @@ Throughput
 ~~~~~~~~~~
 
 With ``rel_out_ready`` held high, the block accepts one descriptor in every
-cycle, sustained, when one segment in eight arrives out of order and the
-descriptors are spread over the contexts of all engines (one in ten with 3
-engines).
+cycle, sustained, when one segment in eight arrives ahead of its predecessor,
+which follows the next time its context is drawn, and the descriptors are
+spread over the contexts of all engines with no context drawn again within 32
+descriptors (one in ten with 3 engines).
 
 APB
 ---
@@ -350,7 +352,8 @@ a setup cycle (``apb_psel`` high, ``apb_penable`` low) and one or more access
 cycles (both high) that end at the rising edge of ``pclk`` at which
 ``apb_pready`` is high. The master holds address, direction and write data
 through the access. Byte address bits [1:0] are ignored. An address that no
-register uses ends with ``apb_pslverr`` high and changes nothing.
+register uses ends with ``apb_pslverr`` high and changes nothing. A write to
+``ID`` or ``STATUS`` ends normally and changes nothing.
 
 Registers in the APB clock domain answer in the first access cycle. Core
 registers are reached through a handshake with the core clock domain, and
@@ -390,14 +393,16 @@ with ``apb_pslverr`` high, reads 0 and changes nothing.
      - RW
      - core
      - 0
-     - [31:0] expected sequence given to a context by the next open
+     - [31:0] expected sequence given to a context by an open, taken when its
+       ``COMMAND`` write is made
    * - 0x024
      - ``COMMAND``
      - RW
      - core
      - 0
      - write: [9:8] operation (1 open, 2 close), [7:0] context. Read: [31]
-       busy, [30] last command refused, [9:0] last command written
+       busy, [30] last command refused, [9:0] last open or close written,
+       refused ones included
    * - 0x040
      - ``DELIVERED_COUNT``
      - RW
@@ -416,9 +421,12 @@ The counters count transfers on the released descriptor port, saturate at
 in the same cycle as the clearing write leave the counter at 0.
 
 A ``PENDING_CAP`` value above 448 acts as 448. In the base and eco revisions
-a value of 0 drops every out-of-order arrival with reason 4. In the metal
-revision a value of 0 acts as 448, as a value above 448 does. The register
-reads back bits [8:0] of the value written in every revision.
+a value of 0 drops every out-of-order arrival of nonzero length with reason 4.
+In the metal revision a value of 0 acts as 448, as a value above 448 does. The
+register reads back bits [8:0] of the value written in every revision.
+
+Each engine applies a new ``PENDING_CAP`` from one of its operations on, no
+later than the first descriptor accepted after the write's ``apb_pready``.
 
 Context commands
 ~~~~~~~~~~~~~~~~
@@ -436,7 +444,7 @@ ends with ``apb_pslverr`` and is ignored. Operation 0 or 3 changes nothing.
   a closed context is refused.
 - Any command for contexts 192 to 255 of a block with 3 engines is refused.
 
-A refused command changes nothing and sets bit 30. Every context is closed
+A refused command changes no context and sets bit 30. Every context is closed
 after a core reset.
 
 Busy clears only after the command has finished in its engine. For a close
@@ -469,18 +477,25 @@ Core reset
 ~~~~~~~~~~
 
 From the moment ``rst_n`` falls, ``desc_in_ready``, ``rel_out_valid`` and
-``through_out_valid`` are low, including at the edge at which it falls, so
-that no transfer is taken or offered then. Descriptors inside the block,
+``through_out_valid`` are low, including at the edge at which it falls, when
+the fall comes at least 1.2 ns (1.0 ns in the 1 GHz grade) before that edge.
+The three outputs fall asynchronously. Descriptors inside the block,
 pending segments, counters and through-bus beats are lost. After ``rst_n``
 rises, the engines clear their context tables to closed and their list heads
 to empty, which takes 64 cycles. ``desc_in_ready`` then rises at edge 68 of
 ``clk``, so that edge 69 is the first edge at which a descriptor is accepted.
 A descriptor offered in that cycle is taken. ``through_out_valid`` follows
 ``through_in_valid`` again from the same cycle on: a beat offered in the first
-cycle in which ``desc_in_ready`` is high is passed through. Core register accesses end with ``apb_pslverr`` until
-``STATUS`` bit 0 reads 1. An access that starts after ``STATUS`` bit 0 has
-read 1 completes normally. An APB access in progress when the core reset
-asserts ends with ``apb_pslverr``. A context command in progress is lost, and
+cycle in which ``desc_in_ready`` is high is passed through.
+
+Counting edge 1 as the first rising edge of ``pclk`` after ``rst_n`` falls, an
+access to a core register that ends at edge 1, 2 or 3 completes normally, with
+the value from before the reset (a write takes effect and is then cleared by
+the reset). One that ends at edge 4 either completes normally in the same way
+or ends with ``apb_pslverr``, and every later end has ``apb_pslverr`` while
+``STATUS`` bit 0 reads 0. An access that starts after ``STATUS`` bit 0 has read
+0 and then 1 completes normally. Accesses to ``ID`` and ``STATUS`` are not affected by the
+core reset. A context command in progress is lost, and
 ``COMMAND`` reads 0 afterwards. The APB clock domain keeps its own registers.
 
 APB reset
@@ -502,9 +517,11 @@ Scan and test
 are 1 and both clocks run at 100 MHz. The chains are inverting (scan flip-flops
 have only an inverted output). ``scan_out`` is 0 in the RTL.
 
-While ``test_mode`` is 1 and ``scan_en`` is 0, every clock gate is open. At
-the ports this shows on the through bus: the data register takes
-``through_in_data`` at every rising edge of ``clk``, whatever
+While ``test_mode`` is 1 and ``scan_en`` is 0, every clock gate is open, so
+every gated register (queue storage, tower read and predecessor registers,
+through-bus data) loads at every rising edge of ``clk``, and the descriptor
+ports and the registers have no defined function. On the through bus the data
+register takes ``through_in_data`` at every rising edge of ``clk``, whatever
 ``through_in_valid``, so that ``through_out_data`` equals the
 ``through_in_data`` of the cycle before. ``through_out_valid`` still follows
 ``through_in_valid``. Nothing is stated for the functional ports while

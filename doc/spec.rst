@@ -45,7 +45,8 @@ Targets
    * - size
      - 4 engines and 12 SRAMs, at most 150,000 synthesized cells (see "Size")
    * - throughput
-     - one descriptor per cycle sustained, one segment in eight out of order
+     - one descriptor per cycle sustained, one segment in eight out of order,
+       no context drawn again within 32 descriptors
    * - insert latency
      - at most 26 cycles from acceptance to the last write, uncontended
    * - search
@@ -231,7 +232,9 @@ Clocks and resets
 
 ``clk`` drives everything but the APB front end. ``pclk`` drives the APB slave
 and its half of the request and acknowledge handshake. The two clocks are
-asynchronous. Four signals cross between them:
+asynchronous. The handshake is two-phase: the slave toggles its request phase
+to send a request, and the core register file answers by setting its
+acknowledge phase equal to it. These signals cross between the clocks:
 
 .. list-table::
    :header-rows: 1
@@ -240,22 +243,24 @@ asynchronous. Four signals cross between them:
      - From
      - To
      - Scheme
-   * - request level
+   * - request phase
      - ``pclk``
      - ``clk``
      - two-flop synchronizer
    * - address, direction, write data
      - ``pclk``
      - ``clk``
-     - held stable while the request is high, qualified by the synchronized request
-   * - acknowledge level
+     - loaded only when the request phase toggles and held until the
+       acknowledge phase follows it, qualified by the synchronized request phase
+   * - acknowledge phase
      - ``clk``
      - ``pclk``
      - two-flop synchronizer
-   * - read data, error
+   * - read data, error, response phase
      - ``clk``
      - ``pclk``
-     - held stable while the acknowledge is high
+     - loaded only when the core answers, never by a reset, and held until
+       the next request, qualified by the synchronized acknowledge phase
    * - core ready
      - ``clk``
      - ``pclk``
@@ -267,7 +272,8 @@ synchronized reset synchronously, because ASAP7's scan flip-flops have no
 asynchronous reset. ``desc_in_ready``, ``rel_out_valid`` and
 ``through_out_valid`` are gated after their registers by the core reset
 synchronizer's output, which asserts asynchronously, so that no transfer is
-taken or offered on the edge at which the reset asserts.
+taken or offered on the edge at which the reset asserts when the reset comes
+at least 1.2 ns before that edge (1.0 ns in the 1 GHz grade).
 
 Scan and clock gating
 ---------------------

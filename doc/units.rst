@@ -206,29 +206,38 @@ synchronized ``core_ready`` is low, end in the first access cycle with
 ``apb_pslverr``. An access starts on ``apb_psel`` alone, so that one already in
 its access phase when ``apb_reset_n`` is released is still taken.
 
-A core register access raises the request once the synchronized
-acknowledge is low. Address bits [11:2], direction and write data are
-registered when the access starts and stay unchanged while the request is
-high. When the synchronized acknowledge rises, read data and error are taken
-from the register file, ``apb_pready`` is registered high for one cycle and the
-request falls. If the synchronized ``core_ready`` falls while the access waits,
-it ends with ``apb_pslverr`` and read data 0, and the request falls. The next
-core access waits for the acknowledge to be seen low.
+A request is owed an answer while the request phase differs from the
+synchronized acknowledge phase. A core register access sends its request by
+toggling the request phase, at once if nothing is owed, otherwise once the
+owed answer has come. Address bits [11:2], direction and write data are
+registered at that toggle and stay unchanged until the answer. When the
+synchronized acknowledge phase equals the request phase, read data and error
+are taken from the register file, and ``apb_pready`` is registered high for
+one cycle. If the response phase that came with them differs from the request
+phase, the answer was left by a core reset, and the access ends with
+``apb_pslverr`` and read data 0. If the synchronized ``core_ready`` falls while
+the access waits, it ends the same way.
 
-In simulation a core register read took 4 access cycles, and 5 when it
-followed another core access directly.
+``apb_reset_n`` resets neither the request phase, its request words nor the
+two synchronizers from ``clk``. While the synchronized ``core_ready`` is low the
+request phase follows the synchronized acknowledge phase, whatever
+``apb_reset_n`` does, which sets both phases equal after every core reset and
+at power-up.
 
 Core register file
 ~~~~~~~~~~~~~~~~~~
 
-The request is synchronized into ``clk``. The register file acts on a request
-only after it has seen the request low since its own reset, so a request left
-high from before a core reset is never served. It serves a request in one
-cycle, writes its response registers and raises the acknowledge, which falls
-when the request is seen low. A ``COMMAND`` write with operation 1 or 2 raises
-the acknowledge only once the distributor has taken the command, so the APB
-write ends when the command is queued. While ``core_ready`` is low every access
-gets an error and changes nothing.
+The request phase is synchronized into ``clk``. The register file acts on a
+request only while ``core_ready`` is high and only after it has seen the two
+phases equal since its own reset, so a request owed from before a core reset
+is never served. It serves a request in one cycle. A
+``COMMAND`` write with operation 1 or 2 is answered only once the distributor
+has taken the command, so the APB write ends when the command is queued. The
+response registers are written with the request's phase only in the cycle that
+toggles the acknowledge phase, and never while the core reset is asserted.
+They have no reset, so a core reset never changes them while the slave may
+take them, and a phase match that a reset makes never carries the response
+phase of the request that is waiting.
 
 The counters are 32 bits, each in two halves with a registered all-ones flag,
 so that neither the carry between the halves nor the saturation needs a
@@ -246,18 +255,25 @@ Handshake after a reset
      - APB side
      - Core side
    * - ``presetn`` alone
-     - The request and the access in progress are dropped. After the
-       release the slave waits for the acknowledge to be seen low.
-     - The acknowledge falls once the request is seen low. Registers and
-       commands are kept.
+     - The access in progress is abandoned, and the request phase is kept.
+       After the release the next core access waits until the owed answer
+       has come.
+     - A request in progress is served and answered as usual, a ``COMMAND``
+       write included. Registers and commands are kept.
    * - ``rst_n`` alone
-     - The synchronized ``core_ready`` falls and the access in progress ends
-       with ``apb_pslverr``.
-     - Everything is reset, including a command in progress. A request still
-       high is ignored until it has been seen low.
+     - An access whose answer was seen before the synchronized ``core_ready``
+       fell completes normally. Every other one ends with ``apb_pslverr``, and
+       the request phase follows the acknowledge phase until ``core_ready``
+       rises again.
+     - Everything but the response registers is reset, a command in progress
+       included, and the acknowledge phase is 0. An owed request is ignored
+       until the two phases have been seen equal.
 
 Because the core stays not ready for at least the 64 cycles of the clear
-sweep, the APB side always sees ``core_ready`` fall after a core reset.
+sweep, the APB side always sees ``core_ready`` fall after a core reset and
+sets the phases equal before the core serves again. This needs the clear sweep
+to last at least four ``pclk`` cycles (40 ns), which holds for ``clk`` up to
+1.6 GHz.
 
 Through stage
 -------------
