@@ -35,7 +35,7 @@
     "defines": ["TRE_E3"],
     "data": [],
     "seconds": 10,
-    "plusargs": ["+test=workload", "+test=core_reset", "+test=apb_reset", "+test=backpressure",
+    "plusargs": ["+test=workload +window_cycles=102400", "+test=core_reset", "+test=apb_reset", "+test=backpressure",
                  "+test=trims", "+test=wrap", "+test=capacity", "+test=hops", "+test=latency",
                  "+test=apb +revision_cases", "+test=stress +seed=1", "+test=stress +seed=2"]
   },

@@ -39,10 +39,13 @@ $(E3_RTL_DIR)/patched: $(E3_UNITS_PATCH) $(addprefix rtl/,$(E3_UNITS))
 
 $(E3_UNIT_FILES): $(E3_RTL_DIR)/patched
 
-# queue trace of the workload run, one seed a run: where the backlog sits at every stall
-# of the measuring window. The bench runs unchanged inside sim/tre_rate_trace.sv, built as
-# the sign-off command builds the bench, so that the traffic is the same.
-RATE_SEEDS ?= 1 2 3 4 5 6 7 8
+# queue trace of the workload run, one seed a run: the rate over the design file's measuring
+# window and where the backlog sits at every stall of it. The bench runs unchanged inside
+# sim/tre_rate_trace.sv, built as the sign-off command builds the bench, so that the traffic
+# is the same.
+RATE_SEEDS ?= $(shell seq 1 24)
+RATE_WINDOW := $(shell python3 -c 'import json, re; d = json.load(open("$(E3_DESIGN)")); \
+  print(re.search(r"window_cycles=(\d+)", d["bench"]["plusargs"][0]).group(1))')
 RATE_DIR = $(BUILD)/e3/rate
 RATE_SOURCES = sim/icg_asap7.sv $(shell python3 -c 'import json; d = json.load(open("$(E3_DESIGN)")); \
   print(" ".join(d["files"] + ["sim/fakeram7_256x256.sv", "sim/fakeregfile_64x64.sv"] + d["bench"]["files"]))') \
@@ -55,12 +58,12 @@ e3-rate-trace: e3-rtl
 	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -DTRE_E3 -Itb \
 	  --cc --main --exe --build -j 4 --Mdir $(RATE_DIR)/obj --top-module tre_rate_trace -o trace \
 	  $(RATE_SOURCES) > $(RATE_DIR)/build.log 2>&1 || { tail $(RATE_DIR)/build.log; exit 1; }
-	for seed in $(RATE_SEEDS); do \
-	  $(RATE_DIR)/obj/trace +verilator+seed+1 +test=workload +seed=$$seed > $(RATE_DIR)/seed$$seed.log 2>&1 & \
-	done; wait
+	printf '%s\n' $(RATE_SEEDS) | xargs -P 4 -I SEED sh -c \
+	  '$(RATE_DIR)/obj/trace +verilator+seed+1 +test=workload +window_cycles=$(RATE_WINDOW) +seed=SEED > $(RATE_DIR)/seedSEED.log 2>&1'
 	for seed in $(RATE_SEEDS); do \
 	  grep -q "BENCH PASS" $(RATE_DIR)/seed$$seed.log || { echo "seed $$seed: bench failed"; exit 1; }; \
 	  echo "seed $$seed: $$(grep -h '^FIGURE' $(RATE_DIR)/seed$$seed.log | tr '\n' ' ')"; \
-	  python3 scripts/rate_trace.py $(RATE_DIR)/seed$$seed.log > $(RATE_DIR)/seed$$seed.txt || exit 1; \
+	  python3 scripts/rate_trace.py --window $(RATE_WINDOW) $(RATE_DIR)/seed$$seed.log > $(RATE_DIR)/seed$$seed.txt || exit 1; \
+	  head -1 $(RATE_DIR)/seed$$seed.txt; \
 	done
 	! python3 scripts/rate_trace.py tests/cases/rate_trace_short.log > /dev/null 2>&1

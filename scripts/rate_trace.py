@@ -1,19 +1,20 @@
 #!/usr/bin/env python3
 """Account for the stall cycles of the workload's measuring window from a queue trace."""
 import argparse
+import re
 import sys
 
 FIELDS = ["cycle", "accepted", "in_valid", "in_ready", "out_valid", "head_engine", "head_valid",
           "queue_credits0", "queue_credits1", "queue_credits2", "credits0", "credits1", "credits2",
           "release0", "release1", "release2", "drop", "slow0", "slow1", "slow2", "c_held"]
 ENGINES = 3
-WINDOW = 20480
 LOOK_BACK = 64
 
 
-def read_window(path, queue_depth):
+def read_window(path, queue_depth, window_cycles):
     rows = []
     window_end = None
+    rate = None
     with open(path) as log:
         for line in log:
             if line.startswith("TRACE "):
@@ -26,9 +27,13 @@ def read_window(path, queue_depth):
                 rows.append(row)
             elif line.startswith("accepted ") and "one in 10" in line and window_end is None:
                 window_end = len(rows)
-    if window_end is None or window_end < WINDOW:
+                counts = re.match(r"accepted (\d+) descriptors in (\d+) cycles", line)
+                if not counts:
+                    sys.exit(f"unparsed window line: {line.strip()}")
+                rate = int(counts.group(1)) * 1000 / int(counts.group(2))
+    if window_end is None or window_end < window_cycles:
         sys.exit(f"{path}: no complete measuring window")
-    return rows[window_end - WINDOW:window_end]
+    return rows[window_end - window_cycles:window_end], rate
 
 
 def stall_events(window):
@@ -46,15 +51,16 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("trace")
     parser.add_argument("--queue-depth", type=int, default=32, help="operations each engine queue holds")
+    parser.add_argument("--window", type=int, default=20480, help="cycles of the measuring window")
     parser.add_argument("--rows", type=int, default=0, help="print the trace rows of the first stall")
     args = parser.parse_args()
-    window = read_window(args.trace, args.queue_depth)
+    window, rate = read_window(args.trace, args.queue_depth, args.window)
     events = stall_events(window)
 
     stall_cycles = sum(event["last"] - event["first"] + 1 for event in events)
     idle = sum(1 for row in window if not row["out_valid"])
-    print(f"window {WINDOW} cycles: {stall_cycles} stall cycles in {len(events)} events, "
-          f"release port idle {idle} cycles")
+    print(f"window {args.window} cycles: {rate:.2f} per 1000 cycles, "
+          f"{stall_cycles} stall cycles in {len(events)} events, release port idle {idle} cycles")
     for engine in range(ENGINES):
         busy = sum(row[f"slow{engine}"] for row in window)
         dry = sum(1 for row in window if row[f"credits{engine}"] == 0)
