@@ -73,6 +73,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/place_density.tcl
 export ECO_BAND_DENSITY = 30
+export CHANNEL_DENSITY ?= 50
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/post_global_place.tcl
 export SCAN_CHAINS = 16
 # Every chain's last flop also drives logic, so each scan output gets a buffer of its own,

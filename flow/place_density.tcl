@@ -21,3 +21,23 @@ foreach box $::eco_band_boxes {
   $partial setMaxDensity $::env(ECO_BAND_DENSITY)
 }
 puts "place density: eco band at $::env(ECO_BAND_DENSITY)% during global placement"
+
+# channel density
+# CHANNEL_DENSITY (percent) caps the cell density between each engine's two banks during
+# global placement, where the read and predecessor registers meet the banks' pins.
+if {[info exists ::env(CHANNEL_DENSITY)] && $::env(CHANNEL_DENSITY) ne ""} {
+  set bank_boxes [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram7_256x256"
+        && [regexp {g_engine\\?\[(\d+)\\?\]\.u_engine\.u_bank([01])\.u_ram$} [$inst getName] -> engine bank]} {
+      dict set bank_boxes $engine $bank [$inst getBBox]
+    }
+  }
+  dict for {engine pair} $bank_boxes {
+    set west [dict get $pair 0]
+    set east [dict get $pair 1]
+    set channel [odb::dbBlockage_create $block [$west xMax] [$west yMin] [$east xMin] [$west yMax]]
+    $channel setMaxDensity $::env(CHANNEL_DENSITY)
+  }
+  puts "place density: [dict size $bank_boxes] channels at $::env(CHANNEL_DENSITY)% during global placement"
+}
