@@ -147,7 +147,7 @@ exactly, with no offset or fuzz.
 
 Every instance path below the top is that of the four-engine build, so the
 crossings, the constraints and the scan rules apply unchanged. The frozen RTL
-files stay byte-identical to commit 9135ec7. The design file
+files are those of the RTL freeze at commit 37b928c. The design file
 ``e3/design.json`` lists the frozen units, the metal revision's two copies and
 the derivative's top.
 
@@ -158,8 +158,40 @@ The design file gives the testbench the define ``TRE_E3``, and the testbench
 overrides no parameter. The reference model takes the engine count
 (``--engines 3``). The sign-off configuration requires the sustained workload
 to reach 1000 descriptors per 1000 cycles with one segment in ten out of order,
-spread over contexts 0 to 191. The derivative's runs are listed in the
-testbench's own notes, "Funchal-TRE testbench".
+spread over contexts 0 to 191. The design file has the workload run measure
+over 102,400 cycles (``+window_cycles``), five times the block's window. The
+derivative's runs are listed in the testbench's own notes, "Funchal-TRE
+testbench".
+
+Sustained rate
+--------------
+
+The derivative misses the sustained rate. Over 102,400 cycles the workload
+gives 999.59 to 1000.00 descriptors per 1000 cycles on seeds 1 to 24 (mean
+999.85), and the bench prints 999 on 21 of them and 1000 on seeds 8, 20 and
+21. The worst 1000-cycle window of the 24 holds 975 descriptors (run r16,
+``make e3-rate-trace``). The goal stays at 1000 and the miss stands in
+``signoff/pending``.
+
+The release port is the limit. With a descriptor offered in every cycle and
+every descriptor giving one release, the port is loaded to exactly its
+capacity. A run of slow-unit jobs in one engine builds a backlog in that
+engine's queue, and the round-robin merge gives the engine only its third of
+the port, so the backlog drains only when the other engines send less than
+their share. Every cycle in which the port has nothing to send leaves one more
+descriptor inside the block, and once the backlogged queue is full that
+descriptor comes back as a cycle in which ``desc_in_ready`` is low. Over the
+24 windows the port idled for 819 cycles and the input stalled for 354, and at
+every stall the head's engine queue held 31 or 32 operations. The slow units
+are busy 42 to 45% of cycles, their share of the work, so they are not the
+limit, and the same-context hold never acts at a stall.
+
+Deeper queues only move the miss to a longer window: queues of 64 give 1000 on
+all 24 seeds over 102,400 cycles but 999.94 to 999.98 on 3 of 8 seeds over
+409,600, for about 9,200 more registers. A merge that serves the fullest queue
+first would drain the backlog, and fails the close rule of :doc:`interface`
+(design review E3). The four-engine block at its own rating, one in eight,
+gives 999.3 to 1000.0 over the same window.
 
 Size
 ----
