@@ -1,18 +1,18 @@
 name,figure,value
 funchal_tre-base,bench_descriptors_per_kcycle,1000
-funchal_tre-base,cell_area_um2,14755.1
+funchal_tre-base,cell_area_um2,15040.9
 funchal_tre-base,core_area_um2,77176
 funchal_tre-base,die_area_um2,78508.8
-funchal_tre-base,excepted_endpoints,720
+funchal_tre-base,excepted_endpoints,724
 funchal_tre-base,exceptions,12
-funchal_tre-base,hold_slack_ns,0.009429
+funchal_tre-base,hold_slack_ns,0.010436
 funchal_tre-base,max_delays_ns,1.2
 funchal_tre-base,period_ns,1.204
-funchal_tre-base,power_mw,89.0366
-funchal_tre-base,setup_slack_ns,0.039916
-funchal_tre-base,synth_cells,71827
-funchal_tre-base,timed_endpoints,95958
-funchal_tre-base,wire_length_um,933781
+funchal_tre-base,power_mw,88.9562
+funchal_tre-base,setup_slack_ns,0.047401
+funchal_tre-base,synth_cells,73123
+funchal_tre-base,timed_endpoints,95966
+funchal_tre-base,wire_length_um,1.01909e+06
 funchal_tre-eco,bench_descriptors_per_kcycle,1000
 funchal_tre-eco,cell_area_um2,14756.7
 funchal_tre-eco,core_area_um2,77176
