@@ -167,14 +167,14 @@ sign-off command holds the synthesized netlist, buffers and ties left out, to
 1.5 times the planned figure, 150,000 cells. Placed cells have no limit, so
 scan, the clock tree and timing repair are not counted against it.
 
-Synthesis of the frozen RTL (commit 9135ec7) in run r06 gives 71,827
-standard cells with 4 engines, 71,717 of them without buffers and ties, and
-22,404 registers. ``scripts/synth_breakdown.py`` divides the synthesized
+Synthesis of the frozen RTL (commit 37b928c) in run r16 gives 73,123
+standard cells with 4 engines, 73,016 of them without buffers and ties, and
+22,406 registers. ``scripts/synth_breakdown.py`` divides the synthesized
 netlist by unit. Registers and clock gates keep their hierarchical names. A
 cell that synthesis names is counted with the unit whose cells it feeds, or
 failing that with the unit that feeds it.
 
-.. list-table:: Synthesized cells by unit (run r06, RTL 9135ec7)
+.. list-table:: Synthesized cells by unit (run r16, RTL 37b928c)
    :header-rows: 1
 
    * - Unit
@@ -183,34 +183,34 @@ failing that with the unit that feeds it.
      - Registers
    * - queue storage: the distributor's 4 engine queues (16 descriptors each)
        and the release merge's 4 queues (8 releases each)
-     - 18,698
-     - 26.0%
+     - 18,660
+     - 25.5%
      - 10,450
-   * - engines, 4 of 11,635 to 11,682 cells
-     - 46,622
-     - 64.9%
+   * - engines, 4 of 11,940 to 12,130 cells
+     - 48,075
+     - 65.7%
      - 9,968
    * - through stage
      - 1,155
      - 1.6%
      - 577
    * - the rest: distributor and release merge outside their queues, APB
-       slave, core registers, reset synchronizers, 58 cells shared between
+       slave, core registers, reset synchronizers, 53 cells shared between
        units
-     - 5,352
-     - 7.5%
-     - 1,409
+     - 5,233
+     - 7.2%
+     - 1,411
    * - total
-     - 71,827
+     - 73,123
      - 100%
-     - 22,404
+     - 22,406
 
-Of the registers, 8,940 drive an inverter, because ASAP7 flip-flops have only
+Of the registers, 8,783 drive an inverter, because ASAP7 flip-flops have only
 an inverted output. The 12 SRAMs are not counted.
 
 Four engines stand. They give the 12 SRAMs of the plan, serve all 256
 contexts, and take one descriptor per cycle with one segment in eight out of
-order. The 4 engines of r06 take 71,827 cells, within the limit with room to
+order. The 4 engines take 73,123 cells, within the limit with room to
 spare. Three engines are built as a level of their own, the derivative
 described in :doc:`derivative`, which took 56,914 cells in its trial synthesis
 (run r14) and 63,514 with its deeper engine queues (run r15).
@@ -219,10 +219,12 @@ The sustained rate has little margin. The workload run offers one descriptor
 in every cycle, and the block releases at most one a cycle, so each cycle in
 which the release port has nothing to send leaves one more descriptor inside,
 and the input waits once the queue of the slowest engine is full. With the
-frozen queues of 16 the block gives 1000 descriptors per 1000 cycles on seeds
-1, 2, 5, 6 and 8 of the workload run and 999 on seeds 3, 4 and 7 (run r15), a
-listed weakness of the released block, whose RTL stays frozen. The same
-engine queues of 32 that the derivative takes give 1000 on all eight seeds.
+queues of 16 the block gives 1000 descriptors per 1000 cycles on seeds 1, 2,
+5, 6 and 8 of the workload run and 999 on seeds 3, 4 and 7 (run r15), and
+999.3 to 1000.0 over a window of 102,400 cycles on seeds 1 to 24 (run r16), a
+listed weakness of the block. The engine queues of 32 that the derivative
+takes give 1000 on all eight seeds over 20,480 cycles, and they too miss over
+the longer window (:doc:`derivative`, "Sustained rate").
 In the block they would add 6,144 registers (4 x 16 x 96), about 2,900 um2 of
 standard cells after routing, so the outline would be derived again from a
 new RTL freeze and every revision built anew.
@@ -300,8 +302,9 @@ counted at the size of their scan twins.
 Frozen outline
 ~~~~~~~~~~~~~~
 
-The RTL is frozen at commit 9135ec7, the last change to ``rtl/``, ``sim/`` and
-``design.json``. The frozen outline is derived from the routed base design of
+The RTL is frozen at commit 37b928c, the last change to ``rtl/``, ``sim/`` and
+``design.json``, which repaired the APB handshake and the sequence compares of
+the RTL first frozen at 9135ec7 on the same outline. The frozen outline is derived from the routed base design of
 run r05 (commit 47f89b8), whose core is 428.382 x 171.450 um:
 
 .. list-table::
