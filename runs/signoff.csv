@@ -14,20 +14,20 @@ funchal_tre-base,synth_cells,73123
 funchal_tre-base,timed_endpoints,95966
 funchal_tre-base,wire_length_um,1.01909e+06
 funchal_tre-eco,bench_descriptors_per_kcycle,1000
-funchal_tre-eco,cell_area_um2,14756.7
+funchal_tre-eco,cell_area_um2,15041.9
 funchal_tre-eco,core_area_um2,77176
 funchal_tre-eco,die_area_um2,78508.8
 funchal_tre-eco,eco_cells_disturbed,0
-funchal_tre-eco,excepted_endpoints,720
+funchal_tre-eco,excepted_endpoints,724
 funchal_tre-eco,exceptions,12
-funchal_tre-eco,hold_slack_ns,0.009429
+funchal_tre-eco,hold_slack_ns,0.010436
 funchal_tre-eco,max_delays_ns,1.2
 funchal_tre-eco,period_ns,1.204
-funchal_tre-eco,power_mw,89.5754
-funchal_tre-eco,setup_slack_ns,0.039916
-funchal_tre-eco,synth_cells,71827
-funchal_tre-eco,timed_endpoints,95958
-funchal_tre-eco,wire_length_um,988665
+funchal_tre-eco,power_mw,89.5255
+funchal_tre-eco,setup_slack_ns,0.038508
+funchal_tre-eco,synth_cells,73123
+funchal_tre-eco,timed_endpoints,95966
+funchal_tre-eco,wire_length_um,1.07377e+06
 funchal_tre-metal,bench_descriptors_per_kcycle,1000
 funchal_tre-metal,cell_area_um2,14756.7
 funchal_tre-metal,core_area_um2,77176
