@@ -343,3 +343,63 @@ check holds later runs to it.
      - 0
      - 85,593
      - 14,302
+   * - :doc:`r16-repairs` run A (base, repaired RTL, r13 settings)
+     - 37b928c
+     - GDS; sign-off's slack only
+     - +24.4 / \-
+     - 0
+     - +12.1
+     - 17
+     - 0
+     - \-
+     - \-
+   * - :doc:`r16-repairs` run B (base, 2^31 end matched after the select)
+     - 37b928c and the slow unit changed
+     - global route
+     - \-
+     - \-
+     - \-
+     - 6
+     - \-
+     - \-
+     - \-
+   * - :doc:`r16-repairs` base
+     - b7ad344
+     - GDS, whole sign-off with ``--record`` (SIGNOFF PASS, 29 checks), own checks
+     - +47.4 / +401.5
+     - 0
+     - +10.4
+     - 1
+     - 0
+     - 93,866
+     - 15,041
+   * - :doc:`r16-repairs` 1 GHz grade, r13 settings
+     - 37b928c
+     - GDS
+     - \-
+     - \-
+     - \-
+     - 27
+     - \-
+     - \-
+     - \-
+   * - :doc:`r16-repairs` 1 GHz grade
+     - b7ad344
+     - GDS, whole sign-off with ``--record``, stopped after its slack check (FAIL: setup -16.0 ps on 33 through-bus inputs)
+     - -16.0 / \-
+     - -181.5
+     - \-
+     - 9
+     - \-
+     - \-
+     - \-
+   * - :doc:`r16-repairs` derivative, r15 D settings
+     - 37b928c
+     - GDS; sign-off's slack only
+     - +31.3 / \-
+     - 0
+     - +11.3
+     - 8
+     - 0
+     - \-
+     - \-
