@@ -652,5 +652,47 @@ and the worst paths.
 The deeper queues fill the frozen outline to 54.0% where it was derived at
 50%, since the die area is locked. Placement at the derivative's 56% target
 still spread the queues along the south strip, and the routed setup slack
-stayed positive. The global route overflow stays open with three
+stayed positive. Run D left the global route overflow open with three
 single-track edges where the queues' wires pass east.
+
+Run r16
+-------
+
+Run r16 built the derivative again on the frozen outline, from the RTL freeze
+at commit 37b928c with the flow at commit b7ad344, with each engine's channel
+held at 50% during global placement (``CHANNEL_DENSITY``). Its sign-off run had
+not written its report, so its port-register, clock slew, power and IR drop
+figures were not measured in run r16. The table gives the figures of its slack check, which
+passed, and of the project's own checks. The sustained rate is given under
+"Sustained rate".
+
+.. list-table:: Run r16, ``funchal_tre_e3``
+   :header-rows: 1
+
+   * - Item
+     - Target
+     - Result
+   * - setup at SS, func / shift
+     - 0 ps
+     - +43.7 / +354.3 ps
+   * - hold at FF
+     - 0 ps, 6 ps of margin for the top
+     - +10.7 ps
+   * - placed cells (``make vt-share``)
+     -
+     - 86,919
+   * - SLVT share
+     - 28%
+     - 3.3%
+   * - global route overflow
+     - none
+     - 6 tracks on 5 edges (open)
+   * - spare cells
+     - 30 um reach, 1 to 3% of the area
+     - 80 modules, 24.81 um, 1.75%, 80 flip-flops on 45 ungated leaves
+   * - scan shift and reset at gate level
+     - no error, no unknown value
+     - 16 chains, the longest of 1,530 flops, 5,552 bits and 757 samples
+
+Four of the six overflow tracks lie in the south strip below the through
+stage, where the queues' wires pass east, and the row stays open.

@@ -5,8 +5,8 @@ The eco revision is the routed base layout with the 577 through-bus outputs
 moved along the south edge into its eastern third, in the same order and on
 the same layers, and their nets routed again. It is made by a script on the
 routed base database (``eco/eco.tcl``, run by ``make eco``), not by a new
-pass of the flow. There is no RTL change. In r13 the eco adds, removes and
-moves no cell, and its repair round resizes 107 output buffers of the through
+pass of the flow. There is no RTL change. In r16 the eco adds, removes and
+moves no cell, and its repair round resizes 69 output buffers of the through
 bus. Only the nets that the eco frees get new wires, and every other net keeps
 the wires of the base.
 
@@ -19,8 +19,8 @@ base, so both revisions ship. The clock tree, the SRAMs and every other pin are
 frozen. At most 3,000 standard cells may be added or moved, and every flop
 keeps its clock leaf.
 
-The figures below are from run r13, whose layouts were built by the flow at
-commit e4e49f9 from the RTL at commit 9135ec7, with the spare cells of
+The figures below are from run r16, whose layouts were built by the flow at
+commit b7ad344 from the RTL at commit 37b928c, with the spare cells of
 :doc:`metal` in every layout. Figures of runs r10 and r11 are marked with their
 run. The outputs of the eco checks are written to ``build/ecocheck``.
 
@@ -36,7 +36,7 @@ multiple of 0.192 um, the least common multiple of the M5 (0.048 um) and M7
 The west end lands on the first such step at or past two thirds of the die
 width. The die is 441.234 um wide, so the eastern third begins at 294.156 um.
 
-.. list-table:: Through-bus outputs on the south edge, run r13
+.. list-table:: Through-bus outputs on the south edge, run r16
    :header-rows: 1
 
    * - Pins
@@ -58,7 +58,7 @@ revisions. The group moved 92.160 um east (480 steps), and its west end lies
 0.180 um past the bound. ``make eco-pins`` reads both final DEFs and checks
 that every through-bus pin lies on the south edge at or east of the bound, in
 the base's order and on the base's layer and shape, and that the 902 other
-pins match the base's in name, direction, layer, shape and place. On r13 it
+pins match the base's in name, direction, layer, shape and place. On r16 it
 passes, and prints the spans above.
 
 Port budgets
@@ -144,51 +144,45 @@ closed its 57 violations of the first iteration among the freed nets alone.
 The check of the whole layout found no violation, and the repair round changed
 no cell.
 
-In r13 the stage routed the 577 freed nets with 92,088 nets held. Its first
-repair round resized 107 output buffers of the through bus and routed their
-214 nets again with 92,451 held. Setup and hold slack stayed positive, so no
-further round ran, and the stage ended without a router or check violation.
+In r16 the stage routed the 577 freed nets with 94,898 nets held. Its first
+repair round resized 69 output buffers of the through bus for the slew and
+capacitance limits and routed their 138 nets again with 95,337 held. Setup and
+hold slack stayed positive, so no further round ran, and the stage ended
+without a router or check violation.
 
 Disturbance
 -----------
 
-.. list-table:: Disturbance, run r13
+.. list-table:: Disturbance, run r16
    :header-rows: 1
 
    * - Figure
      - Eco stage
      - Sign-off
      - Limit
-   * - cells added
-     - 0
-     - 0
-     -
-   * - cells moved
-     - 0
-     - 0
-     -
-   * - added plus moved
+   * - cells added plus moved
      - 0
      - 0
      - 3,000
    * - cells removed, resized
-     - 0, 107
-     - 0, 107
+     - 0, 69
+     -
      -
    * - nets rerouted
-     - 684
-     - 626
+     - 646
+     -
      -
 
-No cell was added or moved, so there is no list of them. The 684 rerouted nets
-are the 577 nets of the moved pins and the 107 input nets of the resized
+No cell was added or moved, so there is no list of them. The 646 rerouted nets
+are the 577 nets of the moved pins and the 69 input nets of the resized
 buffers, whose output nets are among the 577. The eco stage counts the nets
 that it routed, and the sign-off command counts the nets whose wires differ,
 so the two figures agree only when every routed net comes back with other
 wires and no other net is touched. In r10, before the nets were held, the
-command counted 588 against the stage's 577. In r13 it counts 626, the nets
-that ``make eco-wires`` finds with other wires. The other 58 nets that the
-stage routed came back with their old wires.
+command counted 588 against the stage's 577. In r16 it reports 0 cells
+disturbed and no count of nets. ``make eco-wires`` finds 608 nets with other
+wires, and the other 38 nets that the stage routed came back with their old
+wires.
 
 ``make eco-wires`` compares every net of the two final DEFs by its
 connections and its wiring, and the special nets as a whole. Each net that
@@ -197,11 +191,11 @@ differs must be one of those that the eco wrote to
 DEFs alone: a pin whose shape or place differs, or a cell that was added,
 removed, resized or moved. A freed net without such a cause fails even if its
 wires came back unchanged, so an eco that frees more than it must is caught
-although it lists what it freed. On r13 the check finds 577 moved pins and
-826 changed cells, which are the 107 resized buffers and the fillers and
-decaps that the fill step placed again (358 names added and 358 removed). It
-finds 626 nets that differ, all of them among the 684 freed nets, and passes.
-The other 58 freed nets came back with the same wires, which the check allows
+although it lists what it freed. On r16 the check finds 577 moved pins and
+491 changed cells, which are the 69 resized buffers and the fillers and
+decaps that the fill step placed again (213 names added and 209 removed). It
+finds 608 nets that differ, all of them among the 646 freed nets, and passes.
+The other 38 freed nets came back with the same wires, which the check allows
 because each reaches a resized buffer or a moved pin. On r10's DEFs it names
 the 11 others. It is seen to fail
 on three written cases: a data net and a clock net rerouted beside a freed
@@ -216,7 +210,7 @@ compares the two revisions. A clock cell is compared by name, master and
 place, a clock net by its connections and its wires, and each sink by its
 leaf net.
 
-.. list-table:: Clock tree of both revisions, run r13
+.. list-table:: Clock tree of both revisions, run r16
    :header-rows: 1
 
    * - Item
@@ -224,24 +218,24 @@ leaf net.
      - Eco
      - Compared
    * - clock cells
-     - 1,786
-     - 1,786
+     - 1,890
+     - 1,890
      - identical
    * - of which clock gates
      - 151
      - 151
      -
    * - of which buffers
-     - 1,635
-     - 1,635
+     - 1,739
+     - 1,739
      -
    * - clock nets
-     - 1,788
-     - 1,788
+     - 1,892
+     - 1,892
      - identical connections and wires
    * - sinks, register clock pins
-     - 22,404
-     - 22,404
+     - 22,406
+     - 22,406
      - same leaf net each
    * - sinks, SRAM clock pins
      - 16
@@ -249,24 +243,25 @@ leaf net.
      - same leaf net each
 
 The 12 SRAMs have 16 clock pins, since each context table has a read and a
-write clock. On r13 the comparison passes. In r10 the wires of two clock nets
+write clock. On r16 the comparison passes. In r10 the wires of two clock nets
 beside the new bus wires differed (``clknet_0__024803_`` and
 ``clknet_leaf_6__024804_``), because the router moved them to make way.
 
-The sign-off command's ``frozen`` check of the r13 eco passed its 7 items
+The sign-off command's ``frozen`` check of the r16 eco passed its 7 items
 (clock tree, outline, ports, pins, pin order, logic and the exception list),
 each with 0 changes, the 577 pin changes being allowed by the
-``through_out_*`` exception. It does not compare wires, which ``make
-eco-clocks`` and ``make eco-wires`` do.
+``through_out_*`` exception. It does
+not compare wires, which ``make eco-clocks`` and ``make eco-wires`` do.
 
 Timing at the eco budgets
 -------------------------
 
-The r13 sign-off of the eco times the eco database at the eco budgets, since
+The r16 sign-off of the eco times the eco database at the eco budgets, since
 each mode reads the SDC with ``PORT_BUDGETS`` set to the revision. Its worst
-slacks are setup +39.9 ps at SS (``func``, engine 3's release path, the same
-as the base's) and hold +9.4 ps at FF (``apb_pwdata[4]``, as in the base). The
-worst output path, to ``through_out_valid``, has +130.3 ps. The r06 sign-off
+slacks are setup +38.5 ps at SS (``func``, from ``desc_in_valid`` to the
+distributor's ``skid_data_q[9]`` at the eco's 50% budget) and hold +10.4 ps at
+FF (``apb_pwdata[13]``, as in the base). The worst output path, to
+``through_out_valid``, has +100.6 ps. The r06 sign-off
 of the eco still read the SDC
 at the base budgets, a fault of the sign-off configuration that was corrected
 at commit 3c3a7a3, so its slacks for the eco were those of the base budgets.
@@ -277,11 +272,11 @@ as the tool row ``eco_port_budgets`` in ``signoff/pending``, and it was tried
 again with the command's version 1.6d with the same result. ``make
 eco-budgets`` therefore checks the eco stage's own timing at the eco budgets,
 on the layout tool's extraction, for the base layout before the change and
-for the eco layout after it. Both pass on r13. On the eco layout at the eco
-budgets, the eco stage's setup slack over all paths (+30.4 ps) lies 9.5 ps
-below the sign-off command's (+39.9 ps), which times its own extraction.
+for the eco layout after it. Both pass on r16. On the eco layout at the eco
+budgets, the eco stage's setup slack over all paths (+34.6 ps) lies 3.9 ps
+below the sign-off command's (+38.5 ps), which times its own extraction.
 
-.. list-table:: Eco stage timing at the eco budgets, run r13 (ps)
+.. list-table:: Eco stage timing at the eco budgets, run r16 (ps)
    :header-rows: 1
 
    * - Paths
@@ -290,41 +285,44 @@ below the sign-off command's (+39.9 ps), which times its own extraction.
      - Eco, setup (SS)
      - Eco, hold (FF)
    * - all
-     - +30.4
-     - +10.0
-     - +30.4
-     - +10.0
+     - +34.4
+     - +10.3
+     - +34.6
+     - +10.3
    * - ``desc_in``
-     - +94.1
-     - +33.8
-     - +94.3
-     - +33.9
+     - +53.2
+     - +20.8
+     - +53.1
+     - +20.7
    * - ``rel_out``
-     - +85.5
-     - +45.9
-     - +85.5
-     - +45.9
+     - +79.9
+     - +42.8
+     - +79.9
+     - +42.6
    * - ``through_out``
-     - +155.2
-     - +41.5
-     - +90.4
-     - +62.1
+     - +91.8
+     - +53.4
+     - +47.8
+     - +82.2
 
 The eco columns are those after the repair round. Setup TNS is 0 before the
 change, after the move and after the repair. Paths into and out of the SRAMs
 are timed on their typical-only views with a 10% derate, so the slacks over
-all paths are estimates. After the move the through-bus outputs had +60.2 ps
-of setup and +62.0 ps of hold, having lost 95.0 ps of setup to the longer
-wires to the east. The 107 resized buffers won back 30.2 ps, so the outputs
-keep 90.4 ps. In r11 they kept 84.5 ps with no cell resized, and in r10,
-whose router could move other nets out of the way, 88.9 ps.
+all paths are estimates. After the move the through-bus outputs have +62.6 ps
+of setup and +74.4 ps of hold, having lost 29.2 ps of setup to the longer
+wires to the east. The 69 buffers resized for the slew and capacitance limits
+cost another 14.8 ps of setup, so the outputs keep 47.8 ps. In r11 they kept
+84.5 ps with no cell resized, and in r10, whose router could move other nets
+out of the way, 88.9 ps.
 
 Equivalence
 -----------
 
 ``make eco-equivalence`` writes the eco netlist from the eco database and
-proves it equal to the frozen RTL. In r13 the proof passed and found no
-difference.
+proves it equal to the frozen RTL. In r16 the checker reached no verdict on
+the eco netlist: it found no relation between the registers of the two sides
+and ended inconclusive (exit 2). The sign-off command's ``rtl`` and ``equiv``
+checks pass on the r16 eco, each on its 6 items.
 
 ``scan_en`` and ``test_mode`` are held at 0. The scan chains are inserted
 during layout, so the RTL has no scan path, and its ``scan_out`` is tied to 0.

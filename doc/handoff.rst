@@ -1,17 +1,17 @@
 Hand-off notes
 ==============
 
-.. |run| replace:: r13
-.. |flow| replace:: e4e49f9
-.. |rtl| replace:: 9135ec7
+.. |run| replace:: r16
+.. |flow| replace:: b7ad344
+.. |rtl| replace:: 37b928c
 
 Funchal-TRE is handed to chip integration as the hardened block
 ``funchal_tre`` in three revisions. The base revision is the layout built from
 the frozen RTL. The eco revision is the same layout with the 577 through-bus
 outputs moved 92.16 um east along the south edge and their nets rerouted. The
-eco adds, removes and moves no cell. Its repair round resizes 107 output
+eco adds, removes and moves no cell. Its repair round resizes 69 output
 buffers of the through bus, and it routes only the nets of the moved pins and
-of the resized buffers, 684 in all, so the two revisions differ only in those
+of the resized buffers, 646 in all, so the two revisions differ only in those
 pins, buffers and wires, which :doc:`eco` describes. The metal revision is the
 eco layout with 17 spare gates wired into the APB slave and the register file
 in M1 to M7 alone (see "Metal revision"). A 1 GHz speed grade of the base
@@ -20,11 +20,9 @@ derivative with three engines (see "Three-engine derivative").
 
 Every figure on this page comes from run |run|, built by the flow at commit
 |flow| from the RTL at commit |rtl|, unless it names another run. Run |run|
-rebuilt every layout with spare cells (:doc:`metal`), gave the 830 MHz scan
-outputs buffers of their own and dropped the M6 routing reserve of the 830 MHz
-flow, so its figures replace those of earlier runs. Where a figure comes from
-a stage of the flow or from a check of the project rather than from the
-sign-off command, the table says so. The placement of the block on the chip
+built every layout, the derivative's included, from that RTL. Where a figure
+comes from a stage of the flow or from a check of the project rather than from
+the sign-off command, the table says so. The placement of the block on the chip
 and the delivered views are described in :doc:`integration`.
 
 Outline and pins
@@ -189,23 +187,23 @@ port nets from timing repair.
      - Timed by
    * - base
      - base
-     - +39.9 (``func``), +329.5 (``shift``)
-     - +9.4
+     - +47.4 (``func``), +401.5 (``shift``)
+     - +10.4
      - the sign-off command
    * - base
      - eco
-     - +30.4
-     - +10.0
+     - +34.4
+     - +10.3
      - the eco stage, before its change
    * - eco
      - eco
-     - +30.4
-     - +10.0
+     - +34.6
+     - +10.3
      - the eco stage, after its change
    * - eco
      - eco
-     - +39.9 (``func``), +329.5 (``shift``)
-     - +9.4
+     - +38.5 (``func``), +401.5 (``shift``)
+     - +10.4
      - the sign-off command
 
 The eco stage times the routed database on the layout tool's extraction, at
@@ -240,37 +238,36 @@ insertion delays, at each corner.
      - Eco
    * - ``clk`` insertion delay (ps)
      - SS / TT / FF
-     - 416.4 / 298.9 / 232.7
-     - 416.7 / 299.1 / 232.8
+     - 428.5 / 309.4 / 241.8
+     - 429.3 / 309.9 / 242.1
    * - ``pclk`` insertion delay (ps)
      - SS / TT / FF
-     - 83.2 / 59.5 / 46.4
-     - 83.2 / 59.5 / 46.4
-   * - ``clk`` port register farthest from the mean (ps), 1,012 registers
+     - 82.7 / 59.5 / 46.2
+     - 82.7 / 59.5 / 46.2
+   * - ``clk`` port register farthest from the mean (ps), 1,014 registers
      - SS / TT / FF
-     - 14.1 / 12.4 / 11.2
-     - 14.3 / 12.6 / 11.3
-   * - ``pclk`` port register farthest from the mean (ps), 79 registers
+     - 26.9 / 25.4 / 23.9
+     - 27.6 / 25.9 / 24.2
+   * - ``pclk`` port register farthest from the mean (ps), 80 registers
      - SS / TT / FF
-     - 0.8 / 1.1 / 1.3
-     - 0.8 / 1.1 / 1.3
+     - 0.6 / 0.6 / 0.7
+     - 0.6 / 0.6 / 0.7
    * - ``clk`` skew over all registers (ps)
      - SS
-     - 36.1
-     - 36.1
+     - 52.9
+     - 54.7
    * - worst clock pin slew (ps)
      - TT
-     - 45.6
-     - 45.6
+     - 42.8
+     - 45.2
 
 The specification holds port registers within 30 ps of the mean at every
-corner, which both revisions meet. At SS the farthest in the eco is
-``u_distributor.main_data_q[12]$_DFFE_PP_``. After routing, a stage of the
+corner, which both revisions meet. At SS the farthest in both is
+``u_release_merge.out_data_q[84]$_DFFE_PP_``. After routing, a stage of the
 flow hangs late port-register branches one buffer higher in the tree, and
 undoes the move if the farthest port register ends farther from the mean. In
-run r11 it moved no cell, with the port registers between -19.7 and +20.9 ps
-of the mean at SS on the layout tool's extraction. Run |run| has no record of
-that stage's figures.
+the base of run |run| it moved no cell, with the port registers between -30.1
+and +15.1 ps of the mean at SS on the layout tool's extraction.
 
 Resets and the APB crossing
 ---------------------------
@@ -292,7 +289,7 @@ handshake. Each phase crosses through a two-flop synchronizer, and the request
 and response words are held stable while the other side reads them, a reset
 included. Every
 path between the two clocks is bounded to 1.2 ns and has no hold requirement.
-The sign-off command found 1,751 crossings in run |run|, every one of a
+The sign-off command found 1,863 crossings in run |run|, every one of a
 scheme that the configuration lists.
 
 Scan
@@ -319,7 +316,7 @@ The block is full scan with 16 chains. Chains never mix clocks.
      - 100 MHz
      - 100 MHz
 
-.. list-table:: Scan chains, traced through the final netlists of run r11
+.. list-table:: Scan chains, traced through the base's final netlist of run |run|
    :header-rows: 1
 
    * - Chains
@@ -332,19 +329,18 @@ The block is full scan with 16 chains. Chains never mix clocks.
      - as shifted in
    * - 14
      - ``clk``
-     - 1,484
-     - as shifted in
+     - 1,485
+     - complemented
    * - 15
      - ``pclk``
-     - 81
-     - complemented
+     - 82
+     - as shifted in
 
-Of the 22,404 registers, 22,397 are on the chains. The four flops of the reset
+Of the 22,406 registers, 22,399 are on the chains. The four flops of the reset
 synchronizers and the first stages of the three level synchronizers (request,
-acknowledge and core ready) are not. In run |run| the chains of every revision
-still number 16, the longest of 1,488 flops, with 22,397 positions in all. Each
-``scan_out`` has a buffer of its own, placed at the stitching, because the last
-flop of a chain also drives logic.
+acknowledge and core ready) are not. Each ``scan_out`` has a buffer of its
+own, placed at the stitching, because the last flop of a chain also drives
+logic.
 
 The chains are stitched at placement and ordered again by clock leaf after the
 clock tree. Each chain keeps its flops, and its ends lie on the leaves nearest
@@ -356,7 +352,7 @@ In shift, ``scan_en`` and ``test_mode`` are held at 1 and both clocks run at
 100 MHz. A full load takes 1,488 cycles. The gate-level shift check drives
 both clocks in phase, changes ``scan_in`` at the falling edge and compares
 ``scan_out`` before the next rising edge. In run |run| it passes on the final
-netlists of base, eco, metal and the grade, with 5,507 bits checked and no
+netlists of base, eco, metal and the grade, with 5,505 bits checked and no
 error. The gate-level reset check of the same netlists finds no unknown value
 in 757 samples of the control outputs.
 
@@ -364,8 +360,8 @@ ASAP7 scan flip-flops have only an inverted output, so every flop passes its
 bit on complemented. Timing repair has also put inverters into some chains.
 The polarity of the bit held in each flop is therefore set by its place in the
 chain and by the inverters ahead of it, and the pattern generation must take
-both from the final netlist of the revision. Setup in shift has +329.5 ps of
-slack at SS in the base and +329.5 ps in the eco.
+both from the final netlist of the revision. Setup in shift has +401.5 ps of
+slack at SS in the base and +401.5 ps in the eco.
 
 While ``test_mode`` is 1 and ``scan_en`` is 0, every clock gate is open. That
 capture state is not a mode of the SDC and has not been timed.
@@ -416,13 +412,13 @@ as the locked limits set.
      - Eco
    * - total power, estimate (mW)
      - 89.0
-     - 89.6
+     - 89.5
    * - of it in the 12 SRAMs, estimate (mW)
      - 73.4
      - 73.4
    * - of it in standard cells: clock, sequential, combinational (mW)
-     - 3.6, 7.7, 4.3
-     - 3.6, 7.7, 4.9
+     - 3.4, 7.7, 4.4
+     - 3.4, 7.7, 5.0
    * - leakage (mW)
      - 1.60
      - 1.60
@@ -449,18 +445,13 @@ the run given:
      - Run
      - ``VDD``
      - ``VSS``
-   * - base, eco, metal
+   * - base, eco
      - |run|
      - 1.21%
      - 0.83%
-   * - ``funchal_tre_1ghz``
-     - |run|
-     - 0.85%
-     - 0.40%
-   * - ``funchal_tre_e3``
-     - r15 D
-     - 1.49%
-     - 1.73%
+
+The drop of the metal revision, of ``funchal_tre_1ghz`` and of
+``funchal_tre_e3`` was not measured in run |run|.
 
 Layers and keep-outs
 --------------------
@@ -474,17 +465,17 @@ fill pieces that reach up to 61 nm out from under an M9 strap. M9 holds
 nothing but the supply pins and is not obstructed. The top therefore routes no
 signal over the block, reaches the signal pins at the edges on their own
 layers, and meets the block's power grid on the M9 straps. These blockages are
-those of the abstracts that ``make views`` wrote from the run |run| databases
-and that stand committed under ``views/`` (commit 6e90f6c). The spare cells
-lie under the M1 to M7 obstruction, so the base's and the eco's abstracts did
-not change in run |run|.
+those of the abstracts committed under ``views/``, which the sign-off command
+finds equal to those that ``make views`` writes from the run |run| databases.
+The spare cells lie under the M1 to M7 obstruction.
 
 Timing models
 -------------
 
 The Liberty models of each revision, at SS and at FF, were written by ``make
-views`` from the run |run| databases and committed at 6e90f6c, each corner in
-a session of its own and from the functional SDC without its driving cells.
+views`` from the run |run| databases and committed at c9d3c5e (base and eco)
+and a3321de (metal), each corner in a session of its own and from the
+functional SDC without its driving cells.
 Their setup and hold checks carry the SDC's 5% OCV derate. Their
 clock-to-output arcs and clock tree paths are nominal, and the top's own
 ``set_timing_derate -cell_delay`` applies to them. A top that times the models
@@ -506,11 +497,11 @@ of "Clocks", which are means over the registers with the derates applied.
      - SS (ps)
      - FF (ps)
    * - ``clk``
-     - 254.6 to 396.2
-     - 153.9 to 231.6
+     - 197.2 to 403.2 (eco and metal from 197.4)
+     - 130.0 to 245.3 (eco and metal from 130.2)
    * - ``pclk``
-     - 64.4 to 70.9
-     - 37.1 to 42.0
+     - 66.8 to 71.8 (metal to 71.9)
+     - 38.5 to 42.0 (metal from 38.6)
 
 Metal revision
 --------------
@@ -543,56 +534,32 @@ eco's:
 - The netlist has the 17 spare gates (5 NOR3, 5 NAND3, 4 OR2, an inverter, an
   AND2 and an AO21) wired into ``tre_apb`` and ``tre_registers``, in front of
   the data pins of ``apb_prdata[1:0]`` and ``pending_cap[8:6]``.
-- The SPEF and the GDS carry the new wires of 56 rewired nets: the 17 gate
-  outputs, 23 signals that gained a load, 5 old data nets and 11 tie nets that
-  lost pins. These nets hold 968.2 um of wire against 205.4 um in the eco, and
+- The SPEF and the GDS carry the new wires of 58 rewired nets: the 17 gate
+  outputs, 23 signals that gained a load, 5 old data nets and 13 tie nets that
+  lost pins. These nets hold 945.0 um of wire against 230.9 um in the eco, and
   every other net keeps the eco's wires (``make metal-wires``).
 - The Liberty models are written from the metal database. The APB inputs that
   now also drive the new gates see more load inside the block, so their setup
   checks are longer than the eco's.
 
-Its views are committed under ``views/metal`` (commit 6e90f6c), and ``make
+Its views are committed under ``views/metal`` (commit a3321de), and ``make
 views`` builds them with those of base and eco. The checks of the views pass
 for it as for the eco (see "Timing models").
 
 The metal stage times each changed path on the layout tool's extraction. The
-worst of them keep +391.2 ps of setup at SS (the cap term of
-``pending_cap[8]``, whose OR2 lies 39.3 um from its logic) and +64.1 ps of hold
-at FF. The project's checks of run |run| pass on the metal layout: the netlist
-is proved equal to the patched RTL (``make metal-equivalence``), the five
-revision runs pass on it and fail their own checks on the eco netlist (``make
-metal-cases``), the gate-level shift and reset checks pass, ``make spares``
-finds the 17 used spares connected and every other spare tied and open, and
-its SLVT share is 3.9%.
+worst of them keep +539.1 ps of setup at SS (the cap term of
+``pending_cap[8]``, whose OR2 lies 33.1 um from its logic) and +67.0 ps of hold
+at FF. The project's checks of run |run| pass on the metal layout: the five
+revision runs pass on its RTL and fail their own checks on the eco netlist
+(``make metal-cases``), the gate-level shift and reset checks pass, ``make
+spares`` finds the 17 used spares connected and every other spare tied and
+open, and its SLVT share is 4.1%. ``make metal-equivalence`` reaches no
+verdict on the metal netlist against the patched RTL, because the checker
+finds no relation between their registers (inconclusive, exit 2).
 
-Run |run| signed the metal revision off with ``--record``, at the eco
-budgets. Its power and IR checks first stopped on the sign-off configuration,
-which named the workload run wrongly, and passed when run again after the fix
-(``runs/r13-spares-metal.rst``). The release run signed it off whole with the
-release bars (``SIGNOFF PASS funchal_tre-metal``, 31 checks passed,
-:doc:`release-1.3`).
-
-.. list-table:: Figures of the metal revision (run |run|, the sign-off command)
-   :header-rows: 1
-
-   * - Figure
-     - Value
-   * - setup WNS, SS (ps)
-     - +39.9 (``func``), +329.8 (``shift``)
-   * - hold WNS, FF (ps)
-     - +9.4
-   * - ``clk`` insertion delay, SS / TT / FF (ps)
-     - 416.7 / 299.1 / 232.8
-   * - ``clk`` port register farthest from the mean, SS / TT / FF (ps), 1,012 registers
-     - 14.4 / 12.6 / 11.4
-   * - total power at TT on the workload, estimate (mW)
-     - 89.6, of it 73.4 in the 12 SRAMs
-   * - ``VDD`` / ``VSS`` drop, estimate
-     - 1.79% (12.5 mV) / 2.17% (15.2 mV)
-
-Its ``frozen`` check, started from the eco's final DEF, found 0 changes in
-each of its 11 items: base layers, placement, clock tree, ports, pins, pin
-order, outline, and the layers V7, M8, V8 and M9.
+The metal revision has no sign-off report in run |run|. Its timing, clock,
+power and IR drop figures at the eco budgets and its ``frozen`` check, which
+starts from the eco's final DEF, were not measured in run |run|.
 
 1 GHz speed grade
 -----------------
@@ -603,8 +570,8 @@ in the same places and order on the same layers, supply straps, layers and
 keep-outs, scan chains and clock gates, so the sections above hold for it
 except where the tables below differ. Its abstract is the base's, equal by
 checksum. Its cells, wires and timing differ from
-the base. Its views are committed under ``views/1ghz`` (commit 6e90f6c) and built
-by ``make views SPEED_GRADE=1ghz``. Every figure below comes from run |run|,
+the base. Its views are committed under ``views/1ghz`` (commit e5cfb67) and
+built by ``make views SPEED_GRADE=1ghz``. Every figure below comes from run |run|,
 built by the flow at commit |flow| from the RTL at commit |rtl|, with the
 spare cells of every layout.
 
@@ -626,38 +593,22 @@ spare cells of every layout.
    * - ``rst_n``, ``presetn``
      - asynchronous, the path to each synchronizer bounded to 1.0 ns
 
-.. list-table:: Figures of the grade (run |run|, the sign-off command unless marked)
+The grade has no sign-off in run |run|. Its sign-off run stopped before it
+wrote its report, after its slack check had failed setup in ``func`` at SS.
+Its hold, clock, power and IR drop figures were not measured in run |run|.
+
+.. list-table:: Figures of the grade (run |run|)
    :header-rows: 1
 
    * - Figure
      - Value
-   * - setup WNS, ``func``, SS (ps)
-     - +43.7
-   * - setup WNS, ``shift``, SS (ps)
-     - +173.7 (the crossing bound)
-   * - hold WNS, FF (ps)
-     - +9.9
-   * - ``clk`` insertion delay, SS / TT / FF (ps)
-     - 388.8 / 278.7 / 217.2
-   * - ``clk`` port register farthest from the mean, SS / TT / FF (ps), 1,014 registers
-     - 12.8 / 7.3 / 7.7
-   * - ``pclk`` port register farthest from the mean, SS / TT / FF (ps), 79 registers
-     - 0.7 / 0.9 / 0.9
-   * - ``clk`` skew over all registers, SS (ps)
-     - 41.2
-   * - worst clock pin slew, TT (ps)
-     - 46.4
-   * - total power at TT on the workload at 1 GHz, estimate (mW)
-     - 106.9, of it 88.1 in the 12 SRAMs with the stated power scaled to
-       1 GHz (4.82 mW a tower bank, 1.21 mW a context table)
-   * - leakage at TT (mW)
-     - 1.68
-   * - ``VDD`` / ``VSS`` drop, estimate
-     - 2.15% (15.0 mV) / 2.60% (18.2 mV)
+   * - setup WNS, ``func``, SS (ps), the sign-off command
+     - -16.0, at 33 of 47,246 endpoints, the worst from
+       ``through_in_data[161]`` to ``u_through_stage.data_q[161]``
    * - placed cells, SLVT share (``make vt-share``)
-     - 93,263, 13.0%
+     - 101,172, 12.8%
    * - global route overflow before detailed routing (the flow)
-     - 4 tracks on 4 gcell edges of M3 (open)
+     - 9 tracks on 9 gcell edges of M3 and M4 (open)
 
 The grade's models at SS and FF were written each in a session of its own,
 like the base's, and pass ``make views-check SPEED_GRADE=1ghz``, every one of
@@ -671,10 +622,13 @@ The derivative ``funchal_tre_e3`` (:doc:`derivative`) is handed off as a
 level of its own, for a chip that takes the block with three engines. It has
 the block's ports, names, port order and layers, the metal revision's
 registers, and its own outline, floorplan and layout. Its views are committed
-under ``views/e3`` and built by ``make views LEVEL=funchal_tre_e3``, timed at
-the tighter of the block's two budget sets. Every figure below comes from run
-r15 D, built by the flow at commit 387f95a and signed off whole with
-``--record`` (the sign-off command unless marked).
+under ``views/e3`` (commit b0ec364) and built by ``make views
+LEVEL=funchal_tre_e3``, timed at the tighter of the block's two budget sets.
+Every figure below comes from run |run|, built by the flow at commit |flow|
+from the RTL at commit |rtl| (the sign-off command unless marked). The
+derivative's sign-off run had not written its report, so its port-register,
+clock slew, power and IR drop figures were not measured in run |run|. Its
+slack check passed.
 
 Outline and pins. The die is 386.424 x 156.060 um (60,305 um2), the core
 384.264 x 153.900 um inside a 1.08 um inset. The pins keep the block's order,
@@ -703,42 +657,29 @@ above the south edge, because the band leaves only about 19 um beside engine
    * - ``rst_n``, ``presetn``
      - asynchronous, the path to each synchronizer bounded to 1.2 ns
 
-.. list-table:: Figures of the derivative (run r15 D)
+.. list-table:: Figures of the derivative (run |run|)
    :header-rows: 1
 
    * - Figure
      - Value
    * - setup WNS, ``func`` / ``shift``, SS (ps)
-     - +38.7 / +367.8
+     - +43.7 / +354.3
    * - hold WNS, FF (ps)
-     - +11.8, of which 6 ps are kept for flat timing at the top
+     - +10.7, of which 6 ps are kept for flat timing at the top
    * - ``clk`` insertion delay, SS / TT / FF (ps)
-     - 421.9 / 301.1 / 232.8
+     - 436.5 / 314.1 / 244.8
    * - ``pclk`` insertion delay, SS / TT / FF (ps)
-     - 81.8 / 58.6 / 45.7
-   * - ``clk`` port register farthest from the mean, SS / TT / FF (ps), 1,013 registers
-     - 17.2 / 14.0 / 13.9
-   * - ``pclk`` port register farthest from the mean, SS / TT / FF (ps), 79 registers
-     - 0.6 / 0.7 / 0.8
-   * - worst clock pin slew, TT (ps)
-     - 49.0
-   * - total power at TT on the workload, estimate (mW)
-     - 71.0, of it 55.1 in the 9 SRAMs; leakage 1.23
-   * - ``VDD`` / ``VSS`` drop, estimate
-     - 1.51% (10.6 mV) / 1.27% (8.9 mV)
-   * - synthesized cells, buffers and ties aside
-     - 63,393
+     - 78.8 / 56.5 / 43.8
    * - placed cells, SLVT share (``make vt-share``)
-     - 85,593, 6.6%
+     - 86,919, 3.3%
    * - global route overflow before detailed routing (the flow)
-     - 3 tracks on 3 gcell edges (open)
+     - 6 tracks on 5 gcell edges of M2, M3 and M4 (open)
 
 The clock root buffer sits in the first row below the band at (193.4,
 69.4) um, 8.6 um south of the die centre, which lies inside the band. The
 insertion delay is the mean arrival at the registers, as for the block, and
 the port budgets count from it. The IR drop takes every M9 strap as an ideal
-source, like the block's, and the top's share of the 3% per rail is given in
-"Supplies and power".
+source, like the block's.
 
 Function. The derivative serves contexts 0 to 191. A descriptor for contexts
 192 to 255 is released dropped with reason 7 and its fields as received, in
@@ -747,21 +688,22 @@ open or close for those contexts is refused (bit 30). ``STATUS[11:8]`` reads
 3 (reset value 0x0000_0300), ``ID`` reads 0x5452_4502, and a ``PENDING_CAP``
 of 0 acts as 448. Each engine queue holds 32 operations, which the
 interface does not show except in the sustained rate: the workload run takes
-1000 descriptors per 1000 cycles with one segment in ten out of order over
-contexts 0 to 191 (996 with one in eight). Every other port and register
+999 descriptors per 1000 cycles over its 102,400-cycle window with one segment
+in ten out of order over contexts 0 to 191, against the goal of 1000 (see
+"Sustained rate" in :doc:`derivative`). Every other port and register
 behaves as :doc:`interface` states.
 
 Spare cells. 80 modules of 32 cells each lie within 24.81 um of every cell
-and take 1.77% of the standard-cell area. Their inputs are tied low and their
+and take 1.75% of the standard-cell area. Their inputs are tied low and their
 outputs open, as in the block, except the spare flip-flops: each has its
-clock pin on an ungated ``clk`` leaf net (51 nets), its data, scan input and
+clock pin on an ungated ``clk`` leaf net (45 nets), its data, scan input and
 scan enable tied and its output open, and stays off the scan chains, so a
 metal change can take a register without touching the clock tree.
 
-The one open item of the derivative is its global route overflow (3 tracks,
-``e3_route_overflow``). Its locked limits hold the eco budgets, so the
-sign-off command holds its SDC to them, and the block's ``eco_port_budgets``
-row does not concern it.
+The open items of the derivative are its global route overflow (6 tracks,
+``e3_route_overflow``) and its sustained rate. Its locked limits hold the eco
+budgets, so the sign-off command holds its SDC to them, and the block's
+``eco_port_budgets`` row does not concern it.
 
 Open items
 ----------
@@ -777,13 +719,25 @@ Open items
        the sign-off command, which holds it only to the locked base budgets)
      - the eco's SDC is read at 50% and 55%, and ``make eco-budgets`` passes
        on both layouts at the eco budgets
+   * - ``base_route_overflow``
+     - no global route overflow before detailed routing, for the base
+     - 1 track on 1 gcell edge of M3, beside engine 3's context table
    * - ``grade_route_overflow``
      - no global route overflow before detailed routing, for the 1 GHz grade
-     - 4 tracks on 4 gcell edges of M3, one track each (run r13)
+     - 9 tracks on 9 gcell edges, 8 of M3 and 1 of M4, one track each
    * - ``e3_route_overflow``
      - no global route overflow before detailed routing, for the derivative
-     - 3 tracks on 3 gcell edges of M2 and M3, one track each (run r15 D)
-
-The base's own row, ``base_route_overflow``, is closed. Its global route had
-11 tracks of overflow in runs r10 and r11, and with no M6 reserve it ends with
-none in run |run| (``make route-overflow``).
+     - 6 tracks on 5 gcell edges of M2, M3 and M4
+   * - ``routed_equivalence``
+     - the project's own proof of each routed netlist against the RTL
+     - inconclusive on the final netlists of base, eco and metal (``make
+       final-equivalence``, ``make eco-equivalence``, ``make
+       metal-equivalence``), proved on those of the grade and the derivative
+   * - ``funchal_tre_1ghz:slack``
+     - no negative setup slack, for the 1 GHz grade
+     - -16.0 ps at SS in ``func``, at 33 of 47,246 endpoints on the
+       through-bus inputs
+   * - ``funchal_tre_e3:goals:bench_descriptors_per_kcycle``
+     - 1000 descriptors per 1000 cycles on the derivative's workload
+     - 999 over the 102,400-cycle window on the design file's seed, 999.59 to
+       1000.00 on seeds 1 to 24 (``make e3-rate-trace``)

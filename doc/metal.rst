@@ -83,8 +83,9 @@ On the frozen floorplan this gives 92 modules: 48 on the lattice, 23 moved off
 the macros and 21 added for reach. 58 lie in the south strip, 16 in the
 channels and 18 at the ends of the tower band, four of them beside
 ``tre_registers`` and ``tre_apb`` at the middle of the west edge (``make
-spares`` prints the module list). The modules take 2,944 cells and 291 um2, 2%
-of the standard-cell area, within the target of 1 to 3%.
+spares`` prints the module list). The modules take 2,944 cells and 291 um2,
+1.94% of the base's standard-cell area in run r16, within the target of 1 to
+3%.
 
 A spare flip-flop's clock is tied, so that it never loads the tree. A later
 change that takes one joins its clock pin to the nearest ``clk`` leaf net in
@@ -128,10 +129,11 @@ The spares add 0.4 points of utilization to the core (291 um2 of 77,176 um2).
 Their tie nets are short and stay inside their module, and they tie 5,428
 input pins. They leak but do not switch, so they add no
 dynamic power and a few microwatts of leakage, which the IR drop analysis
-includes. Run r13 records the measured figures of each layout. On the
-derivative the clock pins of the spare flip-flops load the tree and switch
-with the clock, and a few leaf buffers of the tree drive spare flip-flops
-alone.
+includes. In run r16 every placed cell of base, eco, metal and the 1 GHz grade
+lies within 25.95 um of a module, and the spares take 1.88% of the grade's
+standard-cell area. On the derivative the clock pins of the spare flip-flops
+load the tree and switch with the clock, and a few leaf buffers of the tree
+drive spare flip-flops alone.
 
 Revision metal
 --------------

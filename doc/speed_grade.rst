@@ -118,9 +118,9 @@ Threshold voltage
   the engine cones on LVT and SLVT, while flip-flops and clock gates stay off
   SLVT. The SLVT share is measured on the final netlist by ``make vt-share``
   against the 28% limit, and sign-off reports leakage with the power.
-  In run r13, with spare cells, the grade's final netlist has 13.0% SLVT of
-  93,263 cells, against 3.9% at 830 MHz, and leakage at TT is 1.68 mW of the
-  106.9 mW on the workload. Run r12, without spares, had 13.5% of 92,382.
+  In run r16 the grade's final netlist has 12.8% SLVT of 101,172 cells,
+  against 4.1% of 93,866 at 830 MHz. Run r16 has no record of the grade's
+  leakage.
 
 Placement
   The outline, macro placement and pins are those of the base. No path at
@@ -136,8 +136,10 @@ Clock tree
   The tree, the SRAM clock taps and their 35 ps lead at FF are unchanged.
   The lead gives the SRAM read paths, the worst group at 1 GHz, 35 ps or more,
   and takes it from the address and write paths into the banks, which at
-  -20.7 ps were the smaller gap. Port registers stay within 30 ps of the mean
-  arrival, held by the same window after routing.
+  -20.7 ps were the smaller gap. The same window after routing aims to hold
+  the port registers within 30 ps of the mean arrival. In run r16 it moved 7
+  cells and left them between -32.1 and +45.3 ps of the mean at SS, on the
+  layout tool's extraction.
 
 Setup repair
   Every repair after the clock tree keeps 20 ps of setup slack in hand
@@ -170,9 +172,10 @@ grade needs no new design review.
 Result
 ------
 
-Run r13 rebuilt the grade with spare cells and signed it off with
-``--record`` (``SIGNOFF PASS funchal_tre_1ghz``), with setup +43.7 ps at SS and
-hold +9.9 ps at FF. Run r12, without spares, had +38.6 ps and +8.4 ps. The
-figures stand in the hand-off notes and in ``runs/signoff.csv``. The global
-route overflow before detailed routing is 4 tracks on M3, not zero, and stays
+Run r16 rebuilt the grade from the RTL at commit 37b928c with the flow at
+commit b7ad344. Its sign-off run with ``--record`` stopped before it wrote its
+report, so the grade has no sign-off in run r16. Its slack check had failed
+setup in ``func`` at SS by 16.0 ps, at 33 of 47,246 endpoints, the worst from
+``through_in_data[161]`` to ``u_through_stage.data_q[161]``. The global route
+overflow before detailed routing is 9 tracks on M3 and M4, not zero, and stays
 open.
