@@ -660,11 +660,14 @@ Run r16
 
 Run r16 built the derivative again on the frozen outline, from the RTL freeze
 at commit 37b928c with the flow at commit b7ad344, with each engine's channel
-held at 50% during global placement (``CHANNEL_DENSITY``). Its sign-off run had
-not written its report, so its port-register, clock slew, power and IR drop
-figures were not measured in run r16. The table gives the figures of its slack check, which
-passed, and of the project's own checks. The sustained rate is given under
-"Sustained rate".
+held at 50% during global placement (``CHANNEL_DENSITY``). Its whole sign-off
+with ``--record`` gave ``SIGNOFF OPEN funchal_tre_e3``: 28 checks passed and
+the workload goal is open (999 against 1000, see "Sustained rate"). Port
+registers lie within 21.3 / 11.1 / 12.2 ps of the mean at SS / TT / FF, the
+worst clock pin slew is 46.3 ps at TT, the static IR drop 1.51% on VDD and
+1.27% on VSS (an estimate on the SRAMs' stated power), the workload's power
+71.5 mW at TT (55.1 in the macros), 65,075 cells synthesized and 54.3%
+utilization; DRC has no marker beyond stock and LVS passes.
 
 .. list-table:: Run r16, ``funchal_tre_e3``
    :header-rows: 1

@@ -151,10 +151,16 @@ Sign-off
 
 Each level was signed off whole with ``--record``, at most two runs at a
 time, since three at once ran the machine out of memory and killed the
-derivative's first run. The metal revision's and the derivative's runs had
-not ended when this record was written. Every check of theirs that had
-ended passed; the derivative's slack check gave +43.7 ps (func) and +354.3 ps
-(shift) at SS and +10.7 ps of hold.
+derivative's first run. The metal revision's run had not ended when this
+record was written, and every check of it that had ended passed (slack
+included). The derivative's ended open on its workload goal alone::
+
+   SIGNOFF OPEN funchal_tre_e3 (not signed off): 28 passed; open: goals
+   fail bench_descriptors_per_kcycle: 999 (at least 1000) [open: ...]
+
+with setup +43.7 ps (func) and +354.3 ps (shift) at SS, hold +10.7 ps, port
+registers within 21.3 / 11.1 / 12.2 ps, IR drop 1.51% / 1.27%, 71.5 mW
+(r15 D: +38.7 / +367.8, +11.8, 17.2 / 14.0 / 13.9, 1.51%, 71.0 mW).
 
 .. list-table:: Sign-off, run r16 against r13 (four engines) and r15 D (derivative)
    :header-rows: 1

@@ -56,18 +56,18 @@ funchal_tre_1ghz,setup_slack_ns,0.04371
 funchal_tre_1ghz,synth_cells,73325
 funchal_tre_1ghz,timed_endpoints,95958
 funchal_tre_1ghz,wire_length_um,940111
-funchal_tre_e3,bench_descriptors_per_kcycle,1000
-funchal_tre_e3,bench_descriptors_per_kcycle_one_in_eight,996
-funchal_tre_e3,cell_area_um2,14301.7
+funchal_tre_e3,bench_descriptors_per_kcycle,999
+funchal_tre_e3,bench_descriptors_per_kcycle_one_in_eight,998
+funchal_tre_e3,cell_area_um2,14476.2
 funchal_tre_e3,core_area_um2,59138.2
 funchal_tre_e3,die_area_um2,60305.3
-funchal_tre_e3,excepted_endpoints,720
+funchal_tre_e3,excepted_endpoints,724
 funchal_tre_e3,exceptions,12
-funchal_tre_e3,hold_slack_ns,0.011822
+funchal_tre_e3,hold_slack_ns,0.010658
 funchal_tre_e3,max_delays_ns,1.2
 funchal_tre_e3,period_ns,1.204
-funchal_tre_e3,power_mw,71.0337
-funchal_tre_e3,setup_slack_ns,0.038678
-funchal_tre_e3,synth_cells,63505
-funchal_tre_e3,timed_endpoints,97354
-funchal_tre_e3,wire_length_um,961869
+funchal_tre_e3,power_mw,71.4601
+funchal_tre_e3,setup_slack_ns,0.043683
+funchal_tre_e3,synth_cells,65075
+funchal_tre_e3,timed_endpoints,97362
+funchal_tre_e3,wire_length_um,1.01683e+06

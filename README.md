@@ -27,7 +27,7 @@ with `--record`, one run each (`runs/signoff.csv`):
 | `funchal_tre-eco` | SIGNOFF PASS, 30 checks | setup +38.5 ps, hold +10.4 ps, 0 cells disturbed |
 | `funchal_tre-metal` | not finished in this session | the checks that ran passed (design, structure, grid, placement, equiv, frozen, macros, crossings, rtl); the frozen check holds every cell and pin of the eco |
 | `funchal_tre_1ghz` | SIGNOFF FAIL (stopped after its slack check) | setup -16.0 ps on 33 through-bus inputs; the checks before slack passed |
-| `funchal_tre_e3` | not finished in this session; its workload goal misses (999, listed in `signoff/pending`) | setup +43.7 ps, hold +10.7 ps (its slack check passed); 999 descriptors per 1000 cycles over 102,400 cycles |
+| `funchal_tre_e3` | SIGNOFF OPEN, 28 checks passed, the workload goal open (in `signoff/pending`) | setup +43.7 ps, hold +10.7 ps, port registers within 21.3 ps; 999 descriptors per 1000 cycles over 102,400 cycles |
 
 Release 1.4 (`doc/release-1.4.rst`, tag `v1.4` on b8433a8) holds the
 layouts of the RTL first frozen at 9135ec7, all five signed off. Its RTL
@@ -55,25 +55,25 @@ from the project's own checks alone.
 
 | Target | Required | Base | Eco | Metal | 1 GHz grade | Three-engine derivative |
 |---|---|---|---|---|---|---|
-| core clock, setup at SS with 5% OCV | 830 MHz (1.204 ns); the grade 1 GHz (1.000 ns) | WNS +47.4 ps, TNS 0 | +38.5 ps | sign-off not finished | -16.0 ps on 33 through-bus inputs, TNS -181.5 ps (open) | +43.7 ps (the sign-off's slack check) |
+| core clock, setup at SS with 5% OCV | 830 MHz (1.204 ns); the grade 1 GHz (1.000 ns) | WNS +47.4 ps, TNS 0 | +38.5 ps | sign-off not finished | -16.0 ps on 33 through-bus inputs, TNS -181.5 ps (open) | +43.7 ps, TNS 0 |
 | scan shift, setup at SS | 100 MHz | +401.5 ps (the clock-domain crossing bound) | +401.5 ps | sign-off not finished | not reached | +354.3 ps |
 | hold, every corner, both modes | 0 ps, and 6 ps of margin for timing at the chip top | +10.4 ps (FF) | +10.4 ps | sign-off not finished | not reached | +10.7 ps |
 | port budgets at the eco values | met by base and eco | +34.4 ps setup, +10.3 ps hold (`make eco-budgets`, the eco stage's extraction) | +34.6 ps, +10.3 ps (the same check) | signed off at them | not required | signed off at them |
-| port register arrival | within 30 ps of the mean, every corner | 26.9 / 25.4 / 23.9 ps at SS / TT / FF | 27.6 / 25.9 / 24.2 | sign-off not finished | -32.1 to +45.3 ps after the clock tree (the flow's stage), not signed off | sign-off not finished |
+| port register arrival | within 30 ps of the mean, every corner | 26.9 / 25.4 / 23.9 ps at SS / TT / FF | 27.6 / 25.9 / 24.2 | sign-off not finished | -32.1 to +45.3 ps after the clock tree (the flow's stage), not signed off | 21.3 / 11.1 / 12.2 |
 | throughput | 1000 descriptors per 1000 cycles; one in eight out of order, one in ten with 3 engines | 1000 over 20,480 cycles | 1000 | 1000 | 1000 | 999 over 102,400 cycles (open); 999.59 to 1000.00 on seeds 1 to 24 |
 | insert latency | at most 26 cycles | bench `latency` passes (L = 10) | the same RTL | the same, with the metal RTL | the same RTL | bench `latency` passes on engines 0 to 2 |
-| size | synthesized cells at most 150,000 (120,000 with 3 engines), buffers and ties aside | 12 SRAMs; 73,123 synthesized; 93,866 placed | the base's netlist; 93,866 placed | the eco's netlist with the metal change; 93,866 placed | 75,056 synthesized; 101,172 placed | 9 SRAMs; 65,084 synthesized; 86,919 placed |
-| outline | about 2.5:1, 50% utilization | 439.074 x 175.770 um core (2.498:1), 50.0% | 50.0% | 50.0% | the frozen outline; not reached | 384.264 x 153.900 um core (2.497:1), frozen from its first route |
+| size | synthesized cells at most 150,000 (120,000 with 3 engines), buffers and ties aside | 12 SRAMs; 73,123 synthesized; 93,866 placed | the base's netlist; 93,866 placed | the eco's netlist with the metal change; 93,866 placed | 75,056 synthesized; 101,172 placed | 9 SRAMs, at most 120,000: 65,075 synthesized; 86,919 placed |
+| outline | about 2.5:1, 50% utilization | 439.074 x 175.770 um core (2.498:1), 50.0% | 50.0% | 50.0% | the frozen outline; not reached | 384.264 x 153.900 um core (2.497:1), 54.3% |
 | spare cells | every cell within 30 um of a module, 1 to 3% of the cell area, tied (`make spares`) | 92 modules, 1.94%, worst reach 25.95 um | the same modules | 17 used, the rest tied and open | 1.88%, 25.95 um | 80 modules, 1.75%, 24.81 um; flip-flops on 45 ungated `clk` leaves |
-| static IR drop | at most 3% per rail | 1.79% VDD, 2.17% VSS (an estimate on the SRAMs' stated power) | the same | sign-off not finished | not reached | sign-off not finished |
-| power at TT, workload, an estimate | | 89.0 mW, 73.4 in the macros | 89.5 mW | sign-off not finished | not reached | sign-off not finished |
+| static IR drop | at most 3% per rail | 1.79% VDD, 2.17% VSS (an estimate on the SRAMs' stated power) | the same | sign-off not finished | not reached | 1.51% VDD, 1.27% VSS |
+| power at TT, workload, an estimate | | 89.0 mW, 73.4 in the macros | 89.5 mW | sign-off not finished | not reached | 71.5 mW, 55.1 in the macros |
 | SLVT share | at most 28% of cells (`make vt-share`) | 4.1% | 4.1% | 4.1% | 12.8% | 3.3% |
 | routing layers | signal M1 to M7, power M8 and M9 | as required | as required | as required | as required | as required |
 | global route overflow | none before detailed routing | 1 track (open) | not checked (the eco routes its freed nets alone) | not checked | 9 tracks (open) | 6 tracks (open) |
-| DRC, LVS | no markers beyond stock; clean | 0 beyond stock; passed | 0; passed | sign-off not finished | LVS passed; DRC not reached | LVS passed; DRC not finished |
+| DRC, LVS | no markers beyond stock; clean | 0 beyond stock; passed | 0; passed | sign-off not finished | LVS passed; DRC not reached | 0 beyond stock; passed |
 | eco disturbance | at most 3,000 cells added or moved | no eco | 0 added or moved, 69 resized; 646 nets freed, 608 rewired (`make eco-wires`) | no cell changed (the frozen check); 58 nets rewired (`make metal-wires`) | no eco | no eco |
 | clock cells and nets | identical to the base's | | identical (`make eco-clocks`) | the eco's (the frozen check) | | |
-| coverage and mutants | 90% lines and branches | 99.4% lines, 98.6% branches; mutants 93.3%, control 95.0% | the same bench | the same bench with the revision's runs | the same bench | coverage passed (sign-off's coverage check); mutants not finished |
+| coverage and mutants | 90% lines and branches | 99.4% lines, 98.6% branches; mutants 93.3%, control 95.0% | the same bench | the same bench with the revision's runs | the same bench | 99.4% lines, 98.6% branches; mutants 90.0%, control 90.0% |
 
 The engines take 66% of the synthesized cells and the queue storage 26%
 (`make synth-breakdown`, the specification's "Size" section). The sign-off
@@ -103,9 +103,12 @@ Closed:
   mutants 93.3% of all and 95.0% of control caught (run r16, base)
 - base and eco laid out again on the frozen outline from the new freeze and
   signed off whole with `--record`: SIGNOFF PASS on both
+- the derivative laid out again on its frozen outline and signed off whole
+  with `--record`: SIGNOFF OPEN, 28 checks passed and its workload goal open
 - spare cells in every layout within the distance, area and tie targets
   (`make spares`)
-- port register arrival within 30 ps at every corner in base and eco
+- port register arrival within 30 ps at every corner in base, eco and the
+  derivative
 - the eco routes only the nets it frees (`make eco-wires`), and base and eco
   have the same clock cells, nets and wires (`make eco-clocks`)
 - the metal revision differs from the eco in metal alone (the sign-off's
@@ -125,9 +128,9 @@ Closed:
 - the three-engine derivative's function, bench runs, coverage and mutants,
   its floorplan and spare flip-flops on ungated clock leaves
 
-Not finished: the whole sign-off of the metal revision and of the
-derivative. Both were laid out again in run r16, and their runs had not ended
-when this was committed. Every check of theirs that had ended passed.
+Not finished: the whole sign-off of the metal revision, laid out again in run
+r16, whose run had not ended when this was committed. Every check of it that
+had ended passed.
 
 Open (each stands in `signoff/pending`):
 - the derivative's sustained rate
