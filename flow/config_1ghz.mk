@@ -4,3 +4,9 @@
 # every timing repair keeps 20 ps of setup slack in hand, so that the changes of later
 # steps (legalization, routing, extraction) do not take the block below zero
 export SETUP_SLACK_MARGIN = 20
+
+# The routed repair counts the port delays from the register that sign-off chooses on
+# extracted wires, and keeps 30 ps of setup in hand for the difference between the router's
+# extraction and sign-off's, which was 23 ps on a through-bus input path of run r16.
+export ROUTED_PORT_REFERENCE = 1
+export ROUTED_SETUP_MARGIN = 30
