@@ -445,7 +445,7 @@ the run given:
      - Run
      - ``VDD``
      - ``VSS``
-   * - base, eco
+   * - base, eco, metal
      - |run|
      - 1.21%
      - 0.83%
@@ -454,8 +454,9 @@ the run given:
      - 1.49%
      - 1.73%
 
-The drop of the metal revision and of ``funchal_tre_1ghz`` was not measured
-in run |run|.
+The metal revision's sign-off, which ended in run r17 on its layout of run
+|run|, read the eco's drops and 89.5 mW. The drop of ``funchal_tre_1ghz`` was
+not measured in run |run|.
 
 Layers and keep-outs
 --------------------
@@ -561,9 +562,13 @@ open, and its SLVT share is 4.1%. ``make metal-equivalence`` reaches no
 verdict on the metal netlist against the patched RTL, because the checker
 finds no relation between their registers (inconclusive, exit 2).
 
-The metal revision has no sign-off report in run |run|. Its timing, clock,
-power and IR drop figures at the eco budgets and its ``frozen`` check, which
-starts from the eco's final DEF, were not measured in run |run|.
+The metal revision's sign-off ran on its layout of run |run| and ended in run
+r17 with SIGNOFF PASS (30 checks, commit 6a3ad4b). At the eco budgets it keeps
++38.7 ps of setup at SS in ``func`` and +401.2 ps in ``shift``, +10.4 ps of
+hold at FF, and its port registers lie within 27.6, 25.9 and 24.2 ps of the
+mean at SS, TT and FF. The ``frozen`` check, which starts from the eco's final
+DEF, finds no change to the base layers, placement, clock tree, ports, pins,
+pin order, outline or the layers V7 to M9.
 
 1 GHz speed grade
 -----------------

@@ -19,13 +19,14 @@ metal.
 37b928c to repair the APB handshake under a reset of either domain alone and
 the sequence compares at a distance of 2^31, and run r16 rebuilt every
 layout from it (`runs/r16-repairs.rst`). Each level was then signed off whole
-with `--record`, one run each (`runs/signoff.csv`):
+with `--record`, one run each (`runs/signoff.csv`). The metal revision's run
+ended in run r17 (`runs/r17-grade-ports.rst`), on its run r16 layout:
 
 | Level | Verdict | Figures (run r16) |
 |---|---|---|
 | `funchal_tre-base` | SIGNOFF PASS, 29 checks | setup +47.4 ps, hold +10.4 ps, port registers within 26.9 ps |
 | `funchal_tre-eco` | SIGNOFF PASS, 30 checks | setup +38.5 ps, hold +10.4 ps, 0 cells disturbed |
-| `funchal_tre-metal` | not finished in this session | the checks that ran passed (design, structure, grid, placement, equiv, frozen, macros, crossings, rtl); the frozen check holds every cell and pin of the eco |
+| `funchal_tre-metal` | SIGNOFF PASS, 30 checks (signed off in run r17, commit 6a3ad4b) | setup +38.7 ps, hold +10.4 ps, port registers within 27.6 ps; the frozen check finds no change to the eco's cells, clock tree, pins or base layers |
 | `funchal_tre_1ghz` | SIGNOFF FAIL (stopped after its slack check) | setup -16.0 ps on 33 through-bus inputs; the checks before slack passed |
 | `funchal_tre_e3` | SIGNOFF OPEN, 28 checks passed, the workload goal open (in `signoff/pending`) | setup +43.7 ps, hold +10.7 ps, port registers within 21.3 ps; 999 descriptors per 1000 cycles over 102,400 cycles |
 
@@ -55,22 +56,22 @@ from the project's own checks alone.
 
 | Target | Required | Base | Eco | Metal | 1 GHz grade | Three-engine derivative |
 |---|---|---|---|---|---|---|
-| core clock, setup at SS with 5% OCV | 830 MHz (1.204 ns); the grade 1 GHz (1.000 ns) | WNS +47.4 ps, TNS 0 | +38.5 ps | sign-off not finished | -16.0 ps on 33 through-bus inputs, TNS -181.5 ps (open) | +43.7 ps, TNS 0 |
-| scan shift, setup at SS | 100 MHz | +401.5 ps (the clock-domain crossing bound) | +401.5 ps | sign-off not finished | not reached | +354.3 ps |
-| hold, every corner, both modes | 0 ps, and 6 ps of margin for timing at the chip top | +10.4 ps (FF) | +10.4 ps | sign-off not finished | not reached | +10.7 ps |
+| core clock, setup at SS with 5% OCV | 830 MHz (1.204 ns); the grade 1 GHz (1.000 ns) | WNS +47.4 ps, TNS 0 | +38.5 ps | +38.7 ps | -16.0 ps on 33 through-bus inputs, TNS -181.5 ps (open) | +43.7 ps, TNS 0 |
+| scan shift, setup at SS | 100 MHz | +401.5 ps (the clock-domain crossing bound) | +401.5 ps | +401.2 ps | not reached | +354.3 ps |
+| hold, every corner, both modes | 0 ps, and 6 ps of margin for timing at the chip top | +10.4 ps (FF) | +10.4 ps | +10.4 ps | not reached | +10.7 ps |
 | port budgets at the eco values | met by base and eco | +34.4 ps setup, +10.3 ps hold (`make eco-budgets`, the eco stage's extraction) | +34.6 ps, +10.3 ps (the same check) | signed off at them | not required | signed off at them |
-| port register arrival | within 30 ps of the mean, every corner | 26.9 / 25.4 / 23.9 ps at SS / TT / FF | 27.6 / 25.9 / 24.2 | sign-off not finished | -32.1 to +45.3 ps after the clock tree (the flow's stage), not signed off | 21.3 / 11.1 / 12.2 |
+| port register arrival | within 30 ps of the mean, every corner | 26.9 / 25.4 / 23.9 ps at SS / TT / FF | 27.6 / 25.9 / 24.2 | 27.6 / 25.9 / 24.2 | -32.1 to +45.3 ps after the clock tree (the flow's stage), not signed off | 21.3 / 11.1 / 12.2 |
 | throughput | 1000 descriptors per 1000 cycles; one in eight out of order, one in ten with 3 engines | 1000 over 20,480 cycles | 1000 | 1000 | 1000 | 999 over 102,400 cycles (open); 999.59 to 1000.00 on seeds 1 to 24 |
 | insert latency | at most 26 cycles | bench `latency` passes (L = 10) | the same RTL | the same, with the metal RTL | the same RTL | bench `latency` passes on engines 0 to 2 |
 | size | synthesized cells at most 150,000 (120,000 with 3 engines), buffers and ties aside | 12 SRAMs; 73,123 synthesized; 93,866 placed | the base's netlist; 93,866 placed | the eco's netlist with the metal change; 93,866 placed | 75,056 synthesized; 101,172 placed | 9 SRAMs, at most 120,000: 65,075 synthesized; 86,919 placed |
 | outline | about 2.5:1, 50% utilization | 439.074 x 175.770 um core (2.498:1), 50.0% | 50.0% | 50.0% | the frozen outline; not reached | 384.264 x 153.900 um core (2.497:1), 54.3% |
 | spare cells | every cell within 30 um of a module, 1 to 3% of the cell area, tied (`make spares`) | 92 modules, 1.94%, worst reach 25.95 um | the same modules | 17 used, the rest tied and open | 1.88%, 25.95 um | 80 modules, 1.75%, 24.81 um; flip-flops on 45 ungated `clk` leaves |
-| static IR drop | at most 3% per rail | 1.79% VDD, 2.17% VSS (an estimate on the SRAMs' stated power) | the same | sign-off not finished | not reached | 1.51% VDD, 1.27% VSS |
-| power at TT, workload, an estimate | | 89.0 mW, 73.4 in the macros | 89.5 mW | sign-off not finished | not reached | 71.5 mW, 55.1 in the macros |
+| static IR drop | at most 3% per rail | 1.79% VDD, 2.17% VSS (an estimate on the SRAMs' stated power) | the same | 1.79% VDD, 2.17% VSS | not reached | 1.51% VDD, 1.27% VSS |
+| power at TT, workload, an estimate | | 89.0 mW, 73.4 in the macros | 89.5 mW | 89.5 mW | not reached | 71.5 mW, 55.1 in the macros |
 | SLVT share | at most 28% of cells (`make vt-share`) | 4.1% | 4.1% | 4.1% | 12.8% | 3.3% |
 | routing layers | signal M1 to M7, power M8 and M9 | as required | as required | as required | as required | as required |
 | global route overflow | none before detailed routing | 1 track (open) | not checked (the eco routes its freed nets alone) | not checked | 9 tracks (open) | 6 tracks (open) |
-| DRC, LVS | no markers beyond stock; clean | 0 beyond stock; passed | 0; passed | sign-off not finished | LVS passed; DRC not reached | 0 beyond stock; passed |
+| DRC, LVS | no markers beyond stock; clean | 0 beyond stock; passed | 0; passed | 0 beyond stock; passed | LVS passed; DRC not reached | 0 beyond stock; passed |
 | eco disturbance | at most 3,000 cells added or moved | no eco | 0 added or moved, 69 resized; 646 nets freed, 608 rewired (`make eco-wires`) | no cell changed (the frozen check); 58 nets rewired (`make metal-wires`) | no eco | no eco |
 | clock cells and nets | identical to the base's | | identical (`make eco-clocks`) | the eco's (the frozen check) | | |
 | coverage and mutants | 90% lines and branches | 99.4% lines, 98.6% branches; mutants 93.3%, control 95.0% | the same bench | the same bench with the revision's runs | the same bench | 99.4% lines, 98.6% branches; mutants 90.0%, control 90.0% |
@@ -102,7 +103,8 @@ Closed:
 - testbench: twelve runs, coverage 99.4% of lines and 98.6% of branches,
   mutants 93.3% of all and 95.0% of control caught (run r16, base)
 - base and eco laid out again on the frozen outline from the new freeze and
-  signed off whole with `--record`: SIGNOFF PASS on both
+  signed off whole with `--record`: SIGNOFF PASS on both, and the metal
+  revision on the new eco: SIGNOFF PASS
 - the derivative laid out again on its frozen outline and signed off whole
   with `--record`: SIGNOFF OPEN, 28 checks passed and its workload goal open
 - spare cells in every layout within the distance, area and tie targets
@@ -127,10 +129,6 @@ Closed:
   `views/`
 - the three-engine derivative's function, bench runs, coverage and mutants,
   its floorplan and spare flip-flops on ungated clock leaves
-
-Not finished: the whole sign-off of the metal revision, laid out again in run
-r16, whose run had not ended when this was committed. Every check of it that
-had ended passed.
 
 Open (each stands in `signoff/pending`):
 - the derivative's sustained rate
