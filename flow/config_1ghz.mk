@@ -10,3 +10,7 @@ export SETUP_SLACK_MARGIN = 20
 # extraction and sign-off's, which was 23 ps on a through-bus input path of run r16.
 export ROUTED_PORT_REFERENCE = 1
 export ROUTED_SETUP_MARGIN = 30
+
+# Every input port's net is held again before global routing (rel_out_ready, whose only load
+# after placement was an inverter, had an OR2 beside its buffer at sign-off in run r17).
+export PORT_NETS_AT_ROUTE = 1
