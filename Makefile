@@ -101,6 +101,7 @@ signoff: final eco eco-equivalence metal metal-synth metal-equivalence views $(F
 	  SPARES_USED=$(METAL_DIR)/changes.txt || status=1; \
 	$(MAKE) --no-print-directory views-check || status=1; \
 	$(MAKE) --no-print-directory route-overflow || status=1; \
+	$(MAKE) --no-print-directory final-equivalence equivalence-selftest || status=1; \
 	$(MAKE) --no-print-directory gate-checks vt-share GATE_NETLIST=$(FINAL_NETLIST) VT_NETLIST=$(FINAL_NETLIST) \
 	  GATE_DIR=$(BUILD)/gate/base || status=1; \
 	$(MAKE) --no-print-directory gate-checks vt-share GATE_NETLIST=$(ECO_NETLIST) VT_NETLIST=$(ECO_NETLIST) \

@@ -35,14 +35,15 @@ $(ECO_DIR)/rerouted_nets.txt: $(ECO_RESULTS)/6_1_fill.odb
 	mkdir -p $(@D)
 	cp $(ECO_RESULTS)/6_1_rerouted_nets.txt $@
 
-# equivalence of the eco netlist, scan and all, with the frozen RTL in functional mode
+# equivalence of the eco netlist, scan and all, with the frozen RTL in functional mode, by
+# way of the base's final netlist
 eco-equivalence: $(ECO_DIR)/equivalence/passed
 
 $(ECO_DIR)/$(TOP).v: $(ECO_DIR)/$(TOP).gds flow/write_netlist.tcl
 	LAYOUT_DB=$(ECO_DIR)/$(TOP).odb LAYOUT_NETLIST=$@ $(LAYOUT) flow/write_netlist.tcl > $@.log 2>&1
 
-$(ECO_DIR)/equivalence/passed: $(ECO_DIR)/$(TOP).v $(RTL_FILES)
-	THREADS=$(THREADS) $(EQUIVALENCE_CHECK) $(DESIGN_JSON) $< $(@D)
+$(ECO_DIR)/equivalence/passed: $(ECO_DIR)/$(TOP).v $(FLOW_DIR)/equivalence_final/passed
+	THREADS=$(THREADS) $(EQUIVALENCE_CHECK) $(DESIGN_JSON) $< $(@D) $(FLOW_DIR)/final.v
 	touch $@
 
 $(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/$(TOP).gds

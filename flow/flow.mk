@@ -54,7 +54,7 @@ LAYOUT_FLOW = $(FLOW) -j1 DONT_USE_CELLS='$(LAYOUT_DONT_USE)' $(LEVEL_FLOW_ARGS)
 LAYOUT_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/scan_common.tcl flow/scan_swap.tcl flow/pins.tcl \
   flow/macros.tcl flow/pdn.tcl flow/pdn_seams.tcl flow/post_pdn.tcl flow/spare_cells.tcl
 
-.PHONY: synth floorplan place cts route final equivalence final-equivalence route-overflow ci-flow ci-early ci-early-synth ci-floorplan-check FORCE
+.PHONY: synth floorplan place cts route final equivalence final-equivalence equivalence-selftest route-overflow ci-flow ci-early ci-early-synth ci-floorplan-check FORCE
 FORCE:
 
 # content keys
@@ -182,12 +182,19 @@ $(FLOW_DIR)/equivalence/passed: $(FLOW_DIR)/place.v $(FLOW_DIR)/keys/synth
 	$(EQUIVALENCE_CHECK) $(DESIGN_JSON) $< $(@D)
 	touch $@
 
-# the same for the final netlist
+# the final netlist against the placed one, which is proved against the RTL; a proof
+# straight from the RTL ends undecided on the four-engine final netlists
 final-equivalence: $(FLOW_DIR)/equivalence_final/passed
 
-$(FLOW_DIR)/equivalence_final/passed: $(FLOW_DIR)/final.v $(FLOW_DIR)/keys/synth
-	$(EQUIVALENCE_CHECK) $(DESIGN_JSON) $< $(@D)
+$(FLOW_DIR)/equivalence_final/passed: $(FLOW_DIR)/final.v $(FLOW_DIR)/equivalence/passed
+	$(EQUIVALENCE_CHECK) $(DESIGN_JSON) $< $(@D) $(FLOW_DIR)/place.v
 	touch $@
+
+# the same proof of a final netlist with one gate changed, which must find the difference
+equivalence-selftest: $(FLOW_DIR)/equivalence/passed $(FLOW_DIR)/final.v
+	python3 scripts/damage_netlist.py $(FLOW_DIR)/final.v $(FLOW_DIR)/equivalence_damaged.v
+	status=0; $(EQUIVALENCE_CHECK) $(DESIGN_JSON) $(FLOW_DIR)/equivalence_damaged.v $(FLOW_DIR)/equivalence_selftest \
+	  $(FLOW_DIR)/place.v || status=$$?; test $$status -eq 3
 
 # global route overflow before detailed routing, which must be zero; a miss passes only as
 # a row of signoff/pending. Both written cases must fail.

@@ -42,11 +42,16 @@ $(METAL_DIR)/changes.txt: $(METAL_RESULTS)/6_1_fill.odb
 $(METAL_DIR)/$(TOP).v: $(METAL_DIR)/$(TOP).gds flow/write_netlist.tcl
 	LAYOUT_DB=$(METAL_DIR)/$(TOP).odb LAYOUT_NETLIST=$@ $(LAYOUT) flow/write_netlist.tcl > $@.log 2>&1
 
-# equivalence of the metal netlist, scan and all, with the revision's RTL in functional mode
+# equivalence of the metal netlist, scan and all, with the revision's RTL in functional mode,
+# by way of the revision's synthesized netlist
 metal-equivalence: $(METAL_DIR)/equivalence/passed
 
-$(METAL_DIR)/equivalence/passed: $(METAL_DIR)/$(TOP).v metal-rtl
+$(METAL_DIR)/equivalence_synth/passed: $(METAL_SYNTH)
 	THREADS=$(THREADS) $(EQUIVALENCE_CHECK) $(METAL_DESIGN) $< $(@D)
+	touch $@
+
+$(METAL_DIR)/equivalence/passed: $(METAL_DIR)/$(TOP).v $(METAL_DIR)/equivalence_synth/passed
+	THREADS=$(THREADS) $(EQUIVALENCE_CHECK) $(METAL_DESIGN) $< $(@D) $(METAL_SYNTH)
 	touch $@
 
 # nets whose wires differ between the eco and metal DEFs, which must be exactly those whose
