@@ -319,10 +319,17 @@ Equivalence
 -----------
 
 ``make eco-equivalence`` writes the eco netlist from the eco database and
-proves it equal to the frozen RTL. In r16 the checker reached no verdict on
-the eco netlist: it found no relation between the registers of the two sides
-and ended inconclusive (exit 2). The sign-off command's ``rtl`` and ``equiv``
-checks pass on the r16 eco, each on its 6 items.
+proves it equal to the frozen RTL in three steps: the placed base netlist
+against the RTL (``make equivalence``), the base's final netlist against the
+placed one (``make final-equivalence``) and the eco netlist against the base's
+final netlist. Each step passes on the layouts of run r16 (run r17). A proof
+of the routed netlists straight from the RTL ended undecided. Its report
+named one register of the reference without a partner
+(``u_release_merge.mask_q[4]``, which synthesis leaves out of every netlist),
+while the same proof of the placed netlist passes. The
+sign-off command's ``rtl`` and ``equiv`` checks pass on the eco, each on its 6
+items. ``make equivalence-selftest`` changes one AND2 of the base's final
+netlist to an OR2 and requires the second step to find the difference.
 
 ``scan_en`` and ``test_mode`` are held at 0. The scan chains are inserted
 during layout, so the RTL has no scan path, and its ``scan_out`` is tied to 0.
@@ -360,7 +367,7 @@ Rerunning
    * - ``make eco``
      - the eco stage on the routed base database, then the final report, DEF and GDS
    * - ``make eco-equivalence``
-     - the eco netlist against the frozen RTL
+     - the eco netlist against the frozen RTL, by way of the base's placed and final netlists
    * - ``make eco-budgets``
      - the check of both layouts at the eco budgets, from the eco stage's timing before and after its change
    * - ``make eco-pins``

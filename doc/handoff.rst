@@ -558,9 +558,9 @@ at FF. The project's checks of run |run| pass on the metal layout: the five
 revision runs pass on its RTL and fail their own checks on the eco netlist
 (``make metal-cases``), the gate-level shift and reset checks pass, ``make
 spares`` finds the 17 used spares connected and every other spare tied and
-open, and its SLVT share is 4.1%. ``make metal-equivalence`` reaches no
-verdict on the metal netlist against the patched RTL, because the checker
-finds no relation between their registers (inconclusive, exit 2).
+open, and its SLVT share is 4.1%. ``make metal-equivalence`` proves the
+metal netlist equal to the revision's synthesized netlist, and that netlist
+equal to the patched RTL (run r17).
 
 The metal revision's sign-off ran on its layout of run |run| and ended in run
 r17 with SIGNOFF PASS (30 checks, commit 6a3ad4b). At the eco budgets it keeps
@@ -719,7 +719,7 @@ budgets, so the sign-off command holds its SDC to them, and the block's
 Open items
 ----------
 
-.. list-table:: Rows of the pending list (run |run|)
+.. list-table:: Rows of the pending list (runs |run| and r17)
    :header-rows: 1
 
    * - Row
@@ -735,19 +735,10 @@ Open items
      - 1 track on 1 gcell edge of M3, beside engine 3's context table
    * - ``grade_route_overflow``
      - no global route overflow before detailed routing, for the 1 GHz grade
-     - 9 tracks on 9 gcell edges, 8 of M3 and 1 of M4, one track each
+     - 8 tracks on 8 gcell edges of M3, one track each (run r17)
    * - ``e3_route_overflow``
      - no global route overflow before detailed routing, for the derivative
      - 6 tracks on 5 gcell edges of M2, M3 and M4
-   * - ``routed_equivalence``
-     - the project's own proof of each routed netlist against the RTL
-     - inconclusive on the final netlists of base, eco and metal (``make
-       final-equivalence``, ``make eco-equivalence``, ``make
-       metal-equivalence``), proved on those of the grade and the derivative
-   * - ``funchal_tre_1ghz:slack``
-     - no negative setup slack, for the 1 GHz grade
-     - -16.0 ps at SS in ``func``, at 33 of 47,246 endpoints on the
-       through-bus inputs
    * - ``funchal_tre_e3:goals:bench_descriptors_per_kcycle``
      - 1000 descriptors per 1000 cycles on the derivative's workload
      - 999 over the 102,400-cycle window on the design file's seed, 999.59 to

@@ -118,10 +118,15 @@ Closed:
   between the frozen and patched RTL (`make metal-diff`)
 - scan chains checked by a gate-level shift simulation, and no unknown
   control output after reset at gate level, on the final netlists
-- equivalence of the placed netlists with their RTL (`make equivalence`),
-  and of the grade's and the derivative's final netlists; the sign-off
-  command proves every final netlist equal to its synthesized netlist and that
-  netlist equal to the RTL
+- equivalence of every layout netlist with its RTL, by steps: the placed
+  netlists against the RTL (`make equivalence`), each final netlist against
+  its placed one (`make final-equivalence`), the eco's against the base's
+  final (`make eco-equivalence`), and the metal revision's against its
+  synthesized netlist, which is proved against its RTL (`make
+  metal-equivalence`); a final netlist with one gate changed is found
+  different (`make equivalence-selftest`). The sign-off command proves every
+  final netlist equal to its synthesized netlist and that netlist equal to the
+  RTL
 - both 830 MHz layouts meet the eco port budgets (`make eco-budgets`), the
   eco's pins lie in the eastern third in the base order and layers (`make
   eco-pins`)
@@ -142,20 +147,15 @@ Open (each stands in `signoff/pending`):
   through-bus inputs, whose gated clock branch arrives 44 ps before the mean,
   so hold repair put two hold buffers behind each input. Its sign-off was
   stopped after the slack check; the checks before it passed.
-- the own proof of the routed four-engine netlists against the RTL
-  (`routed_equivalence`): the equivalence checker ends undecided (exit 2) on
-  the base's final, the eco's and the metal revision's netlists, where the
-  placed netlist is proved and the sign-off command proves each final netlist
-  equal to the synthesized one
 - global route overflow before detailed routing: base 1 track
   (`base_route_overflow`), the grade 9 (`grade_route_overflow`), the
   derivative 6 (`e3_route_overflow`), each one track over on single gcell
   edges; the detailed router ends with no violation in each
 - eco port budgets (a `tool:` row): the sign-off command holds each
   revision's constraints only to the locked base budgets, and version 1.6d
-  still passes an eco SDC that keeps the base values (tried three times, last
-  at commit b23771f; the command is still 1.6d, and the check takes about an
-  hour of a sign-off slot, so it was not tried again in run r16). The eco's
+  still passes an eco SDC that keeps the base values (tried four times, last
+  in run r17 on a copy of commit 1ffc75a: sdc 23 of 23 passed in 6,451 s).
+  The eco's
   and the metal revision's SDC are read at 50% and 55%, so their slack is
   timed there, and `make eco-budgets` times both 830 MHz layouts at the eco
   budgets.
