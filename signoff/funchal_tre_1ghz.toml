@@ -1,6 +1,9 @@
 # the 1 GHz speed grade of the base revision, built by SPEED_GRADE=1ghz in its own folder
 include = ["signoff/common.toml", "signoff/funchal_tre_1ghz.limits.toml"]
 design = "design.json"
+# the constraint audit at SS ran past its 60-minute time-out in run r17 beside CI, so every
+# time-out is doubled
+patience = 6
 
 [vars]
 variant = "base"
