@@ -455,8 +455,8 @@ the run given:
      - 1.73%
 
 The metal revision's sign-off, which ended in run r17 on its layout of run
-|run|, read the eco's drops and 89.5 mW. The drop of ``funchal_tre_1ghz`` was
-not measured in run |run|.
+|run|, read the eco's drops and 89.5 mW. The drop of ``funchal_tre_1ghz``
+passed sign-off's 3% in run r17, and its figures were not kept.
 
 Layers and keep-outs
 --------------------
@@ -579,10 +579,10 @@ in the same places and order on the same layers, supply straps, layers and
 keep-outs, scan chains and clock gates, so the sections above hold for it
 except where the tables below differ. Its abstract is the base's, equal by
 checksum. Its cells, wires and timing differ from
-the base. Its views are committed under ``views/1ghz`` (commit e5cfb67) and
-built by ``make views SPEED_GRADE=1ghz``. Every figure below comes from run |run|,
-built by the flow at commit |flow| from the RTL at commit |rtl|, with the
-spare cells of every layout.
+the base. Its views are committed under ``views/1ghz`` (commit e69e9fa) and
+built by ``make views SPEED_GRADE=1ghz``. Every figure below comes from run
+r17, built by the flow at commit 84ed4a0 from the RTL at commit |rtl|, with
+the spare cells of every layout.
 
 .. list-table:: Port budgets of the grade at 1.000 ns
    :header-rows: 1
@@ -602,22 +602,26 @@ spare cells of every layout.
    * - ``rst_n``, ``presetn``
      - asynchronous, the path to each synchronizer bounded to 1.0 ns
 
-The grade has no sign-off in run |run|. Its sign-off run stopped before it
-wrote its report, after its slack check had failed setup in ``func`` at SS.
-Its hold, clock, power and IR drop figures were not measured in run |run|.
+The grade's whole sign-off in run r17 passed 25 checks and failed
+``clocks``, ``sdc``, ``constrained`` and ``exceptions``, whose shared
+constraint audit at SS ran past its time-out. Its port register figures
+were therefore not measured by sign-off.
 
-.. list-table:: Figures of the grade (run |run|)
+.. list-table:: Figures of the grade (run r17)
    :header-rows: 1
 
    * - Figure
      - Value
-   * - setup WNS, ``func``, SS (ps), the sign-off command
-     - -16.0, at 33 of 47,246 endpoints, the worst from
-       ``through_in_data[161]`` to ``u_through_stage.data_q[161]``
+   * - setup WNS at SS, ``func`` / ``shift`` (ps)
+     - +16.5 / +186.1, TNS 0, the worst from ``through_in_data[203]``
+   * - hold WNS at FF (ps)
+     - +10.1
+   * - power at TT on the workload, estimate (mW)
+     - 107.3
    * - placed cells, SLVT share (``make vt-share``)
-     - 101,172, 12.8%
+     - 100,209, 12.6%
    * - global route overflow before detailed routing (the flow)
-     - 9 tracks on 9 gcell edges of M3 and M4 (open)
+     - 8 tracks on 8 gcell edges of M3 (open)
 
 The grade's models at SS and FF were written each in a session of its own,
 like the base's, and pass ``make views-check SPEED_GRADE=1ghz``, every one of

@@ -118,9 +118,8 @@ Threshold voltage
   the engine cones on LVT and SLVT, while flip-flops and clock gates stay off
   SLVT. The SLVT share is measured on the final netlist by ``make vt-share``
   against the 28% limit, and sign-off reports leakage with the power.
-  In run r16 the grade's final netlist has 12.8% SLVT of 101,172 cells,
-  against 4.1% of 93,866 at 830 MHz. Run r16 has no record of the grade's
-  leakage.
+  In run r17 the grade's final netlist has 12.6% SLVT of 100,209 cells,
+  against 4.1% of 93,866 at 830 MHz in run r16.
 
 Placement
   The outline, macro placement and pins are those of the base. No path at
@@ -137,15 +136,23 @@ Clock tree
   The lead gives the SRAM read paths, the worst group at 1 GHz, 35 ps or more,
   and takes it from the address and write paths into the banks, which at
   -20.7 ps were the smaller gap. The same window after routing aims to hold
-  the port registers within 30 ps of the mean arrival. In run r16 it moved 7
-  cells and left them between -32.1 and +45.3 ps of the mean at SS, on the
-  layout tool's extraction.
+  the port registers within 30 ps of the mean arrival. In run r17 it left
+  them between -32.8 and +49.1 ps of the mean at SS, on the layout tool's
+  extraction.
 
 Setup repair
   Every repair after the clock tree keeps 20 ps of setup slack in hand
   (``SETUP_SLACK_MARGIN``), where the 830 MHz flow repairs to zero. Run r11
   showed that a change early in the flow can cost 33 ps by what the later
   steps place, size and clock, and a repair to zero leaves nothing for it.
+  After routing, the repair extracts the wires and reads the SDC again
+  before each pass (``ROUTED_PORT_REFERENCE``), so that the port budgets
+  count from the register that sign-off takes as its reference, and aims at
+  30 ps (``ROUTED_SETUP_MARGIN``). Read before extraction, that register lay
+  34.6 ps before sign-off's, and the layout tool's extraction read a
+  through-bus input path 23 ps faster than sign-off's. Together they had
+  the layout tool read that path at +36.3 ps at SS where sign-off read
+  -16.0 ps (run r16).
 
 Hold
   Hold is repaired at FF to 7 ps, with the same delay cells, which keeps 6 ps
@@ -159,6 +166,11 @@ Routing
   setting since run r13. Nets keep
   their timing weights in the global route. Without them the route had no
   overflow, but sign-off setup fell by 30 ps (run r12).
+  The port buffer stage runs again before global routing
+  (``PORT_NETS_AT_ROUTE``). The placement stage leaves free an input whose
+  only load is an inverter, and in the grade the repair after the clock tree
+  hung an OR2 on ``rel_out_ready`` beside its buffer, which sign-off's
+  electrical check refused (run r17).
 
 Power and IR drop
   Power at 1 GHz, with the workload's activity and the scaled macro power,
@@ -172,10 +184,12 @@ grade needs no new design review.
 Result
 ------
 
-Run r16 rebuilt the grade from the RTL at commit 37b928c with the flow at
-commit b7ad344. Its sign-off run with ``--record`` stopped before it wrote its
-report, so the grade has no sign-off in run r16. Its slack check had failed
-setup in ``func`` at SS by 16.0 ps, at 33 of 47,246 endpoints, the worst from
-``through_in_data[161]`` to ``u_through_stage.data_q[161]``. The global route
-overflow before detailed routing is 9 tracks on M3 and M4, not zero, and stays
-open.
+Run r17 rebuilt the grade with the flow at commit 84ed4a0 from the RTL at
+commit 37b928c. Its whole sign-off with ``--record`` passed 25 checks, among
+them slack (setup +16.5 ps at SS in ``func``, +186.1 ps in ``shift``, hold
++10.1 ps at FF), electrical, IR drop, power (107.3 mW), DRC and LVS. The
+checks ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` failed because
+their shared constraint audit at SS ran past its time-out while CI ran beside
+it, so the configuration doubles the time-outs and the run was started again.
+The global route overflow before detailed routing is 8 tracks on M3, not
+zero, and stays open.

@@ -403,3 +403,33 @@ check holds later runs to it.
      - 0
      - \-
      - \-
+   * - :doc:`r17-grade-ports` 1 GHz grade, first layout
+     - 1ffc75a
+     - GDS, sign-off's slack check; whole sign-off stopped after electrical failed (``rel_out_ready``)
+     - +26.9 / +190.2
+     - 0
+     - +10.0
+     - 9
+     - \-
+     - 100,206
+     - \-
+   * - :doc:`r17-grade-ports` 1 GHz grade, second layout
+     - 84ed4a0
+     - GDS, whole sign-off with ``--record`` (25 checks passed, the SS constraint audit timed out)
+     - +16.5 / +186.1
+     - 0
+     - +10.1
+     - 8
+     - 0
+     - 100,209
+     - 15,459
+   * - :doc:`r17-grade-ports` metal revision, run r16 layout
+     - b7ad344
+     - whole sign-off with ``--record`` (SIGNOFF PASS, 30 checks)
+     - +38.7 / +401.2
+     - 0
+     - +10.4
+     - \-
+     - 0
+     - 93,866
+     - 15,042

@@ -45,51 +45,150 @@ tool's extraction also read the input wire at 23.6 fF against sign-off's 25.6
 fF and the path 23 ps faster. A second reading of the SDC replaces the first
 reference register, so the two-corner session keeps one set of port delays.
 
-Fix
----
+First fix: the reference register
+---------------------------------
 
 For the grade, the routed repair now extracts the wires and reads the SDC
 again before each of its two passes (``ROUTED_PORT_REFERENCE``), and keeps
 30 ps of setup in hand for the difference in extraction
-(``ROUTED_SETUP_MARGIN``). Both are off unless set, so the route stage of the
-830 MHz flow runs as before: rebuilt with the new script, the base's routed
-database equals run r16's by checksum.
+(``ROUTED_SETUP_MARGIN``). The first pass began at -13.7 ps and ended at +14.4
+ps, and the second ended at +19.5 ps with hold +10.7 ps on the layout tool's
+extraction (run r16: +4.5 ps and +10.2 ps). Sign-off's slack check then
+passed every item, setup +26.9 ps at SS in ``func`` and hold +10.0 ps at FF,
+but its electrical check failed::
 
-The first pass began at -13.7 ps and ended at +14.4 ps, the port register
-stage found the same branches as in run r16, and the second pass ended at
-+19.5 ps with hold +10.7 ps on the layout tool's extraction (run r16: +4.5 ps
-and +10.2 ps). Floorplan, placement, clock tree and global route are run r16's,
-so the 9 tracks of global route overflow stay.
+   fail port_buffers: 1 ports meet logic with no buffer or pad between: rel_out_ready
+
+After placement the only load of ``rel_out_ready`` was an inverter, which the
+port buffer stage does not count as a buffer, so it left the port net free.
+The repair after the clock tree then hung an OR2 on the net beside a new
+buffer. In run r16 the routed repair had happened to move that OR2 behind a
+buffer, and this time it did not.
+
+Second fix: port nets held before global routing
+------------------------------------------------
+
+For the grade, the port buffer stage runs again before global routing
+(``PORT_NETS_AT_ROUTE``): it moved the OR2 behind the buffer and held 991
+port nets. The global route overflow fell from 9 tracks to 8, all on M3. The
+routed repair's second pass began at -1.4 ps after the port register stage
+and ended at +0.7 ps, short of its 30 ps aim, on paths from the descriptor
+inputs to ``u_distributor.skid_data_q``.
 
 .. list-table:: The 1 GHz grade, sign-off figures
    :header-rows: 1
 
    * - Figure
      - Run r16
-     - Run r17
+     - r17, first layout
+     - r17, second layout
    * - setup at SS, ``func`` (ps)
      - -16.0, TNS -181.5, 33 endpoints
      - +26.9, TNS 0
+     - +16.5, TNS 0
    * - setup at SS, ``shift`` (ps)
      - not reached
      - +190.2
+     - +186.1
    * - hold at FF (ps)
      - not reached
      - +10.0
+     - +10.1
    * - worst setup endpoint
      - ``through_in_data[161]``
      - ``through_in_data[364]``
+     - ``through_in_data[203]``
+   * - electrical
+     - passed
+     - failed (``rel_out_ready``)
+     - passed
+   * - global route overflow (tracks)
+     - 9
+     - 9
+     - 8
    * - placed cells, SLVT share
      - 101,172, 12.8%
      - 100,206, 13.1%
-   * - global route overflow
-     - 9 tracks
-     - 9 tracks
+     - 100,209, 12.6%
 
-The worst input path now runs through an HB1xp67 port buffer (139 ps) and two
-hold buffers (125 and 38 ps) with +26.9 ps.
+The worst input path of the second layout runs through a port buffer and two
+hold buffers, as in run r16, and keeps +16.5 ps.
+
+The whole sign-off of the second layout with ``--record`` passed 25 checks,
+among them slack, electrical, IR drop, power (107.3 mW at TT), DRC, LVS,
+bench and mutants, and ended::
+
+   SIGNOFF FAIL funchal_tre_1ghz (not signed off): 25 passed; failed: clocks, sdc, constrained, exceptions
+   run openroad had not finished after 60 minutes (patience = 3 triples every time-out); see .../timing/func/SS/audit.log
+
+The four failed checks share one constraint audit at SS in ``func``, which
+ran past its time-out while CI ran beside it. The grade's configuration now
+doubles every time-out (``patience = 6``), and the whole sign-off was started
+again alone.
 
 .. image:: r17-1ghz-layout.png
+
+The other layouts
+-----------------
+
+Both switches are off unless set, so the 830 MHz flow runs as before. Its
+route stage was run again with each new script on copies of the base's and
+the derivative's databases, and each routed database equals run r16's by
+checksum. The base, the eco, the metal revision and the derivative therefore
+keep their run r16 layouts and sign-off.
+
+Equivalence of the routed netlists
+----------------------------------
+
+The project's own proof of the routed four-engine netlists straight from the
+RTL ended undecided in run r16. Its report named one register of the
+reference without a partner, ``u_release_merge.mask_q[4]``, which synthesis
+leaves out of every netlist, while the same proof of the placed netlist
+passed. The proof now goes by steps, each against a netlist already proved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Proved against
+     - Result
+   * - base, placed
+     - the RTL
+     - equivalent
+   * - base, final
+     - base, placed
+     - equivalent
+   * - eco
+     - base, final
+     - equivalent
+   * - metal, synthesized
+     - the patched RTL
+     - equivalent
+   * - metal, final
+     - metal, synthesized
+     - equivalent
+   * - grade and derivative, final
+     - their placed netlists
+     - equivalent
+
+The steps after the placed netlist took 3 to 61 s of the checker's time. The base's final netlist with
+one AND2 changed to an OR2 (``make equivalence-selftest``) gives::
+
+   Verdict: NOT-EQUIVALENT (exit 1)
+
+The ``routed_equivalence`` row was removed from ``signoff/pending``.
+
+The eco budgets tool row
+------------------------
+
+The ``eco_port_budgets`` row was tried a fourth time with signoff 1.6d, on a
+copy of commit 1ffc75a whose eco SDC keeps the base budgets (40% and 45%,
+481.6 ps on ``desc_in_data``). The command passed it
+(``signoff run signoff/funchal_tre.toml -D variant=eco --only sdc``)::
+
+   PASS  sdc          23 of 23 items passed, 6451 s
+
+so the row stays, with this try added.
 
 The metal revision's sign-off
 -----------------------------
