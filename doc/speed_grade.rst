@@ -185,11 +185,12 @@ Result
 ------
 
 Run r17 rebuilt the grade with the flow at commit 84ed4a0 from the RTL at
-commit 37b928c. Its whole sign-off with ``--record`` passed 25 checks, among
-them slack (setup +16.5 ps at SS in ``func``, +186.1 ps in ``shift``, hold
-+10.1 ps at FF), electrical, IR drop, power (107.3 mW), DRC and LVS. The
-checks ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` failed because
-their shared constraint audit at SS ran past its time-out while CI ran beside
-it, so the configuration doubles the time-outs and the run was started again.
+commit 37b928c, and its whole sign-off with ``--record`` gave SIGNOFF PASS
+(29 checks): setup +16.5 ps at SS in ``func`` and +186.1 ps in ``shift``, hold
++10.1 ps at FF, port registers within 47.5, 45.5 and 43.0 ps of the mean at
+SS, TT and FF (sign-off's bound at 1.000 ns is 50 ps), IR drop 2.15% and
+2.60%, 107.3 mW. A first run ended SIGNOFF FAIL because the constraint audit
+at SS ran past its time-out while CI ran beside it, so the configuration
+doubles the time-outs (``patience = 6``).
 The global route overflow before detailed routing is 8 tracks on M3, not
 zero, and stays open.

@@ -415,7 +415,7 @@ check holds later runs to it.
      - \-
    * - :doc:`r17-grade-ports` 1 GHz grade, second layout
      - 84ed4a0
-     - GDS, whole sign-off with ``--record`` (25 checks passed, the SS constraint audit timed out)
+     - GDS, whole sign-off with ``--record`` (SIGNOFF PASS, 29 checks, after a run whose SS constraint audit timed out)
      - +16.5 / +186.1
      - 0
      - +10.1

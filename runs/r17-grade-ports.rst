@@ -123,8 +123,16 @@ bench and mutants, and ended::
 
 The four failed checks share one constraint audit at SS in ``func``, which
 ran past its time-out while CI ran beside it. The grade's configuration now
-doubles every time-out (``patience = 6``), and the whole sign-off was started
-again alone.
+doubles every time-out (``patience = 6``), and the whole sign-off, run again
+alone, passed (its audit took 4,765 s)::
+
+   SIGNOFF PASS funchal_tre_1ghz: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   port_skew/func/SS/clk: 0.047535 ns (at most 0.05), u_distributor.skid_data_q[50]$_DFFE_PP_/CLK at 0.489, mean 0.4414; 0 of 1014 port registers over
+
+with IR drop 2.15% and 2.60% and 107.3 mW. The port registers lie within
+47.5 / 45.5 / 43.0 ps of the mean, against 12.8 ps in run r13: the
+descriptor input registers hang on late leaves, which the port register
+stage did not move. This is within sign-off's bound and was not pursued.
 
 .. image:: r17-1ghz-layout.png
 

@@ -46,11 +46,15 @@ funchal_tre_1ghz,bench_descriptors_per_kcycle,1000
 funchal_tre_1ghz,cell_area_um2,15459.1
 funchal_tre_1ghz,core_area_um2,77176
 funchal_tre_1ghz,die_area_um2,78508.8
+funchal_tre_1ghz,excepted_endpoints,724
+funchal_tre_1ghz,exceptions,12
 funchal_tre_1ghz,hold_slack_ns,0.010072
+funchal_tre_1ghz,max_delays_ns,1
 funchal_tre_1ghz,period_ns,1
 funchal_tre_1ghz,power_mw,107.265
 funchal_tre_1ghz,setup_slack_ns,0.016526
 funchal_tre_1ghz,synth_cells,75044
+funchal_tre_1ghz,timed_endpoints,95966
 funchal_tre_1ghz,wire_length_um,1.0319e+06
 funchal_tre_e3,bench_descriptors_per_kcycle,999
 funchal_tre_e3,bench_descriptors_per_kcycle_one_in_eight,998

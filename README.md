@@ -27,7 +27,7 @@ ended in run r17 (`runs/r17-grade-ports.rst`), on its run r16 layout:
 | `funchal_tre-base` | SIGNOFF PASS, 29 checks | setup +47.4 ps, hold +10.4 ps, port registers within 26.9 ps |
 | `funchal_tre-eco` | SIGNOFF PASS, 30 checks | setup +38.5 ps, hold +10.4 ps, 0 cells disturbed |
 | `funchal_tre-metal` | SIGNOFF PASS, 30 checks (signed off in run r17, commit 6a3ad4b) | setup +38.7 ps, hold +10.4 ps, port registers within 27.6 ps; the frozen check finds no change to the eco's cells, clock tree, pins or base layers |
-| `funchal_tre_1ghz` | laid out again in run r17 (flow at commit 84ed4a0): SIGNOFF FAIL, 25 checks passed, clocks, sdc, constrained and exceptions failed on a time-out of their shared constraint audit; run again with doubled time-outs | setup +16.5 ps, hold +10.1 ps |
+| `funchal_tre_1ghz` | SIGNOFF PASS, 29 checks (laid out again in run r17, flow at commit 84ed4a0) | setup +16.5 ps, hold +10.1 ps, port registers within 47.5 ps (sign-off's bound 50 ps) |
 | `funchal_tre_e3` | SIGNOFF OPEN, 28 checks passed, the workload goal open (in `signoff/pending`) | setup +43.7 ps, hold +10.7 ps, port registers within 21.3 ps; 999 descriptors per 1000 cycles over 102,400 cycles |
 
 Release 1.4 (`doc/release-1.4.rst`, tag `v1.4` on b8433a8) holds the
@@ -51,8 +51,6 @@ that record them in `runs/signoff.csv`. Own checks name their make target. The
 eco and the metal revision are timed at the eco budgets, the base and the
 grade at the base budgets, the grade's as shares of 1.000 ns. The derivative
 is timed at the tighter of the two budget sets, which its locked limits hold.
-The grade's port register figures are missing, since its clocks check did not
-end.
 
 | Target | Required | Base | Eco | Metal | 1 GHz grade | Three-engine derivative |
 |---|---|---|---|---|---|---|
@@ -60,13 +58,13 @@ end.
 | scan shift, setup at SS | 100 MHz | +401.5 ps (the clock-domain crossing bound) | +401.5 ps | +401.2 ps | +186.1 ps | +354.3 ps |
 | hold, every corner, both modes | 0 ps, and 6 ps of margin for timing at the chip top | +10.4 ps (FF) | +10.4 ps | +10.4 ps | +10.1 ps | +10.7 ps |
 | port budgets at the eco values | met by base and eco | +34.4 ps setup, +10.3 ps hold (`make eco-budgets`, the eco stage's extraction) | +34.6 ps, +10.3 ps (the same check) | signed off at them | not required | signed off at them |
-| port register arrival | within 30 ps of the mean, every corner | 26.9 / 25.4 / 23.9 ps at SS / TT / FF | 27.6 / 25.9 / 24.2 | 27.6 / 25.9 / 24.2 | -32.8 to +49.1 ps at SS after routing (the flow's stage); sign-off's check did not end | 21.3 / 11.1 / 12.2 |
+| port register arrival | within 30 ps of the mean, every corner | 26.9 / 25.4 / 23.9 ps at SS / TT / FF | 27.6 / 25.9 / 24.2 | 27.6 / 25.9 / 24.2 | 47.5 / 45.5 / 43.0, within sign-off's 5% (50 ps), past the 30 ps of this row | 21.3 / 11.1 / 12.2 |
 | throughput | 1000 descriptors per 1000 cycles; one in eight out of order, one in ten with 3 engines | 1000 over 20,480 cycles | 1000 | 1000 | 1000 | 999 over 102,400 cycles (open); 999.59 to 1000.00 on seeds 1 to 24 |
 | insert latency | at most 26 cycles | bench `latency` passes (L = 10) | the same RTL | the same, with the metal RTL | the same RTL | bench `latency` passes on engines 0 to 2 |
 | size | synthesized cells at most 150,000 (120,000 with 3 engines), buffers and ties aside | 12 SRAMs; 73,123 synthesized; 93,866 placed | the base's netlist; 93,866 placed | the eco's netlist with the metal change; 93,866 placed | 75,044 synthesized; 100,209 placed | 9 SRAMs, at most 120,000: 65,075 synthesized; 86,919 placed |
 | outline | about 2.5:1, 50% utilization | 439.074 x 175.770 um core (2.498:1), 50.0% | 50.0% | 50.0% | the frozen outline | 384.264 x 153.900 um core (2.497:1), 54.3% |
 | spare cells | every cell within 30 um of a module, 1 to 3% of the cell area, tied (`make spares`) | 92 modules, 1.94%, worst reach 25.95 um | the same modules | 17 used, the rest tied and open | 1.88%, 25.95 um | 80 modules, 1.75%, 24.81 um; flip-flops on 45 ungated `clk` leaves |
-| static IR drop | at most 3% per rail | 1.79% VDD, 2.17% VSS (an estimate on the SRAMs' stated power) | the same | 1.79% VDD, 2.17% VSS | passed (the check's figures were not kept) | 1.51% VDD, 1.27% VSS |
+| static IR drop | at most 3% per rail | 1.79% VDD, 2.17% VSS (an estimate on the SRAMs' stated power) | the same | 1.79% VDD, 2.17% VSS | 2.15% VDD, 2.60% VSS | 1.51% VDD, 1.27% VSS |
 | power at TT, workload, an estimate | | 89.0 mW, 73.4 in the macros | 89.5 mW | 89.5 mW | 107.3 mW | 71.5 mW, 55.1 in the macros |
 | SLVT share | at most 28% of cells (`make vt-share`) | 4.1% | 4.1% | 4.1% | 12.6% | 3.3% |
 | routing layers | signal M1 to M7, power M8 and M9 | as required | as required | as required | as required | as required |
@@ -102,6 +100,9 @@ Closed:
 - protocol models (`make model`, outside CI): no error in either model
 - testbench: twelve runs, coverage 99.4% of lines and 98.6% of branches,
   mutants 93.3% of all and 95.0% of control caught (run r16, base)
+- the 1 GHz grade laid out again in run r17 and signed off whole with
+  `--record`: SIGNOFF PASS (its run r16 setup miss came from the routed
+  repair's reference register, chosen before the wires were extracted)
 - base and eco laid out again on the frozen outline from the new freeze and
   signed off whole with `--record`: SIGNOFF PASS on both, and the metal
   revision on the new eco: SIGNOFF PASS
@@ -143,11 +144,9 @@ Open (each stands in `signoff/pending`):
   e3-rate-trace`, run r16). The release port is loaded to exactly its
   capacity, so a backlog in one engine drains only when the others send less
   than their share (the derivative's notes, "Sustained rate").
-- the 1 GHz grade's sign-off: its layout of run r17 passed 25 checks, slack
-  among them (setup +16.5 ps, hold +10.1 ps), and its constraint audit at SS
-  ran past the time-out that four checks wait on. Its run r16 setup miss came
-  from the routed repair's reference register, chosen before the wires were
-  extracted (`runs/r17-grade-ports.rst`), and is closed.
+- the 1 GHz grade's port registers lie up to 47.5 ps from the mean clock
+  arrival (run r17), within sign-off's 5% of the period but past the 30 ps
+  that the 830 MHz layouts keep; no row, since sign-off's bound is met
 - global route overflow before detailed routing: base 1 track
   (`base_route_overflow`), the grade 8 (`grade_route_overflow`, run r17), the
   derivative 6 (`e3_route_overflow`), each one track over on single gcell
