@@ -15,7 +15,7 @@ metal.
 
 ![Base placement by unit, run r16: engines, distributor, release merge, through stage and registers in colour, SRAMs and pins outlined, the 92 spare modules in magenta](runs/r16-base-placement.png)
 
-**Status: not every level is signed off.** The RTL was frozen again at commit
+**Status: every level but the derivative is signed off; the derivative is open on its sustained rate.** The RTL was frozen again at commit
 37b928c to repair the APB handshake under a reset of either domain alone and
 the sequence compares at a distance of 2^31, and run r16 rebuilt every
 layout from it (`runs/r16-repairs.rst`). Each level was then signed off whole
