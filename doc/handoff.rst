@@ -273,7 +273,8 @@ Resets and the APB crossing
 ---------------------------
 
 ``rst_n`` resets the core clock domain and ``presetn`` the APB slave. Each may
-be asserted at any time, independently of the other and of the clocks. Each is
+be asserted at any time, independently of the other, with ``pclk`` running
+through every core reset (see :doc:`interface`). Each is
 released through a two-flop synchronizer in its own clock domain. The SDC
 bounds the path from each reset pin to its synchronizer to 1.2 ns and sets no
 hold requirement on it. ``desc_in_ready``, ``rel_out_valid`` and

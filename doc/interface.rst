@@ -473,6 +473,11 @@ the first rising edge after the reset input rises, provided that the rise
 meets the setup time of the reset synchronizer before that edge. A rise that
 misses it moves every figure below one edge later.
 
+``pclk`` must run while ``rst_n`` is low and until ``STATUS`` bit 0 reads 1,
+power-up included. After a core reset during which it did not, core register
+accesses are held with ``apb_pready`` low until a core reset during which it
+runs.
+
 Core reset
 ~~~~~~~~~~
 

@@ -221,8 +221,8 @@ the access waits, it ends the same way.
 ``apb_reset_n`` resets neither the request phase, its request words nor the
 two synchronizers from ``clk``. While the synchronized ``core_ready`` is low the
 request phase follows the synchronized acknowledge phase, whatever
-``apb_reset_n`` does, which sets both phases equal after every core reset and
-at power-up.
+``apb_reset_n`` does, which sets both phases equal after every core reset
+during which ``pclk`` runs, power-up included.
 
 Core register file
 ~~~~~~~~~~~~~~~~~~
