@@ -70,6 +70,30 @@ ci-e3: e3-rtl
 	signoff run $(E3_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci-e3
 	$(MAKE) --no-print-directory LEVEL=funchal_tre_e3 ci-early-synth
 
+# the workload run's rate on many seeds, each over the bench's measuring window, built as the
+# sign-off command builds the bench; LEVEL=funchal_tre_e3 takes the derivative
+RATE_DESIGN = $(if $(filter funchal_tre_e3,$(LEVEL)),$(E3_DESIGN),design.json)
+RATE_SEEDS ?= $(shell seq 1 24)
+RATE_JOBS ?= 8
+SEEDS_DIR = $(BUILD)/rate/$(or $(LEVEL),funchal_tre)
+SEEDS_SOURCES = $(shell python3 -c 'import json; d = json.load(open("$(RATE_DESIGN)")); \
+  print(" ".join(d["files"] + ["sim/fakeram7_256x256.sv", "sim/fakeregfile_64x64.sv"] + d["bench"]["files"]))')
+SEEDS_DEFINES = $(shell python3 -c 'import json; d = json.load(open("$(RATE_DESIGN)")); \
+  print(" ".join("-D" + x for x in d["bench"].get("defines", [])))')
+
+.PHONY: rate-seeds
+rate-seeds: $(if $(filter funchal_tre_e3,$(LEVEL)),e3-rtl)
+	rm -rf $(SEEDS_DIR) && mkdir -p $(SEEDS_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY $(SEEDS_DEFINES) -Itb -j 4 --Mdir $(SEEDS_DIR)/obj \
+	  --top-module funchal_tre_tb -o bench sim/icg_asap7.sv $(SEEDS_SOURCES) > $(SEEDS_DIR)/build.log 2>&1 \
+	  || { tail $(SEEDS_DIR)/build.log; exit 1; }
+	printf '%s\n' $(RATE_SEEDS) | xargs -P $(RATE_JOBS) -I SEED sh -c \
+	  '$(SEEDS_DIR)/obj/bench +test=workload +seed=SEED > $(SEEDS_DIR)/seedSEED.log 2>&1'
+	python3 scripts/rate_seeds.py $(addprefix $(SEEDS_DIR)/seed,$(addsuffix .log,$(RATE_SEEDS))) \
+	  | tee $(SEEDS_DIR)/summary.txt
+	! python3 scripts/rate_seeds.py tests/cases/rate_seeds_cut.log > /dev/null 2>&1
+
 # both revisions and the 1 GHz grade from the frozen RTL to GDS, their views, the sign-off
 # command on each, one run at a time, and the project's own checks on each final netlist and
 # layout and on the base layout at the eco budgets; every step runs, and any failure fails

@@ -43,7 +43,6 @@ $(E3_UNIT_FILES): $(E3_RTL_DIR)/patched
 # window and where the backlog sits at every stall of it. The bench runs unchanged inside
 # sim/tre_rate_trace.sv, built as the sign-off command builds the bench, so that the traffic
 # is the same.
-RATE_SEEDS ?= $(shell seq 1 24)
 RATE_WINDOW := $(shell python3 -c 'import json, re; d = json.load(open("$(E3_DESIGN)")); \
   print(re.search(r"window_cycles=(\d+)", d["bench"]["plusargs"][0]).group(1))')
 RATE_DIR = $(BUILD)/e3/rate
