@@ -71,27 +71,37 @@ ci-e3: e3-rtl
 	$(MAKE) --no-print-directory LEVEL=funchal_tre_e3 ci-early-synth
 
 # the workload run's rate on many seeds, each over the bench's measuring window, built as the
-# sign-off command builds the bench; LEVEL=funchal_tre_e3 takes the derivative
+# sign-off command builds the bench; LEVEL=funchal_tre_e3 takes the derivative.
+# RATE_QUEUE_DEPTH=N is a trial: the derivative's distributor and engine queues, with N
+# operations a queue, take the place of the level's own
 RATE_DESIGN = $(if $(filter funchal_tre_e3,$(LEVEL)),$(E3_DESIGN),design.json)
 RATE_SEEDS ?= $(shell seq 1 24)
 RATE_JOBS ?= 8
-SEEDS_DIR = $(BUILD)/rate/$(or $(LEVEL),funchal_tre)
+RATE_QUEUE_DEPTH ?=
+SEEDS_DIR = $(BUILD)/rate/$(or $(LEVEL),funchal_tre)$(if $(RATE_QUEUE_DEPTH),_queue$(RATE_QUEUE_DEPTH))
+SEEDS_UNITS = $(if $(RATE_QUEUE_DEPTH),$(addprefix $(SEEDS_DIR)/units/,$(E3_UNITS)))
 SEEDS_SOURCES = $(shell python3 -c 'import json; d = json.load(open("$(RATE_DESIGN)")); \
-  print(" ".join(d["files"] + ["sim/fakeram7_256x256.sv", "sim/fakeregfile_64x64.sv"] + d["bench"]["files"]))')
+  units = "$(E3_UNITS)".split() if "$(RATE_QUEUE_DEPTH)" else []; \
+  files = [f for f in d["files"] if f.split("/")[-1] not in units] + "$(SEEDS_UNITS)".split(); \
+  print(" ".join(files + ["sim/fakeram7_256x256.sv", "sim/fakeregfile_64x64.sv"] + d["bench"]["files"]))')
 SEEDS_DEFINES = $(shell python3 -c 'import json; d = json.load(open("$(RATE_DESIGN)")); \
   print(" ".join("-D" + x for x in d["bench"].get("defines", [])))')
 
 .PHONY: rate-seeds
-rate-seeds: $(if $(filter funchal_tre_e3,$(LEVEL)),e3-rtl)
+rate-seeds: $(if $(or $(filter funchal_tre_e3,$(LEVEL)),$(RATE_QUEUE_DEPTH)),e3-rtl)
 	rm -rf $(SEEDS_DIR) && mkdir -p $(SEEDS_DIR)
+	$(if $(RATE_QUEUE_DEPTH),mkdir -p $(SEEDS_DIR)/units && for unit in $(E3_UNITS); do \
+	  sed 's/parameter int QUEUE_DEPTH = 32/parameter int QUEUE_DEPTH = $(RATE_QUEUE_DEPTH)/' \
+	    $(E3_RTL_DIR)/$$unit > $(SEEDS_DIR)/units/$$unit; \
+	  grep -q 'QUEUE_DEPTH = $(RATE_QUEUE_DEPTH)$$' $(SEEDS_DIR)/units/$$unit || exit 1; done)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY $(SEEDS_DEFINES) -Itb -j 4 --Mdir $(SEEDS_DIR)/obj \
 	  --top-module funchal_tre_tb -o bench sim/icg_asap7.sv $(SEEDS_SOURCES) > $(SEEDS_DIR)/build.log 2>&1 \
 	  || { tail $(SEEDS_DIR)/build.log; exit 1; }
 	printf '%s\n' $(RATE_SEEDS) | xargs -P $(RATE_JOBS) -I SEED sh -c \
 	  '$(SEEDS_DIR)/obj/bench +test=workload +seed=SEED > $(SEEDS_DIR)/seedSEED.log 2>&1'
-	python3 scripts/rate_seeds.py $(addprefix $(SEEDS_DIR)/seed,$(addsuffix .log,$(RATE_SEEDS))) \
-	  | tee $(SEEDS_DIR)/summary.txt
+	set -o pipefail; python3 scripts/rate_seeds.py \
+	  $(addprefix $(SEEDS_DIR)/seed,$(addsuffix .log,$(RATE_SEEDS))) | tee $(SEEDS_DIR)/summary.txt
 	! python3 scripts/rate_seeds.py tests/cases/rate_seeds_cut.log > /dev/null 2>&1
 
 # both revisions and the 1 GHz grade from the frozen RTL to GDS, their views, the sign-off
