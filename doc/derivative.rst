@@ -3,8 +3,8 @@ Three-engine derivative
 
 The derivative ``funchal_tre_e3`` is Funchal-TRE with three engines, built as
 a level of its own for a chip that takes the block with three engines. The
-requirements accept this size, because the block then still takes one
-descriptor per cycle, sustained, with one segment in ten out of order. It
+requirements accept this size, and rate it at the same one descriptor per
+cycle with one segment in ten out of order. It
 serves contexts 0 to 191 with 3 engines, 6 tower banks and 3 context tables,
 9 SRAMs in all. Its units are those of the frozen RTL but for deeper engine
 queues, its APB slave and core
@@ -158,40 +158,45 @@ The design file gives the testbench the define ``TRE_E3``, and the testbench
 overrides no parameter. The reference model takes the engine count
 (``--engines 3``). The sign-off configuration requires the sustained workload
 to reach 1000 descriptors per 1000 cycles with one segment in ten out of order,
-spread over contexts 0 to 191. The design file has the workload run measure
-over 102,400 cycles (``+window_cycles``), five times the block's window. The
-derivative's runs are listed in the testbench's own notes, "Funchal-TRE
-testbench".
+chosen at random and spread over contexts 0 to 191. The workload run measures
+over 102,400 cycles, as the block's does. The derivative's runs are listed in
+the testbench's own notes, "Funchal-TRE testbench".
 
 Sustained rate
 --------------
 
-The derivative misses the sustained rate. Over 102,400 cycles the workload
-gives 999.59 to 1000.00 descriptors per 1000 cycles on seeds 1 to 24 (mean
-999.85), and the bench prints 999 on 21 of them and 1000 on seeds 8, 20 and
-21. The worst 1000-cycle window of the 24 holds 975 descriptors (run r16,
-``make e3-rate-trace``). The goal stays at 1000 and the miss stands in
-``signoff/pending``.
+The derivative misses the sustained rate. With one segment in ten early at
+random, the workload gives 996.77 to 999.03 descriptors per 1000 cycles over
+102,400 cycles on seeds 1 to 24 (mean 998.10), and the bench prints 998 on
+the design file's seed and 999 on seed 4 alone. The worst 1000-cycle window of
+the 24 holds 932 descriptors (run r18, ``make rate-seeds
+LEVEL=funchal_tre_e3``). With exactly every tenth descriptor early the same
+run gives 998 to 1000 over 20,480 cycles (``descriptors_per_kcycle_evenly_spaced``).
+The goal stays at 1000 and the miss stands in ``signoff/pending``.
 
 The release port is the limit. With a descriptor offered in every cycle and
 every descriptor giving one release, the port is loaded to exactly its
-capacity. A run of slow-unit jobs in one engine builds a backlog in that
-engine's queue, and the round-robin merge gives the engine only its third of
-the port, so the backlog drains only when the other engines send less than
-their share. Every cycle in which the port has nothing to send leaves one more
-descriptor inside the block, and once the backlogged queue is full that
-descriptor comes back as a cycle in which ``desc_in_ready`` is low. Over the
-24 windows the port idled for 819 cycles and the input stalled for 354, and at
-every stall the head's engine queue held 31 or 32 operations. The slow units
-are busy 42 to 45% of cycles, their share of the work, so they are not the
-limit, and the same-context hold never acts at a stall.
+capacity. An early segment gives no release when it arrives and its fill gives
+two or more, so the releases that an engine has to send come in bursts, and
+the round-robin merge gives the engine only its third of the port while the
+others have work. Every cycle in which the port has nothing to send leaves
+one more descriptor inside the block, and once an engine's queue is full that
+descriptor comes back as a cycle in which ``desc_in_ready`` is low. Early
+segments at random come in longer runs in one engine than evenly spaced ones,
+so the swings are larger. Over the 24 windows the port idled for 4,957 cycles
+and the input stalled for 4,673 in 1,696 events, and at every stall the head's
+engine queue held 31 or 32 operations (``make e3-rate-trace``, run r18). The
+slow units are busy 43 to 47% of cycles, so they are not the limit.
 
-Deeper queues only move the miss to a longer window: queues of 64 give 1000 on
-all 24 seeds over 102,400 cycles but 999.94 to 999.98 on 3 of 8 seeds over
-409,600, for about 9,200 more registers. A merge that serves the fullest queue
-first would drain the backlog, and fails the close rule of :doc:`interface`
-(design review E3). The four-engine block at its own rating, one in eight,
-gives 999.3 to 1000.0 over the same window.
+Deeper queues shorten the stalls. With the early segments at random, queues
+of 64 give 998.65 to 999.90 on the same seeds and queues of 128 give 999.33
+to 1000.00, 1000 printed on 22 of 24 (``make rate-seeds LEVEL=funchal_tre_e3
+RATE_QUEUE_DEPTH=128``, run r18). Queues of 128 add 27,648 registers (3 x 96
+x 96), about 13,000 um2 of standard cells, which the frozen die of 60,305
+um2 cannot take at the plan's utilization. A merge that serves the fullest
+queue first would drain the backlog, and fails the close rule of
+:doc:`interface` (design review E3). The four-engine block misses its own
+rating in the same way (:doc:`spec`, "Size").
 
 Size
 ----
@@ -517,7 +522,8 @@ frozen outline and signed it off whole at
 commit 4eae86b (run G, recorded in ``runs/signoff.csv``), with
 ``SIGNOFF OPEN``. Every check of the function, logic, layout, decks and
 timing passed. Two targets are open in ``signoff/pending``: the sustained
-workload (998 descriptors per 1000 cycles against 1000) and the global route
+workload (998 descriptors per 1000 cycles against 1000, with exactly every
+tenth descriptor early) and the global route
 overflow (1 track). The run record gives the runs, the worst paths and the figures
 against the block.
 
@@ -539,9 +545,9 @@ against the block.
    * - port budgets
      - the tighter set
      - met (sign-off's timing at 50% and 55%)
-   * - throughput, one segment in ten out of order
+   * - throughput, exactly every tenth descriptor early
      - 1000 per 1000 cycles
-     - 998 (open); 990 with one in eight, for information
+     - 998 (open); 990 with every eighth, for information
    * - synthesized cells, buffers and ties aside
      - at most 120,000
      - 56,843
@@ -608,10 +614,10 @@ and the worst paths.
      - 30 ps
      - 16.7 / 13.1 / 10.3 ps
      - 17.2 / 14.0 / 13.9 ps
-   * - throughput, one segment in ten out of order
+   * - throughput, exactly every tenth descriptor early
      - 1000 per 1000 cycles
-     - 998; 990 with one in eight
-     - 1000; 996 with one in eight
+     - 998; 990 with every eighth
+     - 1000; 996 with every eighth
    * - synthesized cells, buffers and ties aside
      - at most 120,000
      - 56,843
@@ -662,12 +668,18 @@ Run r16 built the derivative again on the frozen outline, from the RTL freeze
 at commit 37b928c with the flow at commit b7ad344, with each engine's channel
 held at 50% during global placement (``CHANNEL_DENSITY``). Its whole sign-off
 with ``--record`` gave ``SIGNOFF OPEN funchal_tre_e3``: 28 checks passed and
-the workload goal is open (999 against 1000, see "Sustained rate"). Port
+the workload goal is open (999 against 1000 with exactly every tenth
+descriptor early, 998 with the early segments at random, see "Sustained
+rate"). Port
 registers lie within 21.3 / 11.1 / 12.2 ps of the mean at SS / TT / FF, the
 worst clock pin slew is 46.3 ps at TT, the static IR drop 1.51% on VDD and
 1.27% on VSS (an estimate on the SRAMs' stated power), the workload's power
 71.5 mW at TT (55.1 in the macros), 65,075 cells synthesized and 54.3%
 utilization; DRC has no marker beyond stock and LVS passes.
+Run r18 signed the same layout off again whole with ``--record``, with the
+early segments of the workload at random: ``SIGNOFF OPEN funchal_tre_e3``,
+28 checks passed and the workload goal open at 998, with every figure above
+unchanged but the workload's power, 71.4 mW.
 
 .. list-table:: Run r16, ``funchal_tre_e3``
    :header-rows: 1

@@ -16,7 +16,10 @@ pins, buffers and wires, which :doc:`eco` describes. The metal revision is the
 eco layout with 17 spare gates wired into the APB slave and the register file
 in M1 to M7 alone (see "Metal revision"). A 1 GHz speed grade of the base
 revision is handed off as well (see "1 GHz speed grade"), and so is the
-derivative with three engines (see "Three-engine derivative").
+derivative with three engines (see "Three-engine derivative"). Every
+configuration meets its targets but the sustained rate, which the workload
+run with its early segments at random leaves at 998 descriptors per 1000
+cycles against 1000 (see "Open items").
 
 Every figure on this page comes from run |run|, built by the flow at commit
 |flow| from the RTL at commit |rtl|, unless it names another run. Run |run|
@@ -569,7 +572,9 @@ r17 with SIGNOFF PASS (30 checks, commit 6a3ad4b). At the eco budgets it keeps
 hold at FF, and its port registers lie within 27.6, 25.9 and 24.2 ps of the
 mean at SS, TT and FF. The ``frozen`` check, which starts from the eco's final
 DEF, finds no change to the base layers, placement, clock tree, ports, pins,
-pin order, outline or the layers V7 to M9.
+pin order, outline or the layers V7 to M9. That run's workload had exactly
+every eighth descriptor early. With the early segments at random its workload
+goal is open (998, run r18, see "Open items").
 
 1 GHz speed grade
 -----------------
@@ -603,7 +608,9 @@ the spare cells of every layout.
    * - ``rst_n``, ``presetn``
      - asynchronous, the path to each synchronizer bounded to 1.0 ns
 
-The grade's whole sign-off in run r17 gave SIGNOFF PASS (29 checks). Its
+The grade's whole sign-off in run r17 gave SIGNOFF PASS (29 checks), on a
+workload with exactly every eighth descriptor early. With the early segments
+at random its workload goal is open (998, run r18, see "Open items"). Its
 port registers lie within 47.5, 45.5 and 43.0 ps of the mean at SS, TT and
 FF, within sign-off's 5% of the period (50 ps) but farther than the base's.
 
@@ -642,7 +649,8 @@ LEVEL=funchal_tre_e3``, timed at the tighter of the block's two budget sets.
 Every figure below comes from run |run|, built by the flow at commit |flow|
 from the RTL at commit |rtl| (the sign-off command unless marked). The
 derivative's whole sign-off gave ``SIGNOFF OPEN funchal_tre_e3``, 28 checks
-passed and the workload goal open. Its port registers lie within 21.3 / 11.1
+passed and the workload goal open, in run |run| and again in run r18 with the
+early segments of the workload at random. Its port registers lie within 21.3 / 11.1
 / 12.2 ps of the mean at SS / TT / FF, its worst clock pin slew is 46.3 ps at
 TT, its static IR drop 1.51% on ``VDD`` and 1.27% on ``VSS``, and its
 workload power 71.5 mW at TT.
@@ -705,8 +713,8 @@ open or close for those contexts is refused (bit 30). ``STATUS[11:8]`` reads
 3 (reset value 0x0000_0300), ``ID`` reads 0x5452_4502, and a ``PENDING_CAP``
 of 0 acts as 448. Each engine queue holds 32 operations, which the
 interface does not show except in the sustained rate: the workload run takes
-999 descriptors per 1000 cycles over its 102,400-cycle window with one segment
-in ten out of order over contexts 0 to 191, against the goal of 1000 (see
+998 descriptors per 1000 cycles over its 102,400-cycle window with one segment
+in ten early at random over contexts 0 to 191, against the goal of 1000 (see
 "Sustained rate" in :doc:`derivative`). Every other port and register
 behaves as :doc:`interface` states.
 
@@ -725,7 +733,7 @@ budgets, so the sign-off command holds its SDC to them, and the block's
 Open items
 ----------
 
-.. list-table:: Rows of the pending list (runs |run| and r17)
+.. list-table:: Rows of the pending list (runs |run|, r17 and r18)
    :header-rows: 1
 
    * - Row
@@ -745,7 +753,15 @@ Open items
    * - ``e3_route_overflow``
      - no global route overflow before detailed routing, for the derivative
      - 6 tracks on 5 gcell edges of M2, M3 and M4
+   * - ``funchal_tre-*:goals:bench_descriptors_per_kcycle`` and
+       ``funchal_tre_1ghz:goals:bench_descriptors_per_kcycle``
+     - 1000 descriptors per 1000 cycles on the workload, one segment in eight
+       early at random, for base, eco, metal and the 1 GHz grade
+     - 998 over the 102,400-cycle window on the design file's seed, 997.83 to
+       999.27 on seeds 1 to 24 (``make rate-seeds``, run r18)
    * - ``funchal_tre_e3:goals:bench_descriptors_per_kcycle``
-     - 1000 descriptors per 1000 cycles on the derivative's workload
-     - 999 over the 102,400-cycle window on the design file's seed, 999.59 to
-       1000.00 on seeds 1 to 24 (``make e3-rate-trace``)
+     - 1000 descriptors per 1000 cycles on the derivative's workload, one
+       segment in ten early at random
+     - 998 over the 102,400-cycle window on the design file's seed, 996.77 to
+       999.03 on seeds 1 to 24 (``make rate-seeds LEVEL=funchal_tre_e3``, run
+       r18)

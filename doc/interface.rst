@@ -338,11 +338,13 @@ Release order
 Throughput
 ~~~~~~~~~~
 
-With ``rel_out_ready`` held high, the block accepts one descriptor in every
-cycle, sustained, when one segment in eight arrives ahead of its predecessor,
-which follows the next time its context is drawn, and the descriptors are
-spread over the contexts of all engines with no context drawn again within 32
-descriptors (one in ten with 3 engines).
+The block is rated to accept one descriptor in every cycle, sustained, with
+``rel_out_ready`` held high, when one segment in eight arrives ahead of its
+predecessor, chosen at random, which follows the next time its context is
+drawn, and the descriptors are spread over the contexts of all engines with no
+context drawn again within 32 descriptors (one in ten with 3 engines). The
+rate that it reaches on that traffic, below the rating, is given in
+:doc:`spec` ("Size") and for 3 engines in :doc:`derivative`.
 
 APB
 ---

@@ -45,8 +45,9 @@ Targets
    * - size
      - 4 engines and 12 SRAMs, at most 150,000 synthesized cells (see "Size")
    * - throughput
-     - one descriptor per cycle sustained, one segment in eight out of order,
-       no context drawn again within 32 descriptors
+     - one descriptor per cycle sustained, one segment in eight out of order
+       at random, no context drawn again within 32 descriptors (missed, see
+       "Size")
    * - insert latency
      - at most 26 cycles from acceptance to the last write, uncontended
    * - search
@@ -208,26 +209,35 @@ failing that with the unit that feeds it.
 Of the registers, 8,783 drive an inverter, because ASAP7 flip-flops have only
 an inverted output. The 12 SRAMs are not counted.
 
-Four engines stand. They give the 12 SRAMs of the plan, serve all 256
-contexts, and take one descriptor per cycle with one segment in eight out of
-order. The 4 engines take 73,123 cells, within the limit with room to
+Four engines stand. They give the 12 SRAMs of the plan and serve all 256
+contexts. The 4 engines take 73,123 cells, within the limit with room to
 spare. Three engines are built as a level of their own, the derivative
 described in :doc:`derivative`, which took 56,914 cells in its trial synthesis
 (run r14) and 63,514 with its deeper engine queues (run r15).
 
-The sustained rate has little margin. The workload run offers one descriptor
-in every cycle, and the block releases at most one a cycle, so each cycle in
+The block misses its sustained rate. With one segment in eight early at
+random, the workload run gives 997.83 to 999.27 descriptors per 1000 cycles
+over 102,400 cycles on seeds 1 to 24 (mean 998.64), and the bench prints 998
+on the design file's seed and 999 on seeds 13 and 24 alone. The worst
+1000-cycle window holds 929 descriptors (run r18, ``make rate-seeds``). With
+exactly every eighth descriptor early the same run gives 998 to 1000 over
+20,480 cycles. The goal of 1000 stays, and the miss stands in
+``signoff/pending`` for every four-engine level.
+
+The release port is the limit. The workload run offers one descriptor in
+every cycle, and the block releases at most one a cycle, so each cycle in
 which the release port has nothing to send leaves one more descriptor inside,
-and the input waits once the queue of the slowest engine is full. With the
-queues of 16 the block gives 1000 descriptors per 1000 cycles on seeds 1, 2,
-5, 6 and 8 of the workload run and 999 on seeds 3, 4 and 7 (run r15), and
-999.3 to 1000.0 over a window of 102,400 cycles on seeds 1 to 24 (run r16), a
-listed weakness of the block. The engine queues of 32 that the derivative
-takes give 1000 on all eight seeds over 20,480 cycles, and they too miss over
-the longer window (:doc:`derivative`, "Sustained rate").
-In the block they would add 6,144 registers (4 x 16 x 96), about 2,900 um2 of
-standard cells after routing, so the outline would be derived again from a
-new RTL freeze and every revision built anew.
+and the input waits once the queue of the engine that holds the backlog is
+full. An early segment gives no release on arrival and its fill gives two or
+more, and with the early segments at random such runs in one engine are long
+enough to fill its queue of 16. Deeper queues absorb them. With the
+derivative's queue units in the block, queues of 32 give 999.60 to 1000.00
+on the same seeds and queues of 64 give 1000.00 on all 24, with no 1000-cycle
+window short (``make rate-seeds RATE_QUEUE_DEPTH=64``, run r18). Queues of 64
+add 18,432 registers (4 x 48 x 96), about 8,700 um2 of standard cells after
+routing. At 50% utilization the core would then need about 94,000 um2
+against the frozen 77,176 um2, so the rate needs a new RTL freeze, a new
+outline and every revision built anew.
 
 Clocks and resets
 -----------------

@@ -433,3 +433,33 @@ check holds later runs to it.
      - 0
      - 93,866
      - 15,042
+   * - :doc:`r18-random-rate` base, run r16 layout
+     - cbc40af
+     - whole sign-off with ``--record``, the early segments at random (SIGNOFF OPEN, 28 passed, the workload goal open at 998)
+     - +47.4 / +401.5
+     - 0
+     - +10.4
+     - \-
+     - 0
+     - 93,866
+     - 15,041
+   * - :doc:`r18-random-rate` eco, run r16 layout
+     - cbc40af
+     - whole sign-off with ``--record``, the early segments at random (SIGNOFF OPEN, 29 passed, the workload goal open at 998)
+     - +38.5 / +401.5
+     - 0
+     - +10.4
+     - \-
+     - 0
+     - 93,866
+     - 15,042
+   * - :doc:`r18-random-rate` derivative, run r16 layout
+     - f697069
+     - whole sign-off with ``--record``, the early segments at random (SIGNOFF OPEN, 28 passed, the workload goal open at 998)
+     - +43.7 / +354.3
+     - 0
+     - +10.7
+     - \-
+     - 0
+     - 86,919
+     - 14,476

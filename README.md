@@ -15,20 +15,23 @@ metal.
 
 ![Base placement by unit, run r16: engines, distributor, release merge, through stage and registers in colour, SRAMs and pins outlined, the 92 spare modules in magenta](runs/r16-base-placement.png)
 
-**Status: every level but the derivative is signed off; the derivative is open on its sustained rate.** The RTL was frozen again at commit
+**Status: no level is signed off. With the early segments of the workload at random, as real traffic has them, every level takes 998 descriptors per 1000 cycles against the goal of 1000 (open in `signoff/pending`), and every other check passes.** The RTL was frozen again at commit
 37b928c to repair the APB handshake under a reset of either domain alone and
 the sequence compares at a distance of 2^31, and run r16 rebuilt every
 layout from it (`runs/r16-repairs.rst`). Each level was then signed off whole
-with `--record`, one run each (`runs/signoff.csv`). The metal revision's run
-ended in run r17 (`runs/r17-grade-ports.rst`), on its run r16 layout:
+with `--record` in runs r16 and r17, on a workload that put exactly every
+eighth (tenth) descriptor early. Run r18 (`runs/r18-random-rate.rst`) draws
+the early segments at random and signed off base, eco and the derivative
+whole again with `--record` on the same layouts; the metal revision and the
+grade ran the lock, design, bench and goals checks on the new workload:
 
-| Level | Verdict | Figures (run r16) |
+| Level | Verdict | Figures |
 |---|---|---|
-| `funchal_tre-base` | SIGNOFF PASS, 29 checks | setup +47.4 ps, hold +10.4 ps, port registers within 26.9 ps |
-| `funchal_tre-eco` | SIGNOFF PASS, 30 checks | setup +38.5 ps, hold +10.4 ps, 0 cells disturbed |
-| `funchal_tre-metal` | SIGNOFF PASS, 30 checks (signed off in run r17, commit 6a3ad4b) | setup +38.7 ps, hold +10.4 ps, port registers within 27.6 ps; the frozen check finds no change to the eco's cells, clock tree, pins or base layers |
-| `funchal_tre_1ghz` | SIGNOFF PASS, 29 checks (laid out again in run r17, flow at commit 84ed4a0) | setup +16.5 ps, hold +10.1 ps, port registers within 47.5 ps (sign-off's bound 50 ps) |
-| `funchal_tre_e3` | SIGNOFF OPEN, 28 checks passed, the workload goal open (in `signoff/pending`) | setup +43.7 ps, hold +10.7 ps, port registers within 21.3 ps; 999 descriptors per 1000 cycles over 102,400 cycles |
+| `funchal_tre-base` | SIGNOFF OPEN (run r18), 28 checks passed, the workload goal open | setup +47.4 ps, hold +10.4 ps, port registers within 26.9 ps; 998 descriptors per 1000 cycles |
+| `funchal_tre-eco` | SIGNOFF OPEN (run r18), 29 checks passed, the workload goal open | setup +38.5 ps, hold +10.4 ps, 0 cells disturbed; 998 |
+| `funchal_tre-metal` | SIGNOFF PASS, 30 checks, on the evenly spaced workload (run r17, commit 6a3ad4b); the workload goal open with the early segments at random (run r18) | setup +38.7 ps, hold +10.4 ps, port registers within 27.6 ps; the frozen check finds no change to the eco's cells, clock tree, pins or base layers; 998 |
+| `funchal_tre_1ghz` | SIGNOFF PASS, 29 checks, on the evenly spaced workload (run r17, flow at commit 84ed4a0); the workload goal open with the early segments at random (run r18) | setup +16.5 ps, hold +10.1 ps, port registers within 47.5 ps (sign-off's bound 50 ps); 998 |
+| `funchal_tre_e3` | SIGNOFF OPEN (run r18), 28 checks passed, the workload goal open | setup +43.7 ps, hold +10.7 ps, port registers within 21.3 ps; 998 |
 
 Release 1.4 (`doc/release-1.4.rst`, tag `v1.4` on b8433a8) holds the
 layouts of the RTL first frozen at 9135ec7, all five signed off. Its RTL
@@ -47,7 +50,10 @@ from its own first route, is a 384.264 x 153.900 um core inside a 386.424 x
 
 Every figure is from run r16: layouts built by the flow at commit b7ad344
 from the RTL frozen at 37b928c (the grade's from run r17, at commit 84ed4a0), and signed off with `--record` at the commits
-that record them in `runs/signoff.csv`. Own checks name their make target. The
+that record them in `runs/signoff.csv`. The throughput row and the workload
+power of base, eco and the derivative are from run r18, whose sign-off runs
+were made at commits f697069 (the derivative) and cbc40af (base and eco),
+which differ in the Makefile alone. Own checks name their make target. The
 eco and the metal revision are timed at the eco budgets, the base and the
 grade at the base budgets, the grade's as shares of 1.000 ns. The derivative
 is timed at the tighter of the two budget sets, which its locked limits hold.
@@ -59,13 +65,13 @@ is timed at the tighter of the two budget sets, which its locked limits hold.
 | hold, every corner, both modes | 0 ps, and 6 ps of margin for timing at the chip top | +10.4 ps (FF) | +10.4 ps | +10.4 ps | +10.1 ps | +10.7 ps |
 | port budgets at the eco values | met by base and eco | +34.4 ps setup, +10.3 ps hold (`make eco-budgets`, the eco stage's extraction) | +34.6 ps, +10.3 ps (the same check) | signed off at them | not required | signed off at them |
 | port register arrival | within 30 ps of the mean, every corner | 26.9 / 25.4 / 23.9 ps at SS / TT / FF | 27.6 / 25.9 / 24.2 | 27.6 / 25.9 / 24.2 | 47.5 / 45.5 / 43.0, within sign-off's 5% (50 ps), past the 30 ps of this row | 21.3 / 11.1 / 12.2 |
-| throughput | 1000 descriptors per 1000 cycles; one in eight out of order, one in ten with 3 engines | 1000 over 20,480 cycles | 1000 | 1000 | 1000 | 999 over 102,400 cycles (open); 999.59 to 1000.00 on seeds 1 to 24 |
+| throughput (run r18) | 1000 descriptors per 1000 cycles; one in eight out of order at random, one in ten with 3 engines | 998 over 102,400 cycles (open); 997.83 to 999.27 on seeds 1 to 24, mean 998.64 | 998 (open), the base's RTL | 998 (open) | 998 (open), the base's RTL | 998 over 102,400 cycles (open); 996.77 to 999.03 on seeds 1 to 24, mean 998.10 |
 | insert latency | at most 26 cycles | bench `latency` passes (L = 10) | the same RTL | the same, with the metal RTL | the same RTL | bench `latency` passes on engines 0 to 2 |
 | size | synthesized cells at most 150,000 (120,000 with 3 engines), buffers and ties aside | 12 SRAMs; 73,123 synthesized; 93,866 placed | the base's netlist; 93,866 placed | the eco's netlist with the metal change; 93,866 placed | 75,044 synthesized; 100,209 placed | 9 SRAMs, at most 120,000: 65,075 synthesized; 86,919 placed |
 | outline | about 2.5:1, 50% utilization | 439.074 x 175.770 um core (2.498:1), 50.0% | 50.0% | 50.0% | the frozen outline | 384.264 x 153.900 um core (2.497:1), 54.3% |
 | spare cells | every cell within 30 um of a module, 1 to 3% of the cell area, tied (`make spares`) | 92 modules, 1.94%, worst reach 25.95 um | the same modules | 17 used, the rest tied and open | 1.88%, 25.95 um | 80 modules, 1.75%, 24.81 um; flip-flops on 45 ungated `clk` leaves |
 | static IR drop | at most 3% per rail | 1.79% VDD, 2.17% VSS (an estimate on the SRAMs' stated power) | the same | 1.79% VDD, 2.17% VSS | 2.15% VDD, 2.60% VSS | 1.51% VDD, 1.27% VSS |
-| power at TT, workload, an estimate | | 89.0 mW, 73.4 in the macros | 89.5 mW | 89.5 mW | 107.3 mW | 71.5 mW, 55.1 in the macros |
+| power at TT, workload, an estimate | | 89.1 mW, 73.4 in the macros | 89.7 mW | 89.5 mW (run r17) | 107.3 mW (run r17) | 71.4 mW, 55.1 in the macros |
 | SLVT share | at most 28% of cells (`make vt-share`) | 4.1% | 4.1% | 4.1% | 12.6% | 3.3% |
 | routing layers | signal M1 to M7, power M8 and M9 | as required | as required | as required | as required | as required |
 | global route overflow | none before detailed routing | 1 track (open) | not checked (the eco routes its freed nets alone) | not checked | 8 tracks (open) | 6 tracks (open) |
@@ -101,11 +107,14 @@ Closed:
 - testbench: twelve runs, coverage 99.4% of lines and 98.6% of branches,
   mutants 93.3% of all and 95.0% of control caught (run r16, base)
 - the 1 GHz grade laid out again in run r17 and signed off whole with
-  `--record`: SIGNOFF PASS (its run r16 setup miss came from the routed
-  repair's reference register, chosen before the wires were extracted)
+  `--record`: SIGNOFF PASS on the evenly spaced workload (its run r16 setup
+  miss came from the routed repair's reference register, chosen before the
+  wires were extracted)
 - base and eco laid out again on the frozen outline from the new freeze and
-  signed off whole with `--record`: SIGNOFF PASS on both, and the metal
-  revision on the new eco: SIGNOFF PASS
+  signed off whole with `--record`: SIGNOFF PASS on both (run r16), and the
+  metal revision on the new eco (run r17), on the evenly spaced workload;
+  with the early segments at random (run r18) base and eco end SIGNOFF OPEN
+  on the workload goal alone
 - the derivative laid out again on its frozen outline and signed off whole
   with `--record`: SIGNOFF OPEN, 28 checks passed and its workload goal open
 - spare cells in every layout within the distance, area and tie targets
@@ -137,13 +146,19 @@ Closed:
   its floorplan and spare flip-flops on ungated clock leaves
 
 Open (each stands in `signoff/pending`):
-- the derivative's sustained rate
-  (`funchal_tre_e3:goals:bench_descriptors_per_kcycle`): 999 descriptors per
-  1000 cycles over the 102,400-cycle window of its workload run; 999.59 to
-  1000.00 on seeds 1 to 24, worst 1000-cycle window 975 (`make
-  e3-rate-trace`, run r16). The release port is loaded to exactly its
-  capacity, so a backlog in one engine drains only when the others send less
-  than their share (the derivative's notes, "Sustained rate").
+- the sustained rate of every level
+  (`funchal_tre-*:goals:bench_descriptors_per_kcycle`,
+  `funchal_tre_1ghz:goals:bench_descriptors_per_kcycle` and
+  `funchal_tre_e3:goals:bench_descriptors_per_kcycle`): with the early
+  segments at random the workload run gives 998 descriptors per 1000 cycles
+  over its 102,400-cycle window against 1000, 997.83 to 999.27 on seeds 1 to
+  24 with four engines (worst 1000-cycle window 929) and 996.77 to 999.03
+  with three (worst window 932; `make rate-seeds`, run r18). The release
+  port is loaded to exactly its capacity, so every cycle in which it idles
+  comes back as an input stall once the queue of the engine that holds the
+  backlog is full (the specification's "Size" section and the derivative's
+  notes, "Sustained rate"). With exactly every eighth (tenth) descriptor
+  early the same run gives 998 to 1000 over 20,480 cycles.
 - the 1 GHz grade's port registers lie up to 47.5 ps from the mean clock
   arrival (run r17), within sign-off's 5% of the period but past the 30 ps
   that the 830 MHz layouts keep; no row, since sign-off's bound is met
@@ -159,8 +174,8 @@ Open (each stands in `signoff/pending`):
   and the metal revision's SDC are read at 50% and 55%, so their slack is
   timed there, and `make eco-budgets` times both 830 MHz layouts at the eco
   budgets.
-- CI took 42.5 minutes on 299ebb3 in a fresh clone with an empty HOME, beside
-  two whole sign-off runs, past the 25 minutes that CI is kept to
+- CI took 37.2 minutes on f697069 in a fresh clone with an empty HOME, beside
+  a whole sign-off run, past the 25 minutes that CI is kept to
 
 Weaknesses found and not covered by a test:
 - The bench cannot choose node numbers, so a free-list pop that does not wait
@@ -172,12 +187,6 @@ Weaknesses found and not covered by a test:
   the four-engine block serves every context; the weakness listed until
   release 1.3, that the bench could not select a three-engine build, is
   closed by the define `TRE_E3` of the derivative's design file.
-- The four-engine block's sustained rate has no margin: over its window of
-  20,480 cycles its workload run gives 1000 descriptors per 1000 cycles on
-  seeds 1, 2, 5, 6 and 8 and 999 on seeds 3, 4 and 7 (run r15), and over
-  102,400 cycles 999.3 to 1000.0 on seeds 1 to 24, 1000 printed on seed 8
-  alone (run r16). Its design file's seed gives 1000 over 20,480 cycles. The
-  cause is the derivative's, a release port loaded to its capacity.
 - The testbench's driver assigns one signal at the falling edge with a
   blocking assignment that the two simulators order differently, so the same
   seed draws different traffic in each (the derivative with queues of 16:
@@ -213,7 +222,7 @@ Weaknesses found and not covered by a test:
 | `flow/` | floorplan, macro and pin placement, power grid, spare cells, scan and clock scripts |
 | `eco/` | the eco stage, and the metal revision's RTL patch and stage in `eco/metal/` |
 | `e3/` | the three-engine derivative's top patch, design file and make rules |
-| `scripts/` | own checks: floorplan targets, gate-level scan shift and reset, SLVT share, global route overflow, spare cells, both layouts at the eco budgets, the eco's pins, clock trees and rerouted nets, the metal revision's wires and RTL difference, hand-off views; synthesized cells by unit, worst paths, congestion map, placement pictures, GDS with fixed dates |
+| `scripts/` | own checks: floorplan targets, gate-level scan shift and reset, SLVT share, global route overflow, spare cells, both layouts at the eco budgets, the eco's pins, clock trees and rerouted nets, the metal revision's wires and RTL difference, hand-off views; synthesized cells by unit, worst paths, congestion map, placement pictures, GDS with fixed dates, the workload's rate over many seeds |
 | `views/` | the committed abstract, timing models and SDCs of each revision and of the 1 GHz grade, written by `make views` |
 | `tools/` | how each tool is called, with versions (see `tools/README.rst`) |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
@@ -231,8 +240,8 @@ and `make metal-diff`; and for the 1 GHz grade its lock, design and bench
 checks and its flow through placement with equivalence, the early check, the
 floorplan check and the SLVT share; for the three-engine derivative its lock,
 design and bench checks and the early constraint check on its synthesized
-netlist. CI (`.ci/run`, with an empty HOME) passed in 42.5 minutes on
-299ebb3 in a fresh clone, beside two whole sign-off runs, past the 25 minutes
+netlist. CI (`.ci/run`, with an empty HOME) passed in 37.2 minutes on
+f697069 in a fresh clone, beside a whole sign-off run, past the 25 minutes
 that CI is kept to.
 CI leaves out the routed
 layouts, the eco and the metal stage, and everything that needs them: the
@@ -253,7 +262,9 @@ and check targets (`make final SPEED_GRADE=1ghz` builds it in
 `build/flow_1ghz`), and `LEVEL=funchal_tre_e3` selects the derivative
 (`make final LEVEL=funchal_tre_e3` builds it in `build/flow_e3`, and `make
 LEVEL=funchal_tre_e3 e3-checks` runs its own checks). `make metal` builds the metal revision in
-`build/flow/metal`. `make model` runs the protocol models. `make views`
+`build/flow/metal`. `make model` runs the protocol models. `make rate-seeds`
+runs the workload on seeds 1 to 24 and prints the rate of each
+(`LEVEL=funchal_tre_e3` for the derivative). `make views`
 writes each revision's hand-off views into `build/views`, `make views-check`
 checks them (abstract against the DEF, the models' arcs, the models against
 flat timing), `make views-commit` copies the abstract, models and SDCs into
