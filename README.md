@@ -34,7 +34,8 @@ grade ran the lock, design, bench and goals checks on the new workload:
 | `funchal_tre_e3` | SIGNOFF OPEN (run r18), 28 checks passed, the workload goal open | setup +43.7 ps, hold +10.7 ps, port registers within 21.3 ps; 998 |
 
 Release 1.4 (`doc/release-1.4.rst`, tag `v1.4` on b8433a8) holds the
-layouts of the RTL first frozen at 9135ec7, all five signed off. Its RTL
+layouts of the RTL first frozen at 9135ec7, all five signed off on the
+workload of that time, whose early segments were evenly spaced. Its RTL
 carries the three faults that run r16 repairs.
 
 The metal revision's RTL is the frozen RTL with the patch in `eco/metal/`.
