@@ -573,8 +573,10 @@ hold at FF, and its port registers lie within 27.6, 25.9 and 24.2 ps of the
 mean at SS, TT and FF. The ``frozen`` check, which starts from the eco's final
 DEF, finds no change to the base layers, placement, clock tree, ports, pins,
 pin order, outline or the layers V7 to M9. That run's workload had exactly
-every eighth descriptor early. With the early segments at random its workload
-goal is open (998, run r18, see "Open items").
+every eighth descriptor early. Run r18 signed it off whole again with the
+early segments at random: SIGNOFF OPEN, 29 checks passed and the workload
+goal open (998, see "Open items"), with the same figures but 89.7 mW of
+workload power.
 
 1 GHz speed grade
 -----------------

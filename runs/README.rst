@@ -463,3 +463,13 @@ check holds later runs to it.
      - 0
      - 86,919
      - 14,476
+   * - :doc:`r18-random-rate` metal revision, run r16 layout
+     - cbc40af
+     - whole sign-off with ``--record``, the early segments at random (SIGNOFF OPEN, 29 passed, the workload goal open at 998)
+     - +38.7 / +401.2
+     - 0
+     - +10.4
+     - \-
+     - 0
+     - 93,866
+     - 15,042

@@ -30,7 +30,8 @@ funchal_tre-eco,setup_slack_ns,0.038508
 funchal_tre-eco,synth_cells,73123
 funchal_tre-eco,timed_endpoints,95966
 funchal_tre-eco,wire_length_um,1.07377e+06
-funchal_tre-metal,bench_descriptors_per_kcycle,1000
+funchal_tre-metal,bench_descriptors_per_kcycle,998
+funchal_tre-metal,bench_descriptors_per_kcycle_evenly_spaced,999
 funchal_tre-metal,cell_area_um2,15041.9
 funchal_tre-metal,core_area_um2,77176
 funchal_tre-metal,die_area_um2,78508.8
@@ -39,7 +40,7 @@ funchal_tre-metal,exceptions,12
 funchal_tre-metal,hold_slack_ns,0.010439
 funchal_tre-metal,max_delays_ns,1.2
 funchal_tre-metal,period_ns,1.204
-funchal_tre-metal,power_mw,89.526
+funchal_tre-metal,power_mw,89.7139
 funchal_tre-metal,setup_slack_ns,0.038746
 funchal_tre-metal,synth_cells,73167
 funchal_tre-metal,timed_endpoints,95966
