@@ -215,6 +215,18 @@ Setup, hold, port register arrival, IR drop, coverage (99.4% of lines and
 90.0% and 90.0% on the derivative) are as in run r16. CI passed on f697069 in 37.2
 minutes in a fresh clone with an empty HOME, its mutants unchanged.
 
+The eco budgets tool row
+------------------------
+
+The ``eco_port_budgets`` row was tried a fifth time with signoff 1.6d, on a
+copy of commit cbc40af whose eco SDC keeps the base budgets (40% and 45%).
+The command passed it (``signoff run signoff/funchal_tre.toml -D variant=eco
+--only sdc``)::
+
+   PASS  sdc          23 of 23 items passed, 3188 s
+
+so the row stays, with this try added.
+
 Not checked
 -----------
 

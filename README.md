@@ -169,8 +169,8 @@ Open (each stands in `signoff/pending`):
   edges; the detailed router ends with no violation in each
 - eco port budgets (a `tool:` row): the sign-off command holds each
   revision's constraints only to the locked base budgets, and version 1.6d
-  still passes an eco SDC that keeps the base values (tried four times, last
-  in run r17 on a copy of commit 1ffc75a: sdc 23 of 23 passed in 6,451 s).
+  still passes an eco SDC that keeps the base values (tried five times, last
+  in run r18 on a copy of commit cbc40af: sdc 23 of 23 passed in 3,188 s).
   The eco's
   and the metal revision's SDC are read at 50% and 55%, so their slack is
   timed there, and `make eco-budgets` times both 830 MHz layouts at the eco
