@@ -611,8 +611,9 @@ the spare cells of every layout.
      - asynchronous, the path to each synchronizer bounded to 1.0 ns
 
 The grade's whole sign-off in run r17 gave SIGNOFF PASS (29 checks), on a
-workload with exactly every eighth descriptor early. With the early segments
-at random its workload goal is open (998, run r18, see "Open items"). Its
+workload with exactly every eighth descriptor early. Run r18 signed it off
+whole again with the early segments at random: SIGNOFF OPEN, 28 checks passed
+and the workload goal open (998, see "Open items"), 107.5 mW. Its
 port registers lie within 47.5, 45.5 and 43.0 ps of the mean at SS, TT and
 FF, within sign-off's 5% of the period (50 ps) but farther than the base's.
 

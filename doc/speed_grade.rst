@@ -192,8 +192,9 @@ SS, TT and FF (sign-off's bound at 1.000 ns is 50 ps), IR drop 2.15% and
 2.60%, 107.3 mW. A first run ended SIGNOFF FAIL because the constraint audit
 at SS ran past its time-out while CI ran beside it, so the configuration
 doubles the time-outs (``patience = 6``). That run's workload had exactly every eighth
-descriptor early. With the early segments at random the grade's workload goal
-is open like the block's, at 998 descriptors per 1000 cycles (run r18, the
-specification's "Size" section).
+descriptor early. Run r18 signed it off whole again with the early segments
+at random: SIGNOFF OPEN, 28 checks passed and the workload goal open like the
+block's, at 998 descriptors per 1000 cycles (the specification's "Size"
+section), with 107.5 mW of workload power.
 The global route overflow before detailed routing is 8 tracks on M3, not
 zero, and stays open.

@@ -473,3 +473,13 @@ check holds later runs to it.
      - 0
      - 93,866
      - 15,042
+   * - :doc:`r18-random-rate` 1 GHz grade, run r17 layout
+     - a3cefbf
+     - whole sign-off with ``--record``, the early segments at random (SIGNOFF OPEN, 28 passed, the workload goal open at 998)
+     - +16.5 / +186.1
+     - 0
+     - +10.1
+     - \-
+     - 0
+     - 100,209
+     - 15,459

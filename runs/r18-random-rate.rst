@@ -164,15 +164,16 @@ run, and the miss is listed in ``signoff/pending`` with these figures.
 Sign-off on the new workload
 ----------------------------
 
-Base, eco, the metal revision and the derivative were signed off whole again
-with ``--record`` on their run r16 layouts, one run at a time after two started together were
+Every level was signed off whole again with ``--record`` on its run r16
+layout (the grade's of run r17), one run at a time after two started together were
 stopped by the machine running out of memory (the longer workload's
-gate-level activity takes more of it). The grade ran ``--only
-lock,design,bench,goals``. Only the workload figures and its power moved::
+gate-level activity takes more of it). Only the workload figures and its
+power moved::
 
    SIGNOFF OPEN funchal_tre-eco (not signed off): 29 passed; open: goals
    SIGNOFF OPEN funchal_tre_e3 (not signed off): 28 passed; open: goals
    SIGNOFF OPEN funchal_tre-metal (not signed off): 29 passed; open: goals
+   SIGNOFF OPEN funchal_tre_1ghz (not signed off): 28 passed; open: goals
    SIGNOFF OPEN funchal_tre-base (not signed off): 28 passed; open: goals
    fail bench_descriptors_per_kcycle: 998 (at least 1000) [open: ...]
 
@@ -204,11 +205,11 @@ lock,design,bench,goals``. Only the workload figures and its power moved::
      - OPEN, 29 passed, goals open
      - 89.5
      - 89.7
-   * - grade (run r17)
-     - PASS, 29
-     - bench 998, goals open (lock, design, bench and goals only)
+   * - grade (run r17 layout)
+     - PASS, 29 (run r17)
+     - OPEN, 28 passed, goals open
      - 107.3
-     - not run
+     - 107.5
 
 Setup, hold, port register arrival, IR drop, coverage (99.4% of lines and
 98.6% of branches) and mutants (93.3% of all, 95.0% of control on base, eco and metal;
@@ -230,9 +231,7 @@ so the row stays, with this try added.
 Not checked
 -----------
 
-The grade was not signed off whole on the new workload, so its power, IR
-drop and gate-level runs are still those of the evenly spaced workload (run
-r17). The layouts are those of run r16 (``runs/r16-base-placement.png``) and
+The layouts are those of run r16 (``runs/r16-base-placement.png``) and
 r17 (``runs/r17-1ghz-layout.png``); no picture is new.
 
 The four-engine block has no queue trace like the derivative's, so its cause

@@ -45,7 +45,8 @@ funchal_tre-metal,setup_slack_ns,0.038746
 funchal_tre-metal,synth_cells,73167
 funchal_tre-metal,timed_endpoints,95966
 funchal_tre-metal,wire_length_um,1.07449e+06
-funchal_tre_1ghz,bench_descriptors_per_kcycle,1000
+funchal_tre_1ghz,bench_descriptors_per_kcycle,998
+funchal_tre_1ghz,bench_descriptors_per_kcycle_evenly_spaced,999
 funchal_tre_1ghz,cell_area_um2,15459.1
 funchal_tre_1ghz,core_area_um2,77176
 funchal_tre_1ghz,die_area_um2,78508.8
@@ -54,7 +55,7 @@ funchal_tre_1ghz,exceptions,12
 funchal_tre_1ghz,hold_slack_ns,0.010072
 funchal_tre_1ghz,max_delays_ns,1
 funchal_tre_1ghz,period_ns,1
-funchal_tre_1ghz,power_mw,107.265
+funchal_tre_1ghz,power_mw,107.522
 funchal_tre_1ghz,setup_slack_ns,0.016526
 funchal_tre_1ghz,synth_cells,75044
 funchal_tre_1ghz,timed_endpoints,95966

@@ -21,16 +21,15 @@ the sequence compares at a distance of 2^31, and run r16 rebuilt every
 layout from it (`runs/r16-repairs.rst`). Each level was then signed off whole
 with `--record` in runs r16 and r17, on a workload that put exactly every
 eighth (tenth) descriptor early. Run r18 (`runs/r18-random-rate.rst`) draws
-the early segments at random and signed off base, eco, the metal revision
-and the derivative whole again with `--record` on the same layouts; the grade
-ran the lock, design, bench and goals checks on the new workload:
+the early segments at random and signed off every level whole again with
+`--record` on the same layouts:
 
 | Level | Verdict | Figures |
 |---|---|---|
 | `funchal_tre-base` | SIGNOFF OPEN (run r18), 28 checks passed, the workload goal open | setup +47.4 ps, hold +10.4 ps, port registers within 26.9 ps; 998 descriptors per 1000 cycles |
 | `funchal_tre-eco` | SIGNOFF OPEN (run r18), 29 checks passed, the workload goal open | setup +38.5 ps, hold +10.4 ps, 0 cells disturbed; 998 |
 | `funchal_tre-metal` | SIGNOFF OPEN (run r18), 29 checks passed, the workload goal open | setup +38.7 ps, hold +10.4 ps, port registers within 27.6 ps; the frozen check finds no change to the eco's cells, clock tree, pins or base layers; 998 |
-| `funchal_tre_1ghz` | SIGNOFF PASS, 29 checks, on the evenly spaced workload (run r17, flow at commit 84ed4a0); the workload goal open with the early segments at random (run r18) | setup +16.5 ps, hold +10.1 ps, port registers within 47.5 ps (sign-off's bound 50 ps); 998 |
+| `funchal_tre_1ghz` | SIGNOFF OPEN (run r18, layout of run r17, flow at commit 84ed4a0), 28 checks passed, the workload goal open | setup +16.5 ps, hold +10.1 ps, port registers within 47.5 ps (sign-off's bound 50 ps); 998 |
 | `funchal_tre_e3` | SIGNOFF OPEN (run r18), 28 checks passed, the workload goal open | setup +43.7 ps, hold +10.7 ps, port registers within 21.3 ps; 998 |
 
 Release 1.4 (`doc/release-1.4.rst`, tag `v1.4` on b8433a8) holds the
@@ -52,9 +51,9 @@ from its own first route, is a 384.264 x 153.900 um core inside a 386.424 x
 Every figure is from run r16: layouts built by the flow at commit b7ad344
 from the RTL frozen at 37b928c (the grade's from run r17, at commit 84ed4a0), and signed off with `--record` at the commits
 that record them in `runs/signoff.csv`. The throughput row and the workload
-power of base, eco, metal and the derivative are from run r18, whose sign-off runs
-were made at commits f697069 (the derivative) and cbc40af (base, eco and
-metal), which differ in the Makefile alone. Own checks name their make target. The
+power are from run r18, whose sign-off runs were made at commits f697069 (the
+derivative), cbc40af (base, eco and metal) and a3cefbf (the grade), which
+differ in the Makefile and documents alone. Own checks name their make target. The
 eco and the metal revision are timed at the eco budgets, the base and the
 grade at the base budgets, the grade's as shares of 1.000 ns. The derivative
 is timed at the tighter of the two budget sets, which its locked limits hold.
@@ -72,7 +71,7 @@ is timed at the tighter of the two budget sets, which its locked limits hold.
 | outline | about 2.5:1, 50% utilization | 439.074 x 175.770 um core (2.498:1), 50.0% | 50.0% | 50.0% | the frozen outline | 384.264 x 153.900 um core (2.497:1), 54.3% |
 | spare cells | every cell within 30 um of a module, 1 to 3% of the cell area, tied (`make spares`) | 92 modules, 1.94%, worst reach 25.95 um | the same modules | 17 used, the rest tied and open | 1.88%, 25.95 um | 80 modules, 1.75%, 24.81 um; flip-flops on 45 ungated `clk` leaves |
 | static IR drop | at most 3% per rail | 1.79% VDD, 2.17% VSS (an estimate on the SRAMs' stated power) | the same | 1.79% VDD, 2.17% VSS | 2.15% VDD, 2.60% VSS | 1.51% VDD, 1.27% VSS |
-| power at TT, workload, an estimate | | 89.1 mW, 73.4 in the macros | 89.7 mW | 89.7 mW | 107.3 mW (run r17) | 71.4 mW, 55.1 in the macros |
+| power at TT, workload, an estimate | | 89.1 mW, 73.4 in the macros | 89.7 mW | 89.7 mW | 107.5 mW | 71.4 mW, 55.1 in the macros |
 | SLVT share | at most 28% of cells (`make vt-share`) | 4.1% | 4.1% | 4.1% | 12.6% | 3.3% |
 | routing layers | signal M1 to M7, power M8 and M9 | as required | as required | as required | as required | as required |
 | global route overflow | none before detailed routing | 1 track (open) | not checked (the eco routes its freed nets alone) | not checked | 8 tracks (open) | 6 tracks (open) |
@@ -114,8 +113,8 @@ Closed:
 - base and eco laid out again on the frozen outline from the new freeze and
   signed off whole with `--record`: SIGNOFF PASS on both (run r16), and the
   metal revision on the new eco (run r17), on the evenly spaced workload;
-  with the early segments at random (run r18) base, eco and metal end
-  SIGNOFF OPEN on the workload goal alone
+  with the early segments at random (run r18) every level ends SIGNOFF
+  OPEN on the workload goal alone
 - the derivative laid out again on its frozen outline and signed off whole
   with `--record`: SIGNOFF OPEN, 28 checks passed and its workload goal open
 - spare cells in every layout within the distance, area and tie targets
