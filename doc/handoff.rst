@@ -19,7 +19,8 @@ revision is handed off as well (see "1 GHz speed grade"), and so is the
 derivative with three engines (see "Three-engine derivative"). Every
 configuration meets its targets but the sustained rate, which the workload
 run with its early segments at random leaves at 998 descriptors per 1000
-cycles against 1000 (see "Open items").
+cycles against 1000, and the global route overflow before detailed routing of
+the base, the 1 GHz grade and the derivative (see "Open items").
 
 Every figure on this page comes from run |run|, built by the flow at commit
 |flow| from the RTL at commit |rtl|, unless it names another run. Run |run|

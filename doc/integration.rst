@@ -34,7 +34,7 @@ In scan shift both run at 100 MHz. ``rst_n`` and ``presetn`` may be asserted
 at any time and independently, and are synchronized inside the block.
 ``pclk`` must run while ``rst_n`` is low and until ``STATUS`` bit 0 reads 1,
 power-up included. After a core reset during which it did not, core register
-accesses are held with ``apb_pready`` low until a core reset during which it
+accesses may be held with ``apb_pready`` low until a core reset during which it
 runs.
 ``desc_in_ready``, ``rel_out_valid`` and ``through_out_valid`` fall
 asynchronously, up to 1.2 ns (1.0 ns in the 1 GHz grade) after ``rst_n``

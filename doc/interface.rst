@@ -477,7 +477,7 @@ misses it moves every figure below one edge later.
 
 ``pclk`` must run while ``rst_n`` is low and until ``STATUS`` bit 0 reads 1,
 power-up included. After a core reset during which it did not, core register
-accesses are held with ``apb_pready`` low until a core reset during which it
+accesses may be held with ``apb_pready`` low until a core reset during which it
 runs.
 
 Core reset

@@ -15,7 +15,7 @@ metal.
 
 ![Base placement by unit, run r16: engines, distributor, release merge, through stage and registers in colour, SRAMs and pins outlined, the 92 spare modules in magenta](runs/r16-base-placement.png)
 
-**Status: no level is signed off. With the early segments of the workload at random, as real traffic has them, every level takes 998 descriptors per 1000 cycles against the goal of 1000 (open in `signoff/pending`), and every other check passes.** The RTL was frozen again at commit
+**Status: no level is signed off. With the early segments of the workload at random, as real traffic has them, every level takes 998 descriptors per 1000 cycles against the goal of 1000 (open in `signoff/pending`), and every other target is met but the global route overflow before detailed routing of the base, the 1 GHz grade and the derivative (open).** The RTL was frozen again at commit
 37b928c to repair the APB handshake under a reset of either domain alone and
 the sequence compares at a distance of 2^31, and run r16 rebuilt every
 layout from it (`runs/r16-repairs.rst`). Each level was then signed off whole
